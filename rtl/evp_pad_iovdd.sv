@@ -1,0 +1,6 @@
+module evp_pad_iovdd ();
+
+  (* keep *)
+  sg13g2_IOPadIOVdd u_cell ();
+
+endmodule

@@ -1,0 +1,6 @@
+module evp_pad_iovss ();
+
+  (* keep *)
+  sg13g2_IOPadIOVss u_cell ();
+
+endmodule
