@@ -157,7 +157,8 @@ the counters, the drop count and the SPI slave are reset by rst_n only.
      - irq, eo_valid, cc_strobe, cc_code and spi_miso low. SPI transfers are
        ignored.
      - registers at their reset values. A transfer whose spi_cs_n fell before
-       rst_n rose is ignored, up to the next rise of spi_cs_n.
+       rst_n rose, or less than 40 ns after, is ignored up to the next rise
+       of spi_cs_n.
    * - CONTROL.rx_a_reset
      - port A receiver, baseline lane A, delay line A (frame count, buffers)
      - port A samples are ignored. An open window is closed, discarded and
@@ -197,8 +198,10 @@ a read, other bits ignored) and byte 1 is the register address.
   between rising edges 16 and 24.
 
 A transfer cut short before its 32nd edge (write) has no effect. A transfer
-whose spi_cs_n fell while rst_n was low is ignored. spi_cs_n must be high for
-at least 40 ns between transfers. Addresses not listed below read as 0, and
+whose spi_cs_n fell before rst_n rose, or less than 40 ns after it rose, is
+ignored up to the next rise of spi_cs_n, so an rst_n pulse in the middle of a
+transfer never leaves the rest of it decoded as a new command. spi_cs_n must
+be high for at least 40 ns between transfers. Addresses not listed below read as 0, and
 writes to them are ignored.
 
 ADC ports
@@ -207,10 +210,16 @@ ADC ports
 Each port delivers one sample per rising edge of its clock. The sample with
 adc_x_frame high is detector 0 of the port, and the next 15 samples are
 detectors 1 to 15 (port B: detectors 16 to 31). A frame is complete when
-all 16 samples have arrived in order. A frame strobe after fewer than 16
-samples, or a 17th sample without a strobe, is a frame error: the frame in
-progress is discarded and FRAME_ERRORS_x counts it, and samples are discarded
-until the next strobe. A port that delivers no sample for 64 core cycles is in
+all 16 samples have arrived in order, and it is committed at its 16th
+sample. Two cases are frame errors, which FRAME_ERRORS_x counts:
+
+* a frame strobe after fewer than 16 samples. The incomplete frame is
+  discarded, and the sample with the strobe starts a new frame.
+* a 17th sample without a strobe. The complete frame stands, and samples are
+  discarded up to the next strobe.
+
+The samples of a discarded frame have already updated their detectors'
+baselines. A port that delivers no sample for 64 core cycles is in
 time-out (STATUS.timeout_x), which is counted once in TIMEOUTS_x, and it leaves
 time-out with its next sample. A port in time-out closes and discards an open
 window and disarms the trigger, as a reset of that port does.
@@ -260,7 +269,8 @@ window closed. A window opens in the first slot, while armed, whose trigger sum
 is greater than THRESHOLD (signed). That slot is the first of the window, which
 holds WINDOW_LENGTH slots (1 to 64). When the window opens, the slot count and
 the drop count are latched as the event's timestamp and drop number. The slot
-count is the number of slots since rst_n, modulo 2^32.
+count of a slot is its number since rst_n, the first slot being 1, modulo
+2^32.
 
 For every detector, over the slots of the window:
 
