@@ -1,0 +1,176 @@
+set odb_file [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$::env(RESULTS_DIR)/3_place.odb"}]
+set settings_file [expr {[info exists ::env(CHECK_SETTINGS)] ? $::env(CHECK_SETTINGS) : "flow/config.mk"}]
+set failures 0
+
+proc verdict {name ok detail} {
+  global failures
+  if {!$ok} {
+    incr failures
+  }
+  puts [format "%-4s %-22s %s" [expr {$ok ? "pass" : "FAIL"}] $name $detail]
+}
+
+proc microns {value} { ord::dbu_to_microns $value }
+
+# flow settings
+set settings {}
+set stream [open $settings_file]
+while {[gets $stream line] >= 0} {
+  if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> key value]} {
+    dict set settings $key $value
+  }
+}
+close $stream
+foreach key {CORE_UTIL_TARGET MACRO_HALO MAX_ROUTING_LAYER} {
+  if {![dict exists $settings $key]} {
+    verdict settings 0 "$key missing from $settings_file"
+    exit 1
+  }
+}
+
+if {![file exists $odb_file]} {
+  verdict database 0 "$odb_file not found"
+  exit 1
+}
+read_db $odb_file
+set block [ord::get_db_block]
+source flow/pad_order.tcl
+if {[info exists ::env(CHECK_PREPARE)]} {
+  source $::env(CHECK_PREPARE)
+}
+
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  } elseif {[$master isCore]} {
+    lappend cells $inst
+  }
+}
+
+# utilization of the placed core, scan flops and placement buffers included
+set core [$block getCoreArea]
+set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+set used 0.0
+foreach inst [concat $macros $cells] {
+  set master [$inst getMaster]
+  set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set utilization [expr {100.0 * $used / $core_area}]
+set target [dict get $settings CORE_UTIL_TARGET]
+verdict utilization [expr {abs($utilization - $target) <= 3.0}] \
+  [format "%.1f%% of %.0f um2 (target %s +-3)" $utilization $core_area $target]
+
+# keep-outs around the macros
+set halo [ord::microns_to_dbu [dict get $settings MACRO_HALO]]
+set intruders {}
+foreach macro $macros {
+  set box [$macro getBBox]
+  set x0 [expr {[$box xMin] - $halo}]
+  set y0 [expr {[$box yMin] - $halo}]
+  set x1 [expr {[$box xMax] + $halo}]
+  set y1 [expr {[$box yMax] + $halo}]
+  foreach cell $cells {
+    set cell_box [$cell getBBox]
+    if {[$cell_box xMax] > $x0 && [$cell_box xMin] < $x1 && [$cell_box yMax] > $y0 && [$cell_box yMin] < $y1} {
+      lappend intruders "[$cell getName] near [$macro getName]"
+    }
+  }
+}
+verdict keep-outs [expr {[llength $intruders] == 0}] \
+  "[llength $intruders] cells within [dict get $settings MACRO_HALO] um of [llength $macros] macros [lrange $intruders 0 2]"
+
+# pads on their edges, in order, with a filler between every two
+set die [$block getDieArea]
+set reach [ord::microns_to_dbu [expr {70 + 70 + 180 + 1}]]
+dict for {row names} $pad_edges {
+  set places {}
+  set misplaced {}
+  foreach name $names {
+    set box [[find_pad $block $name] getBBox]
+    switch $row {
+      IO_WEST  { set on_edge [expr {[$box xMin] < [$die xMin] + $reach}]; set along [$box yMin]; set size [$box getDY] }
+      IO_EAST  { set on_edge [expr {[$box xMax] > [$die xMax] - $reach}]; set along [$box yMin]; set size [$box getDY] }
+      IO_SOUTH { set on_edge [expr {[$box yMin] < [$die yMin] + $reach}]; set along [$box xMin]; set size [$box getDX] }
+      IO_NORTH { set on_edge [expr {[$box yMax] > [$die yMax] - $reach}]; set along [$box xMin]; set size [$box getDX] }
+    }
+    if {!$on_edge} {
+      lappend misplaced $name
+    }
+    lappend places [list $along $size $name]
+  }
+  set order_ok [expr {[lmap place $places {lindex $place 2}] eq [lmap place [lsort -integer -index 0 $places] {lindex $place 2}]}]
+  set abutting {}
+  foreach this [lrange $places 0 end-1] next [lrange $places 1 end] {
+    if {[lindex $next 0] - [lindex $this 0] - [lindex $this 1] <= 0} {
+      lappend abutting "[lindex $this 2]/[lindex $next 2]"
+    }
+  }
+  verdict "pads $row" [expr {$order_ok && ![llength $misplaced] && ![llength $abutting]}] \
+    "[llength $names] pads, order [expr {$order_ok ? "as planned" : "wrong"}], off edge: $misplaced, abutting: $abutting"
+}
+
+# macro orientations, pins toward their channel
+set planned {
+  *u_delay_a?gen_fifo*0*u_macro MX   *u_delay_a?gen_fifo*1*u_macro R0
+  *u_delay_a?gen_fifo*2*u_macro MX   *u_delay_a?gen_fifo*3*u_macro R0
+  *u_delay_b?gen_fifo*0*u_macro R180 *u_delay_b?gen_fifo*1*u_macro MY
+  *u_delay_b?gen_fifo*2*u_macro R180 *u_delay_b?gen_fifo*3*u_macro MY
+  *u_coef_ram?u_macro MX  *u_feature_ram?u_macro MX  *u_queue_ram?u_macro R0
+}
+set wrong {}
+set matched 0
+dict for {pattern orient} $planned {
+  foreach macro $macros {
+    if {[string match $pattern [$macro getName]]} {
+      incr matched
+      if {[$macro getOrient] ne $orient} {
+        lappend wrong "[$macro getName] [$macro getOrient] (planned $orient)"
+      }
+    }
+  }
+}
+verdict "macro orientation" [expr {$matched == 11 && [llength $macros] == 11 && ![llength $wrong]}] \
+  "$matched of [llength $macros] macros in the plan, wrong: $wrong"
+
+# scan flops
+set plain {}
+set scan 0
+set gates 0
+foreach cell $cells {
+  set name [[$cell getMaster] getName]
+  if {[string match sg13g2_sdf* $name]} {
+    incr scan
+  } elseif {[string match sg13g2_df* $name]} {
+    lappend plain [$cell getName]
+  } elseif {[string match sg13g2_*lgcp* $name]} {
+    incr gates
+  }
+}
+verdict "scan flops" [expr {$scan > 0 && ![llength $plain]}] \
+  "$scan scan flops, $gates clock gates, [llength $plain] plain flops [lrange $plain 0 2]"
+
+# routing and supply layers
+set top_layer [dict get $settings MAX_ROUTING_LAYER]
+verdict "signal layers" [expr {$top_layer eq "Metal5"}] "MAX_ROUTING_LAYER = $top_layer"
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set layers {}
+  if {$net ne "NULL"} {
+    foreach swire [$net getSWires] {
+      foreach shape [$swire getWires] {
+        if {![$shape isVia]} {
+          dict set layers [[$shape getTechLayer] getName] 1
+        }
+      }
+    }
+  }
+  set layers [dict keys $layers]
+  set ok [expr {"TopMetal1" in $layers && "TopMetal2" in $layers && "Metal5" in $layers}]
+  verdict "grid $net_name" $ok "on [lsort $layers]"
+}
+
+puts "[expr {$failures ? "FAILED" : "PASSED"}]: $failures failing checks"
+exit [expr {$failures ? 1 : 0}]

@@ -1,0 +1,82 @@
+# design
+export DESIGN_NAME = evp_chip
+export DESIGN_NICKNAME = evp_chip
+export PLATFORM = ihp-sg13g2
+
+export VERILOG_FILES ?= $(sort $(wildcard rtl/*.sv))
+export SDC_FILE = constraints/flow.sdc
+export FLOW_SDC = constraints/flow.sdc
+
+KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_MASTERS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+
+# kit views of the SRAMs and pads
+# The platform's own pad views are switched off, because sign-off times the pads with the kit's Liberty.
+export LOAD_ADDITIONAL_FILES = 0
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MASTERS),$(KIT_REF)/sg13g2_sram/lef/$(m).lef) \
+                         $(KIT_REF)/sg13g2_io/lef/sg13g2_io.lef \
+                         $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
+export ADDITIONAL_GDS = $(foreach m,$(SRAM_MASTERS),$(KIT_REF)/sg13g2_sram/gds/$(m).gds) \
+                        $(KIT_REF)/sg13g2_io/gds/sg13g2_io.gds \
+                        $(FLOW_HOME)/platforms/ihp-sg13g2/gds/bondpad_70x70.gds
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MASTERS),$(KIT_REF)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib) \
+                              $(KIT_REF)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MASTERS),$(KIT_REF)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib) \
+                              $(KIT_REF)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAM_MASTERS),$(KIT_REF)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib) \
+                             $(KIT_REF)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
+export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
+export CORNERS = slow fast
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8333
+export REMOVE_ABC_BUFFERS = 1
+# Output ports join the pad pins by plain assigns, which must not become buffers.
+export SYNTH_INSBUF = 0
+export DONT_BUFFER_PORTS = 1
+
+# floorplan
+# The synthesis stage writes the die and core size from the netlist's area.
+export POST_SYNTH_TCL = flow/size.tcl
+export SIZE_FILE = $(WORK_HOME)/objects/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/size.mk
+-include $(SIZE_FILE)
+export FOOTPRINT_TCL = flow/pad_ring.tcl
+export POST_FLOORPLAN_TCL = flow/post_floorplan.tcl
+export MAKE_TRACKS = flow/tracks.tcl
+export FASTROUTE_TCL = flow/fastroute.tcl
+export MACRO_PLACEMENT_TCL = flow/macros.tcl
+export PDN_TCL = flow/pdn.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export CORE_UTIL_TARGET = 56
+export RING_MARGIN = 362.88
+export MACRO_HALO = 10
+export EDGE_STRIP = 40
+export CHANNEL_HEIGHT = 90
+export FRONT_END_GAP = 120
+export CLOCK_GAP = 100
+
+# placement
+export POST_GLOBAL_PLACE_TCL = flow/supply.tcl
+export POST_RESIZE_TCL = flow/supply.tcl
+export POST_DETAIL_PLACE_TCL = flow/supply.tcl
+export PLACE_DENSITY = 0.62
+export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_TIMING_DRIVEN = 1
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT = 100
+export SKIP_REPORT_METRICS = 1
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/post_cts.tcl
+
+# route and finish
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,2 @@
+# new buffers and ties get their supply pins joined at once
+global_connect

@@ -1,0 +1,82 @@
+# Sninara-EVP flow
+
+The chip is built flat with OpenROAD-flow-scripts, which the project's Makefile drives from the
+project root with `flow/config.mk` as the design configuration. The kit is used in place at
+`$PDK_ROOT/ihp-sg13g2` and ORFS at `$FLOW_HOME`. Every run writes to `build/orfs`, with one folder
+per flow variant (`VARIANT`, default `base`), and saves a database after each stage
+(`1_synth.odb` to `6_final.odb`). Runs use 8 threads (`NUM_CORES`) so that they repeat exactly.
+
+## Targets
+
+| target | result |
+|---|---|
+| `make synth` | `1_2_yosys.v`, `1_synth.odb` and the die and core size in `objects/.../size.mk` |
+| `make floorplan` | pad ring, macros, scan flops and power grid in `2_floorplan.odb` |
+| `make place` | placed and legalized database `3_place.odb` |
+| `make ci-flow` | synthesis through global placement, then the checks below in every mode |
+| `make check-floorplan` | the floorplan and scan checks on `3_place.odb` |
+| `make check-floorplan-bad` | the same checks on two bad inputs, each of which must fail |
+| `make report-timing` | slow-corner timing of `REPORT_STAGE` (default `3_place`) with `constraints/$(MODE).sdc` |
+| `make cts`, `route`, `final`, `gds` | the stock ORFS stages, not yet tuned |
+
+## Stages
+
+| stage | project file | what it does |
+|---|---|---|
+| synthesis | `config.mk`, `size.tcl` | slang front end, flat, ABC area script, ABC buffers removed later, pads barred from mapping; the netlist's area sets the core |
+| floorplan | `pad_ring.tcl`, `pad_order.tcl`, `tracks.tcl`, `fastroute.tcl` | pads in the planned order, corners, IO fillers, bond pads and port terminals |
+| floorplan | `post_floorplan.tcl` | every flop replaced by its scan twin, scan enables joined to `scan_en` |
+| macro placement | `macros.tcl` | the 11 SRAMs placed by query and fixed, 10 um keep-outs |
+| power grid | `pdn.tcl` | core ring and straps on TopMetal1 and TopMetal2, Metal1 rails, Metal5 macro grid over the SRAMs |
+| placement | `supply.tcl` | supply pins of new cells joined after each step |
+| clock tree | `post_cts.tcl` | constraints read again with propagated clocks, then repair |
+
+## Sizing
+
+The core is square and holds the standard cells and the SRAMs at 56% utilization. `size.tcl`
+counts each flop at its scan twin's size, each load of a tie cell as one tie cell, and leaves out
+ABC's buffers, which the floorplan stage removes. The die adds a ring margin of 362.88 um a side,
+which is a multiple of both the site width and the row height. Synthesis writes the result to
+`size.mk`, which `config.mk` reads as `DIE_AREA` and `CORE_AREA`.
+
+## Constraints
+
+| file | read by | contents |
+|---|---|---|
+| `constraints/clocks.sdc` | every functional file | clk_core, ADC and SPI clocks |
+| `constraints/interfaces.sdc` | every functional file | port delays and crossings |
+| `constraints/electrical.sdc` | every file | uncertainty, 5% derates, drivers and loads |
+| `constraints/func.sdc` | sign-off, mode func | clk_half, clk_eo and clk_cc as generated clocks, test_mode and scan_en held at 0 |
+| `constraints/shift.sdc`, `capture.sdc` | sign-off, modes shift and capture | clk_core at 40 ns, test_mode held at 1, scan_en at 1 or 0 |
+| `constraints/flow.sdc` | the flow | functional clocks with stand-ins for clk_half, clk_eo and clk_cc, test_mode and scan_en free |
+
+Every file is read from the project root and needs no Tcl variable. With `::clock_tree_built` set
+to 1, all clocks are propagated. OpenSTA stops during rebuffering (an assertion in
+`RequiredCmp::requiredsSave`) once clk_half is a generated clock, so the flow declares clk_half as
+a clock of its own on the clock mux output, in phase with clk_core, and times the forwarded clocks
+against virtual copies with a fixed latency of 4.8 ns for their register and pad. Sign-off reads
+all three as generated clocks. After the clock tree these stand-ins leave out the divider's
+insertion delay, which the clock tree stage will have to add as a source latency.
+
+## Checks
+
+`ci_checks.tcl` reads `3_3_place_gp.odb` and fails on a macro that is not fixed, lies outside the
+core, off the manufacturing grid or on another macro, on a supply pin without a net, on a macro or
+pad that the grid does not reach, on a name in any mode's constraints that matches nothing, and on
+an unconstrained endpoint or port. Scan inputs (SCD) are left out of the endpoints until the chains
+are stitched, and the count is printed.
+
+`check_floorplan.tcl` reads `3_place.odb`, after scan replacement and placement repair and before
+the clock tree, and fails on any of these:
+
+| check | requirement |
+|---|---|
+| utilization | standard cells and SRAMs over the core area within 56% +-3 |
+| keep-outs | no standard cell within 10 um of an SRAM |
+| pads | every signal and supply pad on its planned edge, in the planned order, with a filler on each side |
+| macro orientation | FIFOs A0 and A2 MX, A1 and A3 R0, B0 and B2 R180, B1 and B3 MY, coefficient memory and feature queue MX, output queue R0 |
+| scan flops | no plain flop is left. Clock gates and lock-up latches are not flops, and no flop is excluded |
+| layers | MAX_ROUTING_LAYER is Metal5 and VDD and VSS run on Metal5, TopMetal1 and TopMetal2 |
+
+The bad inputs are `tests/cases/wrong_layer.mk` (a settings file with TopMetal1 as the top
+signal layer) and `tests/cases/rotated_macro.tcl` (FIFO A1 turned to MX in memory).
