@@ -1,0 +1,183 @@
+Sninara-EVP design review
+=========================
+
+The plan was reviewed against the requirements before design work started.
+Each finding was worked as a concrete case through the plan, and the plan was
+changed wherever a fix is given. The last column names the testbench run
+(``+test=NAME``) or the flow run that shows the case. A second reading of the
+plan added cases C1 to C5, which were settled in the Sninara-EVP interface and
+the plan in the same way.
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The drop target was taken from the drop count at the sort decision.
+       With three events six slots apart at 4 lanes and a 1 MHz drop clock,
+       the second event waits 77 cycles for the engine and lands on the next
+       drop in most phases. A drop delay of 0 gives a target that no edge
+       meets until the counter wraps.
+     - high
+     - The drop count is latched when the window opens and travels with the
+       event. The target is that count plus the drop delay. A decision that
+       is not before its target is aborted and counted as late.
+     - ``review_sort``: three events six slots apart, two events 58 cycles
+       apart, full feature queue, drop delay 0
+   * - R2
+     - The SPI slave's reset was released by spi_sclk edges and spi_cs_n was
+       sampled only on them, so the first transfer after rst_n lost two
+       bits and every later one stayed shifted.
+     - high
+     - The shift register, bit counter and MISO state are cleared
+       asynchronously while spi_cs_n is high or the SPI side is in reset.
+       spi_cs_n has a recovery check against the first spi_sclk edge, with a
+       20 ns minimum lead. The handshake flops are reset by rst_n only.
+     - ``review_spi``: a write one spi_sclk period after rst_n release, a
+       transfer straddling the release, a truncated transfer then a good one
+   * - R3
+     - A port B delay of 511 read a frame from the future. Port B's frame
+       can end a few samples before port A's slot starts, and its word was
+       written at once to the address that delay 511 then reads.
+     - high
+     - A frame is held in a two-entry write buffer per macro and written to
+       the delay line only in a cycle in which no slot reads it. Reads use
+       the newest frame whose four words are written. C2 below tightens
+       this rule.
+     - ``review_delay``: delays 0 and 511 on both ports at swept phase offsets
+       of port B against port A
+   * - R4
+     - The forwarded clock's phase depended on the reset timing. With two
+       free-running dividers on opposite edges, a reset released in the
+       second half of a core period left 4.17 ns of setup against 7.5 ns.
+     - high
+     - The falling-edge register that makes eo_clk and cc_strobe takes the
+       inverse of the divider, so the phase is fixed by structure. The
+       divider is reset by rst_n alone.
+     - ``review_phase``: eo_clk against eo_data and cc_strobe against cc_code
+       after rst_n released in each half of the core period and after the
+       event-pipeline reset released on odd and even cycles
+   * - R5
+     - After a port reset the delay lines held stale or power-up data, so
+       pulses of different cells could be combined for up to 511 frames.
+     - high
+     - The frame count restarts with the receive path. The trigger is
+       disarmed until both ports have committed 512 frames since their last
+       reset or time-out, shown in STATUS. C4 below extends the window
+       discard to port B and to time-outs.
+     - ``resets``: each port reset alone in mid-traffic with delays 0 and 511,
+       rst_n in mid-traffic, first event after re-arm
+   * - R6
+     - A 16-bit signed restored sample clipped the upper half of the
+       straight-binary ADC range.
+     - medium
+     - Samples are unsigned. The delay line stores the restored sample plus
+       1024, saturated to 16 bits, and the pulse lanes work in 17-bit signed.
+     - ``saturation``: full-scale pulse and a pulse below the baseline
+   * - R7
+     - There was no safe moment for coefficient writes at 4 lanes, and single
+       coefficient writes would add 768 stall cycles to a bank load.
+     - medium
+     - A 64-bit staging word. Commits to the active bank or while a swap is
+       pending are refused and counted. A commit takes a free cycle, or
+       stalls the engine for one cycle after 16 cycles of waiting.
+     - ``review_coef``: refused write to the active bank, swap with an event
+       in flight, bank load during traffic with COEF_STALLS checked
+   * - R8
+     - The 0.6 ns skew band could not hold early macro clocks together with
+       the clk_half registers behind the divider.
+     - medium
+     - No planned macro clock advance. The divider is clocked from an early
+       tap of the core tree, and the band is measured over clk_core and
+       clk_half registers and the SRAM clock pins.
+     - the project's clock-tree script after clock tree synthesis and after
+       routing (not yet run)
+   * - R9
+     - The 10 pF board load exceeds every output pad's Liberty capacitance
+       limit at every corner.
+     - medium
+     - 30 mA pads on all 21 outputs. Each output pad's outside pin is listed
+       under ``[[timing.macro_pin]]`` and held to the pad's tables.
+     - sign-off electrical check in every mode and corner (not yet run)
+   * - R10
+     - The cell ceiling in the limits is twice the planned size.
+     - high, not changed
+     - None, because synthesis settings alone move the count by half. The
+       size is held by the trial synthesis, where MAC_LANES is chosen to come
+       nearest 34,000 cells, and by the outline fixed at RTL freeze.
+     - trial synthesis cell count in the runs table
+   * - R11
+     - The clock-tree targets are not goals in the limits, and the sign-off
+       clock figures count registers only.
+     - high, not changed
+     - None in the limits. The project's clock-tree script measures skew over
+       every register and SRAM clock pin, the largest insertion and the hold
+       buffer share.
+     - the project's clock-tree script (not yet written)
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - outcome
+     - covered by
+   * - C1
+     - A drop with no queue entry had no defined charge code, so the
+       amplifier could keep the previous code and deflect the following
+       drops.
+     - high
+     - Every drop gets one code and one cc_strobe pulse. The code is 0 when
+       the drop has no entry, also while the event pipeline alone is in
+       reset.
+     - ``queues`` and ``resets``: a strobe count equal to the drop count and
+       code 0 on empty drops
+   * - C2
+     - The write rule still let port B write a word of frame N+1 over frame
+       N-511 while N was the newest committed frame, because the four words
+       of a frame were written one by one.
+     - high
+     - A frame's four words are held until all are buffered, then written
+       together in one cycle in which no slot reads that delay line, and the
+       frame is committed in that cycle.
+     - ``review_delay``: port B delay 511 at swept phase offsets
+   * - C3
+     - A drop that carries a second cell was charged when that cell never
+       entered the drop queue, either because it matched no mask or because
+       the queue was full.
+     - high
+     - An unsorted or refused event poisons its target drop. Entries for that
+       drop, queued before or after, are aborted at the drop and counted as a
+       coincidence abort.
+     - ``queues``: an unsorted and a refused event sharing a drop with a
+       sorted one
+   * - C4
+     - A port B reset or a port time-out during an open window let the window
+       close normally with stale port B features.
+     - high
+     - A reset or time-out of either port closes and discards an open window,
+       counts it, and disarms the trigger until both ports have committed 512
+       new frames.
+     - ``resets`` and ``adc_errors``: port B reset and port B time-out inside
+       a window
+   * - C5
+     - An rst_n pulse during an SPI transfer restarted decoding part-way
+       through it, which could perform a write that the host never sent.
+     - high
+     - After rst_n is released the SPI shift logic stays in reset until the
+       core, itself out of reset, has seen spi_cs_n high. The rest of an
+       interrupted transfer is ignored.
+     - ``review_spi``: rst_n pulse during the command byte of a read

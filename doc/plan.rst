@@ -1,0 +1,476 @@
+Sninara-EVP plan
+================
+
+Sninara-EVP is the spectral event processor of a flow cytometer sorter. It
+takes 32 detector channels from two source-synchronous ADC ports, restores each
+channel's baseline, delays each channel so that every laser's intercept falls
+into one trigger window, measures each pulse, unmixes the 32 detector features
+into 24 abundances, gates and sorts the event against the drop clock, and sends
+an event record to the host. The chip is built in IHP SG13G2 as one flat level
+(evp_chip): a 120 MHz core of about 34,000 standard cells and 11 SRAM macros in
+an 85-pad ring, bonded into an 88-lead QFN.
+
+What is seen at the pins and in the registers is specified in the Sninara-EVP
+interface. This document gives the structure behind it, the memories and their
+schedules, clocks, resets and modes, the budgets, and the floorplan.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - clock
+     - function
+   * - ADC receiver (one per port)
+     - evp_adc_rx
+     - port clock, clk_core
+     - capture registers, 8-entry Gray-pointer FIFO, framing, frame errors,
+       time-out, overflow count
+   * - baseline (one lane per port)
+     - evp_baseline
+     - clk_core
+     - per-detector baseline and restored sample plus 1024
+   * - delay line (one per port)
+     - evp_delay_line
+     - clk_core
+     - four 512x64 FIFO macros, frame write buffers, delayed slot reads
+   * - pulse lane (two)
+     - evp_pulse_lane
+     - clk_core
+     - height, area and width accumulators, trigger partial sum
+   * - trigger
+     - evp_trigger
+     - clk_core
+     - frame slots, arming, window, timestamp, feature dump
+   * - unmixing engine
+     - evp_unmix, evp_mac_lane
+     - clk_core
+     - feature queue, coefficient memory, MAC_LANES multiply-accumulate lanes
+   * - sort
+     - evp_sort, evp_drop_queue
+     - clk_core
+     - 8 rectangle gates, 4 sort masks, 16-entry drop-delay queue
+   * - event output
+     - evp_event_out
+     - clk_core, clk_half
+     - record assembly, 256x64 output queue, byte serializer
+   * - charge output
+     - evp_charge_out
+     - clk_core, clk_half
+     - cc_code registers and the gated strobe
+   * - registers
+     - evp_spi_regs
+     - clk_spi, clk_core
+     - SPI slave, register file, counters, interrupt
+   * - clocks and resets
+     - evp_clocks, evp_resets
+     - every clock
+     - test clock muxes, divider, forwarded clock, reset synchronizers
+
+evp_front holds the receivers, baselines, delay lines, pulse lanes and trigger.
+evp_core holds all units, and evp_chip adds the pads and the scan-out muxes.
+SRAMs, clock gates, clock muxes, synchronizers and pads stand behind wrapper
+modules (evp_sram_*, evp_clock_gate, evp_clock_mux, evp_sync2,
+evp_reset_sync, evp_pad_*), so that no unit names a kit cell.
+
+Frame slots
+-----------
+
+The commit of a port A frame starts a frame slot. The commit cycle C writes the
+frame's four words into its delay-line macros and latches the newest
+committed frame of both ports, which every read of the slot uses. A port B
+frame that completes in that cycle waits, and port B commits are held while
+the slot reads, so a port B write never meets a slot's read of the same
+address.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - action
+   * - C
+     - port A frame written to its four macros, slot starts, slot count
+       incremented
+   * - C to C+16
+     - port B commits held
+   * - C+1+t
+     - detector t (0 to 15) read in both delay lines, from macro t/4
+   * - C+3+t
+     - pulse lane stage 1: restored sample, width compare, trigger partial
+       sum, accumulator entry read
+   * - C+4+t
+     - pulse lane stage 2: accumulator entry t initialized, accumulated or
+       held
+   * - C+19
+     - trigger decision (window open or close, timestamp, drop number).
+       Earliest next port A commit
+   * - C+20+w
+     - feature word w (0 to 31) to the feature queue after a window's last
+       slot, so feature_last is at C+51
+
+Port A frames arrive every 19.2 core cycles at 100 MHz, so a slot of at least
+19 cycles keeps pace and the two-entry write buffer absorbs the arrival
+jitter. The commit comes 6 to 7 core cycles after the ADC edge of the frame's
+last sample (receiver capture, FIFO pointer synchronizer, baseline), so
+feature_last follows that edge of the window's last frame by 57 to 58 cycles.
+
+The accumulators of a detector are visited once per slot. In a slot outside a
+window each entry is loaded from its sample, so that when the slot's trigger
+decision opens a window the entries already hold its first slot. Inside the
+window they accumulate, and after the close they hold while the features are
+dumped. The trigger re-arms two slots after the close.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - contents
+     - access
+   * - delay line A0 to A3, B0 to B3
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - macro k of a port holds detectors 4k to 4k+3 of that port, detector
+       4k+j in bits 16j+15:16j, at address frame count modulo 512
+     - per frame slot 16 reads (macro k in slot cycles 4k to 4k+3) and one
+       write cycle in which all four words of a frame are written together
+   * - feature queue
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 16 event slots of 32 feature words
+     - port A writes one word per cycle at a window close, port B is read by
+       the engine, one word per MAC cycle
+   * - coefficient memory
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - bank 0 at words 0 to 191, bank 1 at 256 to 447, word 32g+j holding
+       C[4g+i][j] in bits 16i+15:16i
+     - one read per engine cycle at 4 lanes (every other cycle at 2 lanes),
+       host commits in free cycles or after a bounded wait
+   * - output queue
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - circular buffer of 7-word records (36 records)
+     - 7 writes per record, one read per 16 core cycles by the serializer
+
+Every SRAM output goes straight into a register. A_DLY and B_DLY are tied
+to 1 and the BIST ports are tied off.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - contents
+   * - clk_core
+     - pad clk_core
+     - 8.333 ns (40 ns in test modes)
+     - the core
+   * - clk_adc_a, clk_adc_b
+     - pads adc_a_clk, adc_b_clk
+     - 10 ns
+     - capture registers and FIFO write side of each port
+   * - clk_spi
+     - pad spi_sclk
+     - 40 ns
+     - SPI shift register and MISO
+   * - clk_half
+     - divider on clk_core, through the test mux
+     - 16.667 ns
+     - output registers of the event and charge outputs
+   * - clk_eo, clk_cc
+     - ports eo_clk and cc_strobe
+     - 16.667 ns
+     - forwarded clocks
+
+The divider register toggles on the rising edge of clk_core and is reset by
+rst_n alone. The forwarded clock comes from a register on the falling edge of
+clk_core whose input is the inverse of the divider, so eo_clk rises 1.5 core
+periods (12.5 ns) after the data that it clocks is launched on clk_half,
+whatever the reset timing. cc_strobe comes from a second falling-edge register
+whose input is the same inverse ANDed with a strobe enable launched with
+cc_code, so it is a copy of that clock gated to one pulse per drop. Against
+the receiver's 7.5 ns setup this leaves 5.0 ns, and against its 2.0 ns hold it
+leaves 2.17 ns (data changes 4.17 ns after the clock edge), before the
+difference between the data and clock paths through pads of the same type.
+
+Crossings: each ADC port enters clk_core through a Gray-pointer FIFO, SPI
+requests enter clk_core and read data returns through toggle handshakes with
+held data, drop_clk passes a two-stage synchronizer, and rst_n has one reset
+synchronizer per domain. clk_half is derived from clk_core with a fixed phase
+and needs no synchronizer.
+
+Resets
+------
+
+rst_n resets every domain. Its assertion is asynchronous and each domain
+leaves reset on its own clock through a two-stage synchronizer, except the SPI
+shift logic, which is cleared while spi_cs_n is high. After rst_n rises the
+SPI side stays in reset until the core has seen spi_cs_n high, so a transfer
+that was in progress when rst_n fell is ignored to its end. Three CONTROL bits
+reset parts of the core synchronously. While a part is in reset its port
+accepts nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - parts held
+     - effect on the rest of the chip
+   * - rst_n
+     - everything
+     - none, the chip is idle
+   * - CONTROL.rx_a_reset
+     - core side of receiver A, baseline A, delay line A write side and frame
+       count
+     - the trigger is disarmed, an open window is discarded and counted,
+       slots stop because port A commits no frames, and the trigger stays
+       disarmed until both ports have committed 512 frames
+   * - CONTROL.rx_b_reset
+     - the same for port B
+     - the trigger is disarmed and an open window is discarded and counted.
+       Slots continue on port A, and port B's delay line serves stale data
+       that no event uses
+   * - CONTROL.pipe_reset
+     - trigger window, pulse accumulators, feature queue, unmixing engine
+       (coefficients and bank state kept), drop queue, output queue,
+       serializer, sequence number
+     - registers, counters, receivers and delay lines keep running. Every
+       drop still gets a strobe with code 0
+
+The ADC clock domains hold only the capture registers and the FIFO write side.
+A CONTROL reset of a port acts on the core side, which discards samples and
+resynchronizes at the next frame strobe.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - test_mode
+     - scan_en
+     - clocks
+   * - func
+     - 0
+     - 0
+     - all seven at their periods
+   * - shift
+     - 1
+     - 1
+     - clk_core at 40 ns clocks every register
+   * - capture
+     - 1
+     - 0
+     - clk_core at 40 ns clocks every register
+
+In test mode the ADC, SPI and half-rate clocks are muxed to clk_core, the
+reset synchronizers are bypassed, and the clock gates are opened through their
+test enable while scan_en is high. Four chains enter on adc_a_data[0],
+adc_a_data[1], adc_b_data[0] and adc_b_data[1] and leave on eo_data[0] to
+eo_data[3] through the scan-out muxes in evp_chip.
+
+Timing budgets
+--------------
+
+The SRAMs set the hardest core paths. At the slow corner the clock-to-output
+time is 6.56 ns for the 512x64, 6.70 ns for the two-port 512x32 and 5.29 ns
+for the 256x64. With 5% derate and 0.25 ns uncertainty in 8.333 ns, the read
+path of a 512x64 keeps 8.333 - 0.25 - 1.05 x 6.56 = 1.19 ns for wire and the
+capture register's setup (1.05 ns for the two-port macro), so every read data
+bit is registered next to its pin. The multipliers take two pipeline stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - budget
+     - margin
+   * - ADC inputs
+     - valid 4.5 ns after the port clock edge, held 1.0 ns
+     - 5.5 ns of the 10 ns period, less the capture register's setup and the
+       skew between the data and clock pads, since both pass input pads of
+       one type
+   * - eo_data, eo_valid, cc_code
+     - 7.5 ns setup and 2.0 ns hold at the receiver
+     - 5.0 ns and 2.17 ns by the forwarded clock's phase
+   * - spi_mosi, spi_cs_n
+     - valid 16 ns after the rising spi_sclk edge
+     - 24 ns of the 40 ns period
+   * - spi_miso
+     - settled 18 ns after the rising edge
+     - 22 ns for clock pad, register and output pad (about 4.1 ns into
+       10 pF)
+
+Sort latency
+------------
+
+The requirement allows 108 core cycles plus one event's unmixing time from
+window close to the sort decision. The interface states a stricter figure at
+the ports, from the ADC clock edge that delivers the window's last sample of
+port A to the first byte of the record, which the testbench measures. It is
+shared out as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - budget (core cycles)
+   * - ADC edge to feature_last (receiver, baseline, slot, dump)
+     - 60
+   * - feature_last to result
+     - 768 / MAC_LANES + 20
+   * - result to sort decision and record
+     - 4
+   * - record to first byte on eo_data
+     - 10
+   * - total at 2 lanes, as built
+     - 478 of 492
+   * - total at 4 lanes
+     - 286 of 300
+
+Floorplan
+---------
+
+The die is square and the core is sized from the synthesized netlist. The
+synthesis stage adds the area of every standard cell, with each flop counted
+at the size of its scan twin, each load of a tie cell counted as a tie cell of
+its own, and the buffers that ABC inserts left out because the floorplan stage
+removes them. The SRAMs are added and the sum is divided by the target
+utilization of 56%. The side is rounded up to the site width. The trial
+netlist at MAC_LANES = 2 gives these figures (flow run of the trial netlist,
+recorded in the runs table).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - standard cells, ABC buffers left out
+     - 63,347 cells, 0.969 mm2
+   * - scan replacement
+     - 0.147 mm2
+   * - SRAMs (nine 784.48 x 191.34 um, one 685.49 x 219.77 um, one
+       784.48 x 118.78 um)
+     - 1.595 mm2
+   * - core at 56%
+     - 4.84 mm2, 2200.32 um square
+   * - ring margin per side
+     - 362.88 um
+   * - die
+     - 2926.08 um square
+
+The ring margin holds the 70 um seal ring offset, the 70 um bond pad, the
+180 um pad and 42.88 um for the core power ring (two 8 um rails, 3 um apart,
+4.5 um from the core) and the escape of the pad signals. It is 12 times
+30.24 um, the least common multiple of the site width (0.48 um) and the row
+height (3.78 um), so that the core origin lies on both grids and the routing
+tracks (0.48 um in x and 0.42 um in y on Metal1 to Metal5) land on the cells'
+pins. Each edge holds 21 or 22 pads of 80 um between the corners, spread
+evenly with at least 25 um of IO filler between every two, so no supply pad
+abuts another. The core, not the pad ring, sets the die: a 22-pad edge needs
+1.76 mm of pads against the 2.2 mm core side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pads, in order (west and east from south to north, north and south
+       from west to east)
+   * - west
+     - adc_a_data[0] to [7], VDD, adc_a_clk, VSS, adc_a_frame, IOVDD,
+       adc_a_data[8] to [15]
+   * - east
+     - adc_b_data[0] to [7], VDD, adc_b_clk, VSS, adc_b_frame, IOVSS,
+       adc_b_data[8] to [15]
+   * - north
+     - IOVSS, spi_sclk, spi_cs_n, spi_mosi, spi_miso, irq, VDD, VSS,
+       eo_data[0] to [3], IOVDD, eo_clk, IOVSS, eo_valid, eo_data[4] to [7],
+       VDD, VSS
+   * - south
+     - scan_en, test_mode, IOVDD, cc_code[0] to [3], VDD, rst_n, VSS,
+       clk_core, VDD, drop_clk, VSS, cc_code[4] to [7], cc_strobe, IOVSS,
+       IOVDD
+
+Each port's clock pad sits in the middle of its data pads, so the capture
+registers and their local tree are short. The clk_core pad is in the middle
+of the south edge, where the clock trunk starts.
+
+Every SRAM has its signal pins on one long edge, which faces the logic that
+uses it. The west stack starts 40 um from the core edge, a strip that carries
+the ADC pad nets. FIFO A0 (MX, pins north) and A1 (R0, pins south) face a
+90 um channel, a 120 um gap level with the adc_a_clk pad holds the ADC
+receiver and baseline lane A, and A2 (MX) and A3 (R0) face a second channel.
+The east stack is the mirror image for port B (R180 and MY). The coefficient
+memory and the feature queue (both MX, pins north) sit on the south edge of
+the core, 100 um apart on either side of the clk_core pad, and the output
+queue (R0, pins south) sits on the north edge under the event output pads.
+Every position is derived from the core outline and the pads' places and
+rounded up to the row grid, so channels and gaps come out up to one row
+(3.78 um) wider than planned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - size
+     - value
+     - derivation
+   * - FIFO channel
+     - 90 um
+     - two macros' read registers and write buffers (about 2 x 192 scan flops
+       of 63.5 um2) with their ties and muxes, about 30,000 um2 along 784 um at
+       60%, give 64 um of rows, plus a 10 um keep-out on each pin edge
+   * - front-end gap
+     - 120 um
+     - receiver and baseline lane of one port, about 45,000 um2 along 784 um
+       at 60%, give 96 um of rows, plus two keep-outs
+   * - clock gap
+     - 100 um
+     - room for the clock trunk and the rst_n and drop_clk nets between the
+       two south macros
+   * - keep-out
+     - 10 um
+     - a hard placement blockage around every macro, for pin access on Metal2
+   * - centre strip
+     - about 550 um
+     - the core width less two stacks and two edge strips, for the pulse
+       lanes, trigger, registers and unmixing logic
+
+Power grid
+----------
+
+A core ring on TopMetal1 and TopMetal2 is joined to the VDD and VSS pads.
+TopMetal1 and TopMetal2 straps (2.2 um wide at a 75.6 um pitch) cross the
+core, Metal1 rails run along the rows, and a macro grid of Metal5 straps
+(2.2 um at 20 um) over every SRAM crosses the macro's Metal4 supply pins
+(VDD!, VDDARRAY! and VSS!) and meets the TopMetal1 straps. Signals route on
+Metal2 to Metal5.
+
+Clock tree
+----------
+
+The clock enters at the south centre and runs a trunk to the core's centre,
+then an H-tree to the four quadrants and the 11 macro clock pins, balanced
+with the flops without a planned macro advance. The clk_half divider is
+clocked from an early tap of the core tree, so that the registers behind it
+land in the same band of arrival times. The targets are a skew within 0.6 ns
+over every register of clk_core and clk_half and every SRAM clock pin, an
+insertion of at most 3.5 ns from the pad, and hold buffers under 10% of the
+cell area. The sign-off command's clock figures count registers only, so the
+project measures these three with its own script once the tree is built. The
+ADC capture registers have a short local tree from their clock pad, and the
+SPI shift register one from spi_sclk.
+
+Sign-off level
+--------------
+
+The chip is signed off as one flat level, so the sign-off timing is already
+flat and no separate flat timing run is needed. The limits that the sign-off
+configuration includes are the specification's.

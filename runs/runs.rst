@@ -1,0 +1,56 @@
+Runs
+====
+
+One row per flow run that decided something. Slack figures are at the slow
+corner with the functional mode's sign-off constraints. Overflow and DRC
+count are empty until a run reaches global and detailed routing. Area is the
+design area that OpenROAD reports (standard cells and SRAMs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - trial synthesis, MAC_LANES 4
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 1,056,001 cells
+     - Trial synthesis and the choice of MAC_LANES
+   * - trial synthesis, MAC_LANES 2
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 969,173 cells
+     - Trial synthesis and the choice of MAC_LANES
+   * - first placement, early RTL
+     - detailed placement
+     - -10.18
+     - -2265
+     - -0.73
+     -
+     -
+     - 2,892,397
+     - Trial netlist through placement
+   * - trial netlist, MAC_LANES 2
+     - detailed placement
+     - -0.17 registers, -1.47 forwarded outputs
+     - -17.4
+     - -0.73
+     -
+     -
+     - 2,792,657
+     - Trial netlist through placement

@@ -1,0 +1,88 @@
+# Sninara-EVP
+
+Sninara-EVP is the spectral event processor of a flow cytometer sorter. It
+takes 32 detector channels from two 100 MHz source-synchronous ADC ports,
+restores each channel's baseline, lines up every laser's intercept in one
+trigger window, measures each pulse, unmixes the 32 features into 24
+abundances, gates and sorts the event against the drop clock, and sends an
+event record to the host. The chip is built flat in IHP SG13G2: a 120 MHz core
+with 11 SRAM macros in an 85-pad ring.
+
+![placed trial netlist](runs/placed_layout.png)
+
+The picture shows the placed trial netlist (2926 um die). The SRAMs are
+blue: the two delay-line stacks west and east, the coefficient memory and
+the feature queue on the south edge, the output queue on the north edge.
+Standard cells are coloured by unit: port A orange, port B yellow, pulse
+lanes and trigger green, unmixing engine red, sort and charge output purple,
+event output and registers teal. Grey cells are logic that synthesis left
+without a unit name.
+
+The design is **not signed off**. It has reached a placed database. Clock
+tree, routing, GDS and the full sign-off run are still to come.
+
+## Targets and results
+
+| target | specification | result | run |
+|---|---|---|---|
+| core clock, slow corner, placed, registers | 8.333 ns, slack at least -0.42 ns (5%) | -0.17 ns | trial netlist through placement |
+| forwarded outputs eo_data, cc_code, placed | slack not negative after the tree | -1.47 ns with ideal clocks, open until the tree | trial netlist through placement |
+| hold, placed | not negative after repair | -0.73 ns before hold repair (SRAM write data) | trial netlist through placement |
+| MAC_LANES | 2 to 4, nearest 34,000 cells | 2 | trial synthesis |
+| cell count | about 34,000 | 53,150 logic cells (61,272 at 4 lanes) | trial synthesis |
+| utilization | 56%, square die | 57.7% placed, core 2200 um, die 2926 um | trial netlist through placement |
+| constraints | every mode and corner | early sign-off PARTIAL, lock, sdc, constrained and exceptions pass | trial netlist through placement |
+| sustained rate | one event per 768 / MAC_LANES cycles | see testbench results | testbench workload |
+| sort latency | 108 + 768 / MAC_LANES cycles | see testbench results | testbench latency run |
+| clock tree skew, insertion, hold buffers | 0.6 ns, 3.5 ns, 10% | not yet built | |
+| static IR drop | 3% per rail | not yet run | |
+| DRC, LVS, seal ring, fill | clean, no waiver | not yet run | |
+
+The records in runs/ give the figures and the reports they come from.
+
+## Status
+
+Closed: the interface specification, the plan and its review table, the full
+RTL of every unit with all 11 SRAMs, the trial synthesis and the MAC_LANES
+choice, constraints for the func, shift and capture modes, the flow through
+placement with the floorplan and scan checks, and the early sign-off on the
+placed database.
+
+Open:
+
+- the cell count is 56% above the planned 34,000, so the core and die are
+  larger than the plan's estimate (2.93 mm against 2.8 mm)
+- the forwarded outputs can only be judged after clock tree synthesis
+- scan chains are replaced but not stitched
+- clock tree, routing, GDS, the project's own clock-tree, IR and scan
+  scripts, and the full sign-off run
+
+## Using the repository
+
+The project needs these tools, installed outside it: the `signoff` command
+(the project's sign-off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`),
+Yosys with its built-in slang front end, Verilator 5, KLayout with its Python
+module (`$PYTHON_EXE`, for the layout picture), and the IHP SG13G2 kit at
+`$PDK_ROOT/ihp-sg13g2`. The build folder `build/` may be a link to a folder
+on a larger disk.
+
+The test command, which CI runs through `.ci/run`, is
+
+    make ci
+
+It runs `signoff run signoff/evp_chip.toml --only lock,design,bench`, the
+flow through global placement with its checks in every mode, placement, the
+early sign-off on the placed database, and the floorplan and scan check with
+its two bad inputs. Single stages are `make synth`, `make floorplan`,
+`make place`, `make report-timing` and `make picture`.
+
+| folder | contents |
+|---|---|
+| rtl/ | SystemVerilog, one module per file, top evp_chip |
+| tb/, model/ | self-checking testbench and reference model |
+| constraints/ | SDC for the modes func, shift and capture, and the flow's own |
+| flow/ | Tcl for each stage, settings in config.mk |
+| signoff/ | sign-off configuration and the specification's limits |
+| doc/ | interface, plan, design review |
+| runs/ | runs table, run records, layout picture |
+| tests/cases/ | bad inputs for the project's own checks |
