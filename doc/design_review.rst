@@ -30,8 +30,8 @@ Findings on the plan
      - The drop count is latched when the window opens and travels with the
        event. The target is that count plus the drop delay. A decision that
        is not before its target is aborted and counted as late.
-     - ``review_sort``: three events six slots apart, two events 58 cycles
-       apart, full feature queue, drop delay 0
+     - ``review_sort``: three events six slots apart, two windows 58 cycles
+       apart, drop delay 0. ``queues``: full feature queue
    * - R2
      - The SPI slave's reset was released by spi_sclk edges and spi_cs_n was
        sampled only on them, so the first transfer after rst_n lost two
@@ -41,8 +41,8 @@ Findings on the plan
        asynchronously while spi_cs_n is high or the SPI side is in reset.
        spi_cs_n has a recovery check against the first spi_sclk edge, with a
        20 ns minimum lead. The handshake flops are reset by rst_n only.
-     - ``review_spi``: a write one spi_sclk period after rst_n release, a
-       transfer straddling the release, a truncated transfer then a good one
+     - ``review_spi``: a transfer straddling the rst_n release, a write one
+       spi_sclk period after it, truncated transfers then a good one
    * - R3
      - A port B delay of 511 read a frame from the future. Port B's frame
        can end a few samples before port A's slot starts, and its word was
@@ -52,8 +52,8 @@ Findings on the plan
        the delay line only in a cycle in which no slot reads it. Reads use
        the newest frame whose four words are written. C2 below tightens
        this rule.
-     - ``review_delay``: delays 0 and 511 on both ports at swept phase offsets
-       of port B against port A
+     - ``resets``: delays 0 and 511 on both ports while port B's frames are
+       stepped 14.1 ns against port A's slots before each event
    * - R4
      - The forwarded clock's phase depended on the reset timing. With two
        free-running dividers on opposite edges, a reset released in the
@@ -62,9 +62,10 @@ Findings on the plan
      - The falling-edge register that makes eo_clk and cc_strobe takes the
        inverse of the divider, so the phase is fixed by structure. The
        divider is reset by rst_n alone.
-     - ``review_phase``: eo_clk against eo_data and cc_strobe against cc_code
-       after rst_n released in each half of the core period and after the
-       event-pipeline reset released on odd and even cycles
+     - every run checks eo_data against eo_clk and cc_code against cc_strobe.
+       ``latency`` releases rst_n in the second half of the core period and
+       the other runs in the first, and ``review_spi`` releases the
+       event-pipeline reset on two cycles of different parity
    * - R5
      - After a port reset the delay lines held stale or power-up data, so
        pulses of different cells could be combined for up to 511 frames.
@@ -73,15 +74,15 @@ Findings on the plan
        disarmed until both ports have committed 512 frames since their last
        reset or time-out, shown in STATUS. C4 below extends the window
        discard to port B and to time-outs.
-     - ``resets``: each port reset alone in mid-traffic with delays 0 and 511,
-       rst_n in mid-traffic, first event after re-arm
+     - ``resets``: each port reset alone in mid-traffic with an open window,
+       rst_n in mid-traffic, the first event after re-arm
    * - R6
      - A 16-bit signed restored sample clipped the upper half of the
        straight-binary ADC range.
      - medium
      - Samples are unsigned. The delay line stores the restored sample plus
        1024, saturated to 16 bits, and the pulse lanes work in 17-bit signed.
-     - ``saturation``: full-scale pulse and a pulse below the baseline
+     - ``latency``: full-scale pulses and pulses below the baseline
    * - R7
      - There was no safe moment for coefficient writes at 4 lanes, and single
        coefficient writes would add 768 stall cycles to a bank load.
@@ -89,8 +90,9 @@ Findings on the plan
      - A 64-bit staging word. Commits to the active bank or while a swap is
        pending are refused and counted. A commit takes a free cycle, or
        stalls the engine for one cycle after 16 cycles of waiting.
-     - ``review_coef``: refused write to the active bank, swap with an event
-       in flight, bank load during traffic with COEF_STALLS checked
+     - ``review_sort``: refused commits to the active bank and outside both
+       banks, a swap with an event in flight, a bank load during traffic with
+       COEF_STALLS checked
    * - R8
      - The 0.6 ns skew band could not hold early macro clocks together with
        the clk_half registers behind the divider.
@@ -143,8 +145,9 @@ Second reading
      - Every drop gets one code and one cc_strobe pulse. The code is 0 when
        the drop has no entry, also while the event pipeline alone is in
        reset.
-     - ``queues`` and ``resets``: a strobe count equal to the drop count and
-       code 0 on empty drops
+     - every run expects one cc_strobe within 25 core cycles of each drop
+       edge with the model's code, 0 for an empty drop, also during
+       ``review_spi``'s event-pipeline resets
    * - C2
      - The write rule still let port B write a word of frame N+1 over frame
        N-511 while N was the newest committed frame, because the four words
@@ -153,7 +156,8 @@ Second reading
      - A frame's four words are held until all are buffered, then written
        together in one cycle in which no slot reads that delay line, and the
        frame is committed in that cycle.
-     - ``review_delay``: port B delay 511 at swept phase offsets
+     - ``resets``: port B delay 511 with port B's frames stepped across port
+       A's slots
    * - C3
      - A drop that carries a second cell was charged when that cell never
        entered the drop queue, either because it matched no mask or because
@@ -162,8 +166,8 @@ Second reading
      - An unsorted or refused event poisons its target drop. Entries for that
        drop, queued before or after, are aborted at the drop and counted as a
        coincidence abort.
-     - ``queues``: an unsorted and a refused event sharing a drop with a
-       sorted one
+     - ``queues``: unsorted before and after a sorted event on one drop, and a
+       decision refused by the full drop queue on the drop of a queued pair
    * - C4
      - A port B reset or a port time-out during an open window let the window
        close normally with stale port B features.
@@ -171,8 +175,9 @@ Second reading
      - A reset or time-out of either port closes and discards an open window,
        counts it, and disarms the trigger until both ports have committed 512
        new frames.
-     - ``resets`` and ``adc_errors``: port B reset and port B time-out inside
-       a window
+     - ``resets``: port B reset inside an open window and the first event
+       after re-arm. A time-out inside a window is not yet tested at the chip
+       level
    * - C5
      - An rst_n pulse during an SPI transfer restarted decoding part-way
        through it, which could perform a write that the host never sent.
@@ -180,4 +185,4 @@ Second reading
      - After rst_n is released the SPI shift logic stays in reset until the
        core, itself out of reset, has seen spi_cs_n high. The rest of an
        interrupted transfer is ignored.
-     - ``review_spi``: rst_n pulse during the command byte of a read
+     - ``review_spi``: rst_n pulse during a transfer, whose rest is ignored

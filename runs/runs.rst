@@ -36,6 +36,15 @@ design area that OpenROAD reports (standard cells and SRAMs).
      -
      - 969,173 cells
      - Trial synthesis and the choice of MAC_LANES
+   * - testbench, RTL, MAC_LANES 2
+     - RTL simulation
+     -
+     -
+     -
+     -
+     -
+     -
+     - Testbench on the RTL
    * - first placement, early RTL
      - detailed placement
      - -10.18
