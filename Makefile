@@ -17,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 CHECK = RESULTS_DIR=$(RESULTS) LOG_DIR=$(LOGS) $(OPENROAD) -no_init -no_splash -exit
 
-.PHONY: ci bench early synth floorplan place cts route final gds ci-flow report-timing check-floorplan check-floorplan-bad clean-flow
+.PHONY: ci bench early picture pad-list synth floorplan place cts route final gds ci-flow report-timing check-floorplan check-floorplan-bad clean-flow
 
 # the test command that CI runs
 SIGNOFF_CONFIG = signoff/evp_chip.toml
@@ -25,7 +25,7 @@ SIGNOFF_CONFIG = signoff/evp_chip.toml
 ci: bench ci-flow early check-floorplan check-floorplan-bad
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb
@@ -35,6 +35,11 @@ picture: place
 	PICTURE_DB=$(RESULTS)/3_place.odb PICTURE_DUMP=$(RESULTS)/3_place.boxes \
 	  $(OPENROAD) -no_init -no_splash -exit flow/layout_dump.tcl
 	$(PYTHON_EXE) flow/layout_picture.py $(RESULTS)/3_place.boxes runs/placed_layout.png
+
+# pad list and bonding table from the placed database
+pad-list: place
+	PAD_LIST_DB=$(RESULTS)/3_place.odb PAD_LIST_OUT=doc/pads.rst \
+	  $(OPENROAD) -no_init -no_splash -exit flow/pad_list.tcl
 
 synth:
 	$(ORFS) synth

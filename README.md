@@ -71,7 +71,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run signoff/evp_chip.toml --only lock,design,bench`, the
+It runs `signoff run signoff/evp_chip.toml --only lock,design,bench,mutants`, the
 flow through global placement with its checks in every mode, placement, the
 early sign-off on the placed database, and the floorplan and scan check with
 its two bad inputs. Single stages are `make synth`, `make floorplan`,
