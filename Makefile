@@ -86,6 +86,7 @@ check-floorplan: place
 check-floorplan-bad:
 	@$(call expect_failure,CHECK_SETTINGS=tests/cases/wrong_layer.mk,FAIL signal layers)
 	@$(call expect_failure,CHECK_PREPARE=tests/cases/rotated_macro.tcl,FAIL macro orientation)
+	@$(call expect_failure,CHECK_PREPARE=tests/cases/scan_out_on_wrong_pad.tcl,FAIL scan chain ends)
 
 expect_failure = if env $(1) $(CHECK) flow/check_floorplan.tcl > $(LOGS)/check_bad.log 2>&1; then \
 	  echo "check-floorplan passed the bad input $(1)"; exit 1; \

@@ -152,6 +152,65 @@ foreach cell $cells {
 verdict "scan flops" [expr {$scan > 0 && ![llength $plain]}] \
   "$scan scan flops, $gates clock gates, [llength $plain] plain flops [lrange $plain 0 2]"
 
+# planned scan chain ends
+# The chains are stitched after placement. Until then the check holds the
+# ends that the plan fixes: four heads on ADC data pads and four scan-out muxes
+# on eo_data[0] to eo_data[3], selected by test_mode.
+source flow/pad_order.tcl
+set heads {adc_a_data[0] adc_a_data[1] adc_b_data[0] adc_b_data[1]}
+set missing {}
+foreach port $heads {
+  set pad [find_pad $block $port]
+  if {[[$pad findITerm p2c] getNet] eq "NULL"} {
+    lappend missing $port
+  }
+}
+set test_mode_pad [find_pad $block test_mode]
+
+# the net's source, through any buffers that placement added
+proc source_instance {net} {
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match sg13g2_buf* [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return NULL
+}
+
+for {set k 0} {$k < 4} {incr k} {
+  set mux [$block findInst "gen_scan_mux\\\[$k\\\].u_scan_mux.u_cell"]
+  set ok 0
+  if {$mux ne "NULL"} {
+    set out_net [[$mux findITerm X] getNet]
+    set pad [find_pad $block "eo_data\[$k\]"]
+    set ok [expr {$out_net ne "NULL" && $out_net eq [[$pad findITerm c2p] getNet] &&
+                  [source_instance [[$mux findITerm S] getNet]] eq $test_mode_pad}]
+  }
+  if {!$ok} {
+    lappend missing "scan_out$k"
+  }
+}
+verdict "scan chain ends" [expr {![llength $missing]}] "heads on $heads, outputs on eo_data\[3:0\], missing: $missing"
+
+set scan_enable_net [[[find_pad $block scan_en] findITerm p2c] getNet]
+set loose 0
+foreach cell $cells {
+  if {[string match sg13g2_sdf* [[$cell getMaster] getName]]} {
+    set net [[$cell findITerm SCE] getNet]
+    if {$net eq "NULL"} {
+      incr loose
+    }
+  }
+}
+verdict "scan enables" [expr {$loose == 0}] "$loose scan flops with an open SCE"
+
 # routing and supply layers
 set top_layer [dict get $settings MAX_ROUTING_LAYER]
 verdict "signal layers" [expr {$top_layer eq "Metal5"}] "MAX_ROUTING_LAYER = $top_layer"

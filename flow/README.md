@@ -76,7 +76,10 @@ the clock tree, and fails on any of these:
 | pads | every signal and supply pad on its planned edge, in the planned order, with a filler on each side |
 | macro orientation | FIFOs A0 and A2 MX, A1 and A3 R0, B0 and B2 R180, B1 and B3 MY, coefficient memory and feature queue MX, output queue R0 |
 | scan flops | no plain flop is left. Clock gates and lock-up latches are not flops, and no flop is excluded |
+| scan chain ends | the four chain heads' pads (adc_a_data[0], adc_a_data[1], adc_b_data[0], adc_b_data[1]) drive the core, and the scan-out mux of chain k drives the eo_data[k] pad and is selected by test_mode |
+| scan enables | every scan flop's SCE is connected |
 | layers | MAX_ROUTING_LAYER is Metal5 and VDD and VSS run on Metal5, TopMetal1 and TopMetal2 |
 
 The bad inputs are `tests/cases/wrong_layer.mk` (a settings file with TopMetal1 as the top
-signal layer) and `tests/cases/rotated_macro.tcl` (FIFO A1 turned to MX in memory).
+signal layer), `tests/cases/rotated_macro.tcl` (FIFO A1 turned to MX in memory) and
+`tests/cases/scan_out_on_wrong_pad.tcl` (chain 2's scan-out mux moved onto the eo_data[3] pad).
