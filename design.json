@@ -80,7 +80,9 @@
       "+test=review_sort",
       "+test=review_spi",
       "+test=resets",
-      "+test=queues"
+      "+test=queues",
+      "+test=channels",
+      "+test=rearm"
     ]
   },
   "spec": "doc/interface.rst",

@@ -27,8 +27,8 @@ Units
    * - ADC receiver (one per port)
      - evp_adc_rx
      - port clock, clk_core
-     - capture registers, 8-entry Gray-pointer FIFO, framing, frame errors,
-       time-out, overflow count
+     - 8-entry Gray-pointer FIFO whose words capture the pads, framing,
+       frame errors, time-out, overflow count
    * - baseline (one lane per port)
      - evp_baseline
      - clk_core
@@ -175,7 +175,7 @@ Clocks
    * - clk_adc_a, clk_adc_b
      - pads adc_a_clk, adc_b_clk
      - 10 ns
-     - capture registers and FIFO write side of each port
+     - FIFO write side of each port, which captures the pads
    * - clk_spi
      - pad spi_sclk
      - 40 ns
@@ -244,7 +244,8 @@ accepts nothing.
      - registers, counters, receivers and delay lines keep running. Every
        drop still gets a strobe with code 0
 
-The ADC clock domains hold only the capture registers and the FIFO write side.
+The ADC clock domains hold only the FIFO write side, whose words capture the
+pads.
 A CONTROL reset of a port acts on the core side, which discards samples and
 resynchronizes at the next frame strobe.
 
@@ -295,7 +296,7 @@ bit is registered next to its pin. The multipliers take two pipeline stages.
      - margin
    * - ADC inputs
      - valid 4.5 ns after the port clock edge, held 1.0 ns
-     - 5.5 ns of the 10 ns period, less the capture register's setup and the
+     - 5.5 ns of the 10 ns period, less the FIFO word register's setup and the
        skew between the data and clock pads, since both pass input pads of
        one type
    * - eo_data, eo_valid, cc_code
@@ -399,8 +400,8 @@ abuts another. The core, not the pad ring, sets the die: a 22-pad edge needs
        clk_core, VDD, drop_clk, VSS, cc_code[4] to [7], cc_strobe, IOVSS,
        IOVDD
 
-Each port's clock pad sits in the middle of its data pads, so the capture
-registers and their local tree are short. The clk_core pad is in the middle
+Each port's clock pad sits in the middle of its data pads, so the FIFO word
+registers that capture the pads and their local tree are short. The clk_core pad is in the middle
 of the south edge, where the clock trunk starts.
 
 Every SRAM has its signal pins on one long edge, which faces the logic that
@@ -465,7 +466,7 @@ over every register of clk_core and clk_half and every SRAM clock pin, an
 insertion of at most 3.5 ns from the pad, and hold buffers under 10% of the
 cell area. The sign-off command's clock figures count registers only, so the
 project measures these three with its own script once the tree is built. The
-ADC capture registers have a short local tree from their clock pad, and the
+ADC FIFO word registers have a short local tree from their clock pad, and the
 SPI shift register one from spi_sclk.
 
 Sign-off level

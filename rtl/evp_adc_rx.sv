@@ -15,8 +15,6 @@ module evp_adc_rx (
   output logic        overflow
 );
 
-  logic        capture_frame;
-  logic [15:0] capture_data;
   logic [16:0] fifo_word [8];
   logic [3:0]  write_binary;
   logic [3:0]  write_gray;
@@ -37,18 +35,15 @@ module evp_adc_rx (
   logic        overflow_sync;
   logic        overflow_seen;
 
-  // pad capture
-  always_ff @(posedge adc_clk) begin
-    capture_frame <= adc_frame;
-    capture_data  <= adc_data;
-  end
-
   // fifo write side
+  // The FIFO words capture the pads directly. A separate capture stage would
+  // hold a frame's last sample until the next ADC clock edge, so a frame that
+  // ends just before the clock stops would be committed after the time-out.
   assign fifo_full  = write_gray == {~read_gray_sync[3:2], read_gray_sync[1:0]};
   assign write_next = write_binary + 4'd1;
 
   always_ff @(posedge adc_clk) begin
-    if (!fifo_full) fifo_word[write_binary[2:0]] <= {capture_frame, capture_data};
+    if (!fifo_full) fifo_word[write_binary[2:0]] <= {adc_frame, adc_data};
   end
 
   always_ff @(posedge adc_clk or negedge adc_rst_n) begin

@@ -2,16 +2,20 @@ Testbench on the RTL
 ====================
 
 The testbench was run by the sign-off command
-(``signoff run signoff/evp_chip.toml --only lock,design,bench``) on the RTL
-with MAC_LANES = 2. Its six runs passed in 26 s together, under the 40 s that
-the gate-level and mutant runs allow for.
+(``signoff run signoff/evp_chip.toml --only lock,design,bench,mutants``) on
+the RTL with MAC_LANES = 2. Its eight runs (workload, latency, review_sort,
+review_spi, resets, queues, channels, rearm) passed. Verilator reports 21 s of
+run time for the eight together, under the 40 s limit. The first version of
+the bench had six runs; the channels and rearm runs came from the mutant
+survivors below.
 
 ::
 
    PASS  lock         2 of 2 items passed, 0 s
-   PASS  design       14 of 14 items passed, 1 s
-   PASS  bench        12 of 12 items passed, 26 s
-   figures: bench_mac_lanes=2 bench_event_interval=384 bench_sort_latency=457
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        14 of 14 items passed, 38 s
+   PASS  mutants      2 of 2 items passed, 240 s
+   figures: bench_mac_lanes=2 bench_event_interval=384 bench_sort_latency=455
 
 .. list-table::
    :header-rows: 1
@@ -27,17 +31,102 @@ the gate-level and mutant runs allow for.
      - 384 x 2 = 768 (mean 384.05 over records 3 to 21 of the workload)
    * - sort_latency - 768 / mac_lanes
      - at most 108
-     - 457 - 384 = 73
+     - 455 - 384 = 71
 
 The sort latency is measured at the ports, from the ADC clock edge that
 delivers detector 15 of the window's last port A frame to the first byte of
 the record, so it also holds the receiver, the slot, the feature dump and the
-record output. An earlier build with four lanes gave 192 and 265.
+record output. An earlier build with four lanes gave 192 and 265, and the
+build before the receiver fix below gave 457.
 
 The event interval meets its limit exactly, with no cycle to spare, because
 the engine starts the next event in the cycle after the last MAC cycle of the
 previous one. The bench was also run outside the sign-off command from three
 random starts and from all ones, and passed.
+
+Mutants
+-------
+
+The first mutant check (``--only mutants``) caught 23 of 30 mutants over all
+modules, below the bar of 26, and 14 of 20 in control logic. The survivors
+pointed at sparse test data: only a few detectors carried checked pulses and
+baselines, and the receive FIFO never overflowed. A seventh run
+(``channels``) was added, in which all 32 detectors carry their own baseline
+and a pulse that sets the high bits of the stored value, with every feature
+kind checked, and both ports run at 125 MHz for 30 frames to overflow the
+receive FIFOs. That is above the specification's 100 MHz, on purpose, and
+only OVERFLOWS above 0, the interrupt and the counter clear are checked. The
+``resets`` run gained a port B time-out inside an open window and an rst_n
+release 3 ns before a frame strobe.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - before
+     - after
+     - bar
+   * - all modules
+     - 23 of 30
+     - 27 of 30
+     - 26
+   * - control logic
+     - 14 of 20
+     - 17 of 20
+     - 14
+
+The counts after are from the final run on the fixed receiver.
+
+Survivors that stay, with the reason found by reading the RTL (none was
+proved equivalent by the command):
+
+* the MAC lane's sum_done without reset and its product_last stuck at 1.
+  The clock runs through reset, so sum_done clears one cycle later, and
+  extra partial-sum captures are overwritten by the final one. No output was
+  found that shows either.
+* the port B read-pointer synchronizer's reset bypass inverted. Its input is
+  held at 0 until the port B write side leaves reset, so the bypass changes
+  nothing seen at the pins.
+* the coefficient write arbitration's read request stuck at 0. With two MAC
+  lanes the engine leaves every other cycle of the coefficient memory free,
+  so a commit never meets a read. A four-lane build would show it.
+* bit 13 of the sequence number's increment, which needs more than 8,192
+  decisions without a reset.
+* the trigger's slot_ready stuck at 1 was the survivor that led to the
+  ``rearm`` run below, which now catches it.
+
+Re-arm after a time-out
+-----------------------
+
+The ``rearm`` run places port B's 512th frame after a restart inside a port
+A slot and holds a detector above the threshold, so the first window's
+timestamp shows the slot in which the trigger armed again. It failed on the
+RTL: after a port B time-out the window opened in slot 1108, one slot before
+1109, the first slot started after the 512th commit. After an rx_b_reset it
+opened in the right slot.
+
+The receiver wrote its FIFO from a capture register, one ADC clock edge after
+the pads. When the ADC clock stopped, the last sample of the frame before the
+pause stayed in the capture register until the clock restarted, so that frame
+was committed after the time-out and counted as one of the 512. The FIFO
+words now capture the pads directly, and the frame is committed before the
+time-out as the interface specification states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - expected slot
+     - before the fix
+     - after the fix
+   * - after a port B time-out
+     - 1109
+     - 1108
+     - 1109
+   * - after rx_b_reset
+     - 1727
+     - 1727
+     - 1727
 
 Weak or not checked
 -------------------
@@ -47,9 +136,6 @@ Weak or not checked
   checked to stay 0, and the receiver's overflow branch is not reached with a
   120 MHz core and 100 MHz ADC clocks.
 * Counter saturation at 65,535 is not reached in the time budget.
-* A port time-out inside an open window is tested only in the front end's
-  own unit runs, which are not part of the repository. The chip-level bench
-  tests a port B reset inside a window and time-outs outside one.
 * A register access "in the first core cycle" after a reset is made as the
   next SPI write, about 1.3 us later.
 * Port B pulses are checked with a tolerance of one frame, because the frame

@@ -111,6 +111,7 @@ package evp_bench_pkg;
     real b_commit_time[$];
     slot_request_t slot_requests[$];
     event slot_wake;
+    bit [31:0] slot_of_frame[int];
     int  epoch;
 
     // pipeline estimates
@@ -157,8 +158,11 @@ package evp_bench_pkg;
     int  ts_epoch;
     longint ts_offset;
     bit  ts_after_reset;
+    bit  ts_exact;
     bit  seq_locked;
     int  seq_epoch;
+    bit [31:0] last_timestamp;
+    longint last_expected_timestamp;
     bit [15:0] seq_last;
     real latency_max;
     int  latency_count;
@@ -183,6 +187,10 @@ package evp_bench_pkg;
     int        valid_rises;
     int        reset_generation;
     int        delay_plan[DETECTORS];
+
+    // coefficient groups that are loaded and compared, and the dense coefficient set
+    bit [5:0]  loaded_groups = 6'b111111;
+    bit        dense;
 
     function new();
       model = new(4);
@@ -250,6 +258,20 @@ package evp_bench_pkg;
              (pause_frame[0] >= known && pause_frame[0] < frame ? pause_ns[0] : 0.0);
     endfunction
 
+    function real b_end_estimate(int frame);
+      int known;
+      real t;
+      known = frame_end[1].size() - 1;
+      if (frame <= known) return frame_end[1][frame];
+      t = frame_end[1][known];
+      for (int f = known + 1; f <= frame; f++) begin
+        t += 16.0 * adc_period[1];
+        if (stretch_ns.exists(16777216 + f)) t += stretch_ns[16777216 + f];
+        if (pause_frame[1] == f - 1) t += pause_ns[1];
+      end
+      return t;
+    endfunction
+
     // estimated port B frame that a slot of port A frame `frame` reads as its newest
     function int b_frame_for(int a_frame);
       real target;
@@ -302,6 +324,7 @@ package evp_bench_pkg;
         alternate_b = newest_b + 1;
       was_open = model.window_open;
       closed = model.slot(request.index, newest_b, alternate_b);
+      slot_of_frame[request.frame] = model.slot_count;
       if (!was_open && model.window_open) open_end_by_id[model.current.id] = request.end_time;
       if (closed != null) begin
         if (!was_open) open_end_by_id[closed.id] = request.end_time;
@@ -555,8 +578,13 @@ package evp_bench_pkg;
       if (want.optional) optional_seen++;
 
       offset = longint'(record.words[0][63:32]) - longint'(want.timestamp);
+      last_timestamp = record.words[0][63:32];
+      last_expected_timestamp = longint'(want.timestamp) + (ts_locked && want.epoch == ts_epoch ? ts_offset : offset);
       if (!ts_locked || want.epoch != ts_epoch) begin
-        if (ts_after_reset && (offset < -2 || offset > 2))
+        if (ts_after_reset && ts_exact && offset != 0)
+          fail($sformatf("event %0d: timestamp %0d, expected %0d after a release clear of the port A frame",
+                         want.id, record.words[0][63:32], want.timestamp));
+        else if (ts_after_reset && (offset < -2 || offset > 2))
           fail($sformatf("event %0d: timestamp %0d, model slot %0d", want.id, record.words[0][63:32], want.timestamp));
         else if (!ts_after_reset && ts_locked && (offset < ts_offset - 3 || offset > ts_offset + 3))
           fail($sformatf("event %0d: timestamp moved by %0d slots", want.id, offset - ts_offset));
@@ -590,14 +618,14 @@ package evp_bench_pkg;
       foreach (want.candidates[c]) begin
         bit same;
         same = record.words[0][31:24] == want.candidates[c][0][31:24];
-        for (int w = 1; w < 7; w++) if (record.words[w] != want.candidates[c][w]) same = 1'b0;
+        for (int w = 1; w < 7; w++) if (loaded_groups[w - 1] && record.words[w] != want.candidates[c][w]) same = 1'b0;
         if (same) found = 1'b1;
       end
       if (!found) begin
-        fail($sformatf("event %0d (ts %0d): gates %02h, expected %02h", want.id, record.words[0][63:32],
-                       record.words[0][31:24], want.candidates[0][0][31:24]));
+        fail($sformatf("event %0d (ts %0d): record differs from the model, gates %02h, expected %02h", want.id,
+                       record.words[0][63:32], record.words[0][31:24], want.candidates[0][0][31:24]));
         for (int w = 1; w < 7; w++)
-          if (record.words[w] != want.candidates[0][w])
+          if (loaded_groups[w - 1] && record.words[w] != want.candidates[0][w])
             $display("  word %0d: %016h, expected %016h", w, record.words[w], want.candidates[0][w]);
       end
 
@@ -741,8 +769,23 @@ package evp_bench_pkg;
       join_none
     endtask
 
+    // one coefficient word per feature kind and group, so that a bank loads with few stage writes;
+    // width counts are small, so their coefficients are large to keep them above the scale shift
+    function bit [63:0] dense_word(int set, int g, int j);
+      int c[4];
+      case (feature_kind[j])
+        0:       c = g == 0 ? '{1, -2, 3, 2} : '{-1, 2, 1, 3};
+        1:       c = g == 0 ? '{3, 2, -3, 1} : '{2, -3, 2, -1};
+        default: c = g == 0 ? '{400, -300, 200, 500} : '{-250, 350, 450, -150};
+      endcase
+      if (set == 1)
+        for (int i = 0; i < 4; i++) c[i] += feature_kind[j] == 2 ? 60 * (i + 1) : i + 1;
+      return {16'(c[3]), 16'(c[2]), 16'(c[1]), 16'(c[0])};
+    endfunction
+
     function bit [63:0] coef_word(int set, int g, int j);
       bit [15:0] c[4];
+      if (dense) return dense_word(set, g, j);
       if (g == 0) begin
         case (j)
           0:       c = '{16'd8, 16'd0, 16'd0, 16'd1};
@@ -882,12 +925,16 @@ package evp_bench_pkg;
         end
     endtask
 
-    task load_bank(int bank, int set);
+    // dense words are written grouped by feature kind, so that equal words share their stage writes
+    task load_bank(int bank, int set, bit [5:0] groups = 6'b111111);
       for (int g = 0; g < 6; g++)
-        foreach (used[u]) begin
-          stage_word(coef_word(set, g, used[u]));
-          spi_write(REG_COEF_ADDRESS, 16'(256 * bank + 32 * g + used[u]));
-        end
+        if (groups[g] && loaded_groups[g])
+          for (int kind = 0; kind < (dense ? 4 : 1); kind++)
+            foreach (used[u])
+              if (!dense || feature_kind[used[u]] == kind) begin
+                stage_word(coef_word(set, g, used[u]));
+                spi_write(REG_COEF_ADDRESS, 16'(256 * bank + 32 * g + used[u]));
+              end
     endtask
 
     task select_features();

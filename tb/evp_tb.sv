@@ -347,6 +347,31 @@ module evp_tb;
     eo_changed = 1'b0;
   endtask
 
+  // rst_n pulse released 3 ns before a port A frame strobe and early in a core period; the strobe is then on the
+  // first port A edge after the release, still inside reset, so that frame must be lost
+  real core_rise;
+
+  always @(posedge clk_core) core_rise = $realtime;
+
+  task automatic pulse_reset_at_strobe(real low_ns);
+    real release_time;
+    real phase;
+    rst_n = 1'b0;
+    enter_reset();
+    judge = 1'b1;
+    #(low_ns);
+    forever begin
+      @(posedge adc_a_frame);
+      release_time = sb.next_rise[0] - 3.0;
+      phase = (release_time - core_rise) / period;
+      phase = phase - $floor(phase);
+      if (phase > 0.15 && phase < 0.45) break;
+    end
+    wait_until(release_time);
+    rst_n = 1'b1;
+    sb.reset_left();
+  endtask
+
   // rst_n pulse, released in the first (late_half = 0) or second half of the core period
   task automatic pulse_reset(real low_ns, bit late_half);
     rst_n = 1'b0;
@@ -814,18 +839,21 @@ module evp_tb;
     sb.set_drops(1, 12, 0);
     port_reset_case(0);
     port_reset_case(1);
+    timeout_case();
     sb.check_idle_status();
     chip_reset_case();
   endtask
 
-  // rst_n in mid-traffic, released in the first half of the core period, then a write one sclk period later
+  // rst_n in mid-traffic, released in the first half of the core period just before a port A strobe, then a write
+  // one sclk period later
   task automatic chip_reset_case();
     int frame;
     frame = sb.safe_frame(sb.next_frame[0] + 12);
     for (int k = 0; k < 3; k++) sb.add_pulse(0, frame + 12 * k, 2400);
     wait_until(sb.a_end_estimate(frame + 20));
     sb.set_drops(0, 12, 0);
-    pulse_reset(300.0, 1'b0);
+    sb.ts_exact = 1'b1;
+    pulse_reset_at_strobe(300.0);
     #16.0;
     sb.spi_write(REG_THRESHOLD_LOW, 16'd1500);
     sb.expect_register(REG_THRESHOLD_LOW, 16'd1500, "THRESHOLD_LOW after rst_n");
@@ -883,6 +911,32 @@ module evp_tb;
     sb.wait_frame(frame + 30);
     sb.drain();
     sb.check_counters('{CNT_WINDOWS, CNT_WINDOWS_DISCARDED, CNT_RECORDS, CNT_TIMEOUTS_A, CNT_TIMEOUTS_B});
+    sb.clear_irq();
+  endtask
+
+  // port B stops for 2 us while a window is open: the time-out discards the window, and the trigger stays
+  // disarmed until port B has committed 512 frames after it
+  task automatic timeout_case();
+    int frame;
+    int resume;
+    int discarded;
+    discarded = sb.model.counters[CNT_WINDOWS_DISCARDED];
+    sb.spi_write(REG_WINDOW_LENGTH, 16'd16);
+    frame = sb.safe_frame(sb.next_frame[0] + 12);
+    sb.add_pulse(0, frame - sb.delay_of(0), 2500);
+    sb.pause_frame[1] = sb.b_frame_for(frame + 2);
+    sb.pause_ns[1] = 2000.0;
+    resume = frame + 16;
+    sb.add_pulse(0, resume + 460 - sb.delay_of(0), 2600);
+    frame = sb.safe_frame(resume + 530);
+    sb.plan_event(frame, KIND_M1, 2700);
+    while (!sb.timeout_active[1]) #20.0;
+    sb.check_register(REG_STATUS, "STATUS in the port B time-out");
+    sb.wait_frame(frame + 30);
+    sb.drain();
+    if (sb.model.counters[CNT_WINDOWS_DISCARDED] != discarded + 1) stimulus_error("the time-out found no open window");
+    sb.check_counters('{CNT_WINDOWS, CNT_WINDOWS_DISCARDED, CNT_RECORDS, CNT_TIMEOUTS_B});
+    sb.spi_write(REG_WINDOW_LENGTH, 16'd8);
     sb.clear_irq();
   endtask
 
@@ -975,6 +1029,180 @@ module evp_tb;
   endtask
 
 
+  // every detector carries its own delay and pulse, and the coefficients of groups 0 and 5 (the ones the gates
+  // read) are loaded for all detectors; the other abundances are left undefined and are not compared
+  task automatic dense_detectors();
+    int detectors[$];
+    int kinds[$];
+    for (int d = 0; d < DETECTORS; d++) begin
+      detectors.push_back(d);
+      kinds.push_back((d + d / 16) % 3);
+      sb.delay_plan[d] = d % 2 == 1 ? 2 + (5 * d) % 9 : 0;
+    end
+    sb.use_detectors(detectors, kinds);
+    sb.dense = 1'b1;
+    sb.loaded_groups = 6'b100001;
+  endtask
+
+  // trigger on detector 0 at `frame`, port A pulses of three frames and flat port B pulses inside an 8-slot window;
+  // the values reach bit 13 of the stored value, and every fourth event is three times larger
+  task automatic plan_dense(int frame, int number);
+    int scale;
+    int value;
+    scale = number % 4 == 3 ? 3 : 1;
+    sb.add_pulse(0, frame - sb.delay_of(0), 2600 + 23 * number);
+    sb.add_pulse(0, frame + 1 - sb.delay_of(0), 1900);
+    sb.add_pulse(0, frame + 2 - sb.delay_of(0), 900);
+    for (int d = 1; d < 16; d++) begin
+      value = scale * (1200 + 800 * d + 37 * number);
+      sb.a_pulse(d, frame + 2 + d % 3, '{value / 2, value, value * 3 / 4}, 8);
+    end
+    for (int d = 16; d < DETECTORS; d++) sb.b_pulse(d, frame + 3, scale * (2000 + 800 * (d - 16) + 53 * number));
+  endtask
+
+  // all 32 detectors carry pulses and their own baseline, odd detectors a delay; only coefficient groups 0 and 5
+  // are loaded, so the other abundances are undefined and not compared
+  task automatic test_channels();
+    int frame;
+    int number;
+    bit loaded;
+    dense_detectors();
+    start_run(1'b0, 50.0, 80.0);
+    sb.read_lanes();
+    sb.spi_write(REG_THRESHOLD_LOW, 16'd1500);
+    sb.spi_write(REG_TRIGGER_SELECT_A, 16'h0001);
+    sb.spi_write(REG_WINDOW_LENGTH, 16'd8);
+    sb.spi_write(REG_WIDTH_THRESHOLD, 16'd3000);
+    sb.spi_write(REG_SCALE_SHIFT, 16'd7);
+    sb.select_features();
+    for (int d = 0; d < DETECTORS; d++)
+      if (sb.delay_plan[d] != 0) sb.spi_write(REG_DELAY0 + d, 16'(sb.delay_plan[d]));
+    sb.load_bank(1, 0);
+    sb.spi_write(REG_COMMAND, 16'h0001);
+    sb.run_on();
+    sb.wait_ready();
+
+    // group 0 of bank 0 written while events run on bank 1, so that commits meet the engine's reads
+    loaded = 1'b0;
+    fork
+      begin
+        sb.load_bank(0, 1, 6'b000001);
+        loaded = 1'b1;
+      end
+    join_none
+    frame = sb.next_frame[0] + 16;
+    number = 0;
+    while (!loaded) begin
+      plan_dense(frame, number++);
+      frame += int'(sb.engine_ns / FRAME_NS) + 4;
+      sb.wait_frame(frame - 14);
+    end
+    sb.wait_frame(frame + 10);
+    sb.drain();
+    sb.check_counters('{CNT_WINDOWS, CNT_RECORDS, CNT_LATE_DECISIONS, CNT_COEF_STALLS, CNT_COEF_REFUSED,
+                     CNT_FRAME_ERRORS_A, CNT_FRAME_ERRORS_B, CNT_OVERFLOWS_A, CNT_OVERFLOWS_B});
+    sb.check_idle_status();
+    overflow_case();
+  endtask
+
+  // both ports at 125 MHz, above the specification's 100 MHz, so that the receive FIFOs overflow; the counts are
+  // not predicted, only that each port counts and raises fifo_overflow
+  task automatic overflow_case();
+    bit [15:0] value;
+    sb.spi_write(REG_CONTROL, 16'h0000);
+    sb.clear_irq();
+    sb.spi_write(REG_IRQ_ENABLE, 16'(1 << IRQ_FIFO_OVERFLOW));
+    if (irq !== 1'b0) fail("irq high before any overflow");
+    sb.adc_period[0] = 8.0;
+    sb.adc_period[1] = 8.0;
+    sb.wait_frame(sb.next_frame[0] + 30);
+    sb.adc_period[0] = 10.0;
+    sb.adc_period[1] = 10.0;
+    sb.wait_frame(sb.next_frame[0] + 4);
+    sb.spi_read(REG_COUNTER0 + CNT_OVERFLOWS_A, value);
+    if (value == 16'd0) fail("OVERFLOWS_A reads 0 after port A ran at 125 MHz");
+    sb.spi_read(REG_COUNTER0 + CNT_OVERFLOWS_B, value);
+    if (value == 16'd0) fail("OVERFLOWS_B reads 0 after port B ran at 125 MHz");
+    sb.spi_read(REG_IRQ_STATUS, value);
+    if (!value[IRQ_FIFO_OVERFLOW]) fail($sformatf("IRQ_STATUS reads %04h without fifo_overflow", value));
+    if (irq !== 1'b1) fail("irq low with fifo_overflow enabled and set");
+    sb.spi_write(REG_COMMAND, 16'h0002);
+    sb.spi_write(REG_IRQ_STATUS, 16'(1 << IRQ_FIFO_OVERFLOW));
+    sb.expect_register(REG_COUNTER0 + CNT_OVERFLOWS_A, 16'h0, "OVERFLOWS_A after clear_counters");
+    sb.expect_register(REG_COUNTER0 + CNT_OVERFLOWS_B, 16'h0, "OVERFLOWS_B after clear_counters");
+    if (irq !== 1'b0) fail("irq high after fifo_overflow was cleared");
+  endtask
+
+  // port B restarts after a time-out or rx_b_reset, and its 512th commit since then lands inside a slot: the last
+  // sample of that frame reaches the pins `lag` ns after the last sample of the port A frame that starts the slot.
+  // The trigger is held high across it, so the first window opens in the first armed slot, which must be the next.
+  task automatic rearm_case(bit by_reset, real lag);
+    int  restart;
+    int  full;
+    int  slot_frame;
+    real full_end;
+    real shift;
+    real edge32;
+    int  windows;
+    longint want;
+    string cause;
+
+    cause = by_reset ? "rx_b_reset" : "a port B time-out";
+    windows = sb.model.counters[CNT_WINDOWS];
+    if (by_reset) begin
+      sb.spi_write(REG_CONTROL, 16'h0005);
+      restart = sb.next_frame[1] + 12;
+    end else begin
+      restart = sb.next_frame[1] + 5;
+      sb.pause_frame[1] = restart - 1;
+      sb.pause_ns[1] = 2000.0;
+    end
+    full = restart + READY_FRAMES - 1;
+
+    // port B phase
+    full_end = sb.b_end_estimate(full);
+    slot_frame = sb.next_frame[0];
+    while (sb.a_end_estimate(slot_frame) + lag < full_end) slot_frame++;
+    shift = sb.a_end_estimate(slot_frame) + lag - full_end;
+    if (by_reset) sb.stretch_ns[16777216 + restart + 6] = shift;
+    else sb.pause_ns[1] += shift;
+
+    // trigger held high
+    for (int f = slot_frame - 40; f <= slot_frame + 3; f++) sb.add_pulse(0, f - sb.delay_of(0), 2500);
+
+    // the release lands 45 ns after the strobe of frame restart - 1, so that this strobe is lost at any write
+    // latency and the next one is taken
+    if (by_reset) begin
+      edge32 = sb.b_end_estimate(restart - 1) - 15.0 * sb.adc_period[1] + 45.0;
+      sb.spi_write_at(REG_CONTROL, 16'h0001, edge32);
+    end
+
+    sb.wait_frame(slot_frame - 20);
+    sb.check_register(REG_STATUS, "STATUS while port B re-arms");
+    sb.wait_frame(slot_frame + 30);
+    sb.drain();
+
+    // the model must agree with the rule before the chip is judged by it
+    want = longint'(sb.slot_of_frame[slot_frame + 1]) + sb.ts_offset;
+    if (sb.model.counters[CNT_WINDOWS] != windows + 1) stimulus_error("the held trigger did not open one window");
+    if (sb.last_expected_timestamp != want) stimulus_error("the model arms in another slot than the rule");
+    $display("after %s: port B frame 512 ends %.1f ns after port A frame %0d, first window in slot %0d, expected %0d",
+             cause, sb.frame_end[1][full] - sb.frame_end[0][slot_frame], slot_frame, sb.last_timestamp, want);
+    if (longint'(sb.last_timestamp) != want)
+      fail($sformatf("after %s the first window opened %0d slots from the first slot started after commit 512",
+                     cause, longint'(sb.last_timestamp) - want));
+    sb.check_counters('{CNT_WINDOWS, CNT_RECORDS, CNT_TIMEOUTS_B, CNT_WINDOWS_DISCARDED});
+  endtask
+
+  task automatic test_rearm();
+    sb.standard_detectors();
+    prologue(1'b0, 50.0, 80.0, 8, 12);
+    sb.isolated_events('{KIND_M1}, 2500);
+    rearm_case(1'b0, 60.0);
+    rearm_case(1'b1, 60.0);
+    sb.check_idle_status();
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload":      test_workload();
@@ -983,6 +1211,8 @@ module evp_tb;
       "review_spi":    test_review_spi();
       "resets":        test_resets();
       "queues":        test_queues();
+      "channels":      test_channels();
+      "rearm":         test_rearm();
       default:         fail({"unknown test ", name});
     endcase
   endtask

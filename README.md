@@ -33,7 +33,8 @@ tree, routing, GDS and the full sign-off run are still to come.
 | utilization | 56%, square die | 57.7% placed, core 2200 um, die 2926 um | trial netlist through placement |
 | constraints | every mode and corner | early sign-off PARTIAL, lock, sdc, constrained and exceptions pass | trial netlist through placement |
 | sustained rate | event_interval x MAC_LANES at most 768 | 384 x 2 = 768 | testbench on the RTL |
-| sort latency | at most 108 + 768 / MAC_LANES cycles | 457 of 492 | testbench on the RTL |
+| sort latency | at most 108 + 768 / MAC_LANES cycles | 455 of 492 | testbench on the RTL |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | testbench on the RTL |
 | clock tree skew, insertion, hold buffers | 0.6 ns, 3.5 ns, 10% | not yet built | |
 | static IR drop | 3% per rail | not yet run | |
 | DRC, LVS, seal ring, fill | clean, no waiver | not yet run | |
@@ -44,7 +45,7 @@ The records in runs/ give the figures and the reports they come from.
 
 Closed: the interface specification, the plan and its review table, the full
 RTL of every unit with all 11 SRAMs, the reference model and the testbench,
-whose six runs pass on the RTL, the trial synthesis and the MAC_LANES
+whose eight runs pass on the RTL and catch 27 of 30 mutants, the trial synthesis and the MAC_LANES
 choice, constraints for the func, shift and capture modes, the flow through
 placement with the floorplan and scan checks, and the early sign-off on the
 placed database.
