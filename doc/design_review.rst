@@ -175,9 +175,9 @@ Second reading
      - A reset or time-out of either port closes and discards an open window,
        counts it, and disarms the trigger until both ports have committed 512
        new frames.
-     - ``resets``: port B reset inside an open window and the first event
-       after re-arm. A time-out inside a window is not yet tested at the chip
-       level
+     - ``resets``: port B reset and port B time-out inside an open window,
+       the first event after re-arm. ``rearm``: the slot in which the trigger
+       arms again after a port B time-out and after rx_b_reset
    * - C5
      - An rst_n pulse during an SPI transfer restarted decoding part-way
        through it, which could perform a write that the host never sent.
