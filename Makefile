@@ -17,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 CHECK = RESULTS_DIR=$(RESULTS) LOG_DIR=$(LOGS) $(OPENROAD) -no_init -no_splash -exit
 
-.PHONY: ci bench early picture pad-list synth floorplan place cts route final gds ci-flow report-timing check-floorplan check-floorplan-bad clean-flow
+.PHONY: ci bench early picture pad-list synth floorplan place cts grt route clock-report final gds ci-flow report-timing check-floorplan check-floorplan-bad clean-flow
 
 # the test command that CI runs
 SIGNOFF_CONFIG = signoff/evp_chip.toml
@@ -54,6 +54,10 @@ place:
 cts:
 	$(ORFS) cts
 
+# global route alone, to judge a change before detailed routing
+grt:
+	$(ORFS) $(RESULTS)/5_1_grt.odb
+
 route:
 	$(ORFS) route
 
@@ -81,6 +85,14 @@ report-timing:
 
 check-floorplan: place
 	$(CHECK) flow/check_floorplan.tcl
+
+# clock tree skew, insertion and hold-buffer share, one corner per session
+CLOCK_STAGE ?= 4_cts
+
+clock-report:
+	@status=0; for corner in slow fast; do CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_CORNER=$$corner \
+	  $(ORFS) run RUN_SCRIPT=flow/clock_tree_report.tcl RUN_LOG_NAME_STEM=clock_$(CLOCK_STAGE)_$$corner || status=1; \
+	done; exit $$status
 
 # each bad input must fail its own check
 check-floorplan-bad:

@@ -72,11 +72,17 @@ export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
 
 # clock tree
+# Repeaters every 200 um halve the trunk's levels. CTS_ARGS replaces the separate settings, so
+# the fanout limit of 8 is given again here.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 200
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+  -distance_between_buffers $(CTS_BUF_DISTANCE) -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER)
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = flow/post_cts.tcl
+export PRE_CTS_TCL = flow/cts_prepare.tcl
+export POST_CTS_TCL = flow/cts_post.tcl
 
 # route and finish
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

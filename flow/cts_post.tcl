@@ -1,0 +1,327 @@
+global_connect
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+proc arc_delay {from to which} {
+  set delays [lmap edge [get_timing_edges -from [get_pins $from] -to [get_pins $to]] {
+    get_property $edge delay_${which}_rise
+  }]
+  expr {$which eq "max" ? [tcl::mathfunc::max {*}$delays] : [tcl::mathfunc::min {*}$delays]}
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc sta_pin {iterm} {
+  get_pins [$iterm getName]
+}
+
+# Outputs of the tree buffers between the pad and the first gate, register or SRAM. Gated
+# branches are left out, since a tap there would gate the divider.
+proc ungated_taps {root_net} {
+  set taps {}
+  set nets [list $root_net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getIoType] ne "INPUT" || ![string match clkbuf* [$inst getName]]} {
+        continue
+      }
+      set output [$inst findITerm X]
+      lappend taps $output
+      lappend nets [$output getNet]
+    }
+  }
+  return $taps
+}
+
+# Tap list entries are {iterm arrival x y}, with the slow arrival at the buffer output.
+proc tap_list {iterms} {
+  lmap iterm $iterms {
+    concat [list $iterm [get_property [sta_pin $iterm] arrival_max_rise]] [center [$iterm getInst]]
+  }
+}
+
+# Moves a clock input pin onto the tree net whose arrival comes nearest the target. Far taps pay
+# 0.2 ps a micron, about the wire's own delay, and nets with 8 loads are skipped.
+proc retap {iterm target taps} {
+  lassign [center [$iterm getInst]] x y
+  set best ""
+  set best_cost 1e9
+  foreach tap $taps {
+    lassign $tap tap_iterm arrival tap_x tap_y
+    set net [$tap_iterm getNet]
+    if {$net ne [$iterm getNet] && [llength [$net getITerms]] > 8} {
+      continue
+    }
+    set distance [ord::dbu_to_microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
+    set cost [expr {abs($arrival - $target) + 0.0002 * $distance}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best [list $net $arrival $distance]
+    }
+  }
+  if {$best eq ""} {
+    error "no free tap for [$iterm getName]"
+  }
+  lassign $best net arrival distance
+  if {$net ne [$iterm getNet]} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return [format "%s on %s, arrival %.3f for %.3f, %.0f um away" [$iterm getName] [$net getName] \
+    $arrival $target $distance]
+}
+
+# latency of a sink pin, taken on the edge that the clock's rise at zero launches
+proc sink_latency {pin} {
+  set rise [get_property $pin arrival_max_rise]
+  set fall [get_property $pin arrival_max_fall]
+  if {![string is double -strict $rise] || ![string is double -strict $fall]} {
+    return ""
+  }
+  if {$fall < $rise} {
+    return [expr {$rise - [get_property [lindex [get_property $pin clocks] 0] period] / 2.0}]
+  }
+  return $rise
+}
+
+# sinks below a cell, through the tree buffers that follow it
+proc branch_sinks {inst} {
+  set sinks {}
+  set nets [lmap iterm [$inst getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} continue
+    $iterm getNet
+  }]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[string match clkbuf* [$load getName]]} {
+        lappend nets [[$load findITerm X] getNet]
+      } elseif {[[$load getMaster] isSequential] || [[$load getMaster] isBlock]} {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
+proc drives_clock {inst} {
+  foreach output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+    if {[llength [get_property $output clocks]] > 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc core_register_pins {} {
+  set pins {}
+  foreach pin [all_registers -clock_pins -clock [get_clocks clk_core]] {
+    if {[lmap clock [get_property $pin clocks] {get_name $clock}] eq "clk_core"} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# root of the core clock
+# The tree builder leaves a bare wire from the clk_core pad to the tree's root in the core's centre,
+# shared with the four test muxes, which took 0.66 ns at the first buffer. The test muxes move
+# behind a buffer of their own, and a strong buffer next to the pad drives the root.
+set pad [get_cells -hierarchical u_pad_clk_core*]
+set pad_net [get_nets -of_objects [get_pins -of_objects $pad -filter "direction == output"]]
+set core [$block getCoreArea]
+set pad_box [[$block findInst [get_full_name $pad]] getBBox]
+set pad_x [ord::dbu_to_microns [expr {([$pad_box xMin] + [$pad_box xMax]) / 2}]]
+set pad_y [ord::dbu_to_microns [expr {max([$core yMin], min([$core yMax], [$pad_box yMax]))}]]
+set test_pins {}
+foreach pin [get_pins -of_objects $pad_net -filter "direction == input"] {
+  if {[string match *u_clocks.u_*_mux.u_cell [get_full_name [get_cells -of_objects $pin]]]} {
+    lappend test_pins $pin
+  }
+}
+if {[llength $test_pins] > 0} {
+  insert_buffer -net [get_full_name $pad_net] -load_pins $test_pins -buffer_cell sg13g2_buf_2 \
+    -location [list $pad_x [expr {$pad_y + 15}]] -buffer_name test_clock_buffer -net_name test_clock
+}
+set root_pins [get_pins -of_objects $pad_net -filter "direction == input"]
+insert_buffer -net [get_full_name $pad_net] -load_pins $root_pins -buffer_cell sg13g2_buf_16 \
+  -location [list $pad_x [expr {$pad_y + 5}]] -buffer_name clkbuf_pad_clk_core -net_name clk_core_trunk
+puts "[llength $test_pins] test mux inputs and [llength $root_pins] tree roots behind buffers at the pad"
+estimate_parasitics -placement
+
+# one half-rate mux
+# The tree builder splits the mux output and clones the mux for one part. The clone's loads go back
+# to the original, so that clk_half has one root as in sign-off.
+set half_muxes [lsearch -all -inline [lmap inst [$block getInsts] {$inst getName}] *u_clocks.u_half_mux.u_cell]
+set original [$block findInst [lsearch -inline -not $half_muxes clone*]]
+foreach name [lsearch -all -inline $half_muxes clone*] {
+  set clone [$block findInst $name]
+  set clone_net [[$clone findITerm X] getNet]
+  foreach iterm [$clone_net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      $iterm disconnect
+      $iterm connect [[$original findITerm X] getNet]
+    }
+  }
+  odb::dbInst_destroy $clone
+  odb::dbNet_destroy $clone_net
+  puts "merged $name into [$original getName]"
+}
+estimate_parasitics -placement
+
+# clk_half registers sit by the south and the north pads, and the tree builder made one subtree
+# for each. A strong buffer at the mux drives a second one at the subtrees' centre, which drives
+# both roots over about equal wires.
+set half_net [[$original findITerm X] getNet]
+lassign [center $original] mux_x mux_y
+set half_roots {}
+set sum_x 0
+set sum_y 0
+foreach iterm [$half_net getITerms] {
+  if {[$iterm getIoType] eq "INPUT"} {
+    lappend half_roots [sta_pin $iterm]
+    lassign [center [$iterm getInst]] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+}
+set centre_x [ord::dbu_to_microns [expr {$sum_x / [llength $half_roots]}]]
+set centre_y [ord::dbu_to_microns [expr {$sum_y / [llength $half_roots]}]]
+insert_buffer -net [$half_net getName] -load_pins $half_roots -buffer_cell sg13g2_buf_16 \
+  -location [list $centre_x $centre_y] -buffer_name clkbuf_half_centre -net_name clk_half_centre
+insert_buffer -net [$half_net getName] -load_pins [get_pins -of_objects [get_nets [$half_net getName]] -filter "direction == input"] \
+  -buffer_cell sg13g2_buf_16 -location [list [ord::dbu_to_microns $mux_x] [ord::dbu_to_microns $mux_y]] \
+  -buffer_name clkbuf_half_root -net_name clk_half_root
+puts [format "clk_half: %d subtree roots driven from (%.0f, %.0f)" [llength $half_roots] $centre_x $centre_y]
+estimate_parasitics -placement
+
+# target band
+set core_clock [get_clocks clk_core]
+set register_latencies {}
+foreach pin [core_register_pins] {
+  set rise [get_property $pin arrival_max_rise]
+  set fall [get_property $pin arrival_max_fall]
+  if {[string is double -strict $rise] && $rise < $fall} {
+    lappend register_latencies $rise
+  }
+}
+set register_latencies [lsort -real $register_latencies]
+set target [lindex $register_latencies [expr {[llength $register_latencies] / 2}]]
+puts [format "clk_core registers: %d, %.3f to %.3f ns, median %.3f" [llength $register_latencies] \
+  [lindex $register_latencies 0] [lindex $register_latencies end] $target]
+set pad_output [get_pins -of_objects [get_cells -hierarchical u_pad_clk_core*] -filter "direction == output"]
+set tap_iterms [ungated_taps [$block findNet [get_full_name [get_nets -of_objects $pad_output]]]]
+set taps [tap_list $tap_iterms]
+puts "[llength $taps] ungated taps on the clk_core tree"
+
+# gated branches, inverted branches and SRAMs
+# The tree builder balances the gates' subtrees coarsely, and puts the SRAMs early. Each branch
+# root whose sinks' mean misses the band's median by more than 80 ps moves to a tap that much
+# earlier or later.
+set moves {}
+foreach tap_iterm $tap_iterms {
+  foreach iterm [[$tap_iterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] ne "INPUT" || [string match clkbuf* [$inst getName]]} {
+      continue
+    }
+    if {![[$inst getMaster] isBlock] && [[$inst getMaster] isSequential] && ![drives_clock $inst]} {
+      continue
+    }
+    if {[[$inst getMaster] isBlock]} {
+      set sinks [list $iterm]
+    } else {
+      set output_clocks {}
+      foreach output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+        lappend output_clocks {*}[lmap clock [get_property $output clocks] {get_name $clock}]
+      }
+      # clock muxes pass other clocks in functional use
+      if {[llength [lsearch -all -inline -not $output_clocks clk_core]] > 0} {
+        continue
+      }
+      set sinks [branch_sinks $inst]
+    }
+    set latencies [lsearch -all -inline -not [lmap sink $sinks {sink_latency [sta_pin $sink]}] {}]
+    if {[llength $latencies] == 0} {
+      continue
+    }
+    set shift [expr {[mean $latencies] - $target}]
+    if {abs($shift) > 0.08} {
+      lappend moves [list $iterm [expr {[get_property [sta_pin $iterm] arrival_max_rise] - $shift}] $shift]
+    }
+  }
+}
+foreach move $moves {
+  lassign $move iterm wanted shift
+  puts [format "branch %+.3f: %s" $shift [retap $iterm $wanted $taps]]
+}
+puts "[llength $moves] branches moved"
+estimate_parasitics -placement
+
+# divider on an early tap
+# clk_half is still a clock of its own on the mux output here, so its registers' arrivals are the
+# tree below the mux. The divider's clock must lead the band by that tree, the mux and clock-to-output.
+set half_mux [get_cells -hierarchical *u_clocks.u_half_mux.u_cell]
+set half_output [get_pins -of_objects $half_mux -filter "lib_pin_name == X"]
+set divider_net [get_nets -of_objects [get_pins -of_objects $half_mux -filter "lib_pin_name == A0"]]
+set divider_output [get_pins -of_objects $divider_net -filter "direction == output"]
+set divider [get_cells -of_objects $divider_output]
+set divider_clock [get_pins -of_objects $divider -filter "lib_pin_name == CLK"]
+set_dont_touch $divider_net
+set_dont_touch $half_mux
+set half_pins [all_registers -clock_pins -clock [get_clocks clk_half]]
+set half_tree [mean [lmap pin $half_pins {get_property $pin arrival_max_rise}]]
+
+set mux_input [get_pins -of_objects $half_mux -filter "lib_pin_name == A0"]
+set divider_arcs [list [get_full_name $divider_clock] [get_full_name $divider_output] \
+  [get_full_name $mux_input] [get_full_name $half_output]]
+
+proc divider_delay {arcs which} {
+  lassign $arcs clock_pin output_pin mux_input mux_output
+  expr {[arc_delay $clock_pin $output_pin $which] + [arc_delay $mux_input $mux_output $which]}
+}
+puts [format "clk_half: %d registers, tree %.3f ns, divider and mux %.3f ns" [llength $half_pins] $half_tree [divider_delay $divider_arcs max]]
+# A second pass takes up the wire to the chosen tap.
+set wanted [expr {$target - $half_tree - [divider_delay $divider_arcs max]}]
+set divider_iterm [$block findITerm [get_full_name $divider_clock]]
+puts [retap $divider_iterm $wanted $taps]
+estimate_parasitics -placement
+set tap_arrival [get_property [sta_pin [[$divider_iterm getNet] getFirstOutput]] arrival_max_rise]
+set wire [expr {[get_property $divider_clock arrival_max_rise] - $tap_arrival}]
+puts [retap $divider_iterm [expr {$wanted - $wire}] $taps]
+estimate_parasitics -placement
+
+# constraints as sign-off sees them
+# Sign-off derives clk_half from clk_core. The flow keeps its stand-in and gives it the latency up to
+# the mux as source latency, the fast corner's as early and the slow corner's as late, because one
+# session holds both corners.
+set half_source_late [expr {[get_property $divider_clock arrival_max_rise] + [divider_delay $divider_arcs max]}]
+set half_source_early [expr {[get_property $divider_clock arrival_min_rise] + [divider_delay $divider_arcs min]}]
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_clock_latency -source -late $half_source_late [get_clocks clk_half]
+set_clock_latency -source -early $half_source_early [get_clocks clk_half]
+puts [format "clk_half source latency %.3f early, %.3f late" $half_source_early $half_source_late]
+
+# The forwarded outputs are left out of the repair. Their clocks' latency differs by corner far
+# more than one early and one late figure can hold, and the repair padded them with 4 ns of false
+# hold fixes. They are judged one corner at a time with constraints/func.sdc.
+set_false_path -to [get_clocks {clk_eo clk_cc}]
+
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement

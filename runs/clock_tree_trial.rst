@@ -1,0 +1,106 @@
+Clock tree and global route of the trial netlist
+================================================
+
+The placed trial netlist (before the receiver fix recorded in the testbench
+record) was taken through clock tree synthesis and global route in a flow
+variant of its own, to design the clock tree stage ahead of the first full
+pass. Timing is read with the functional mode's sign-off constraints and
+propagated clocks. The clock figures come from the project's clock tree
+report (``make clock-report``), which covers every clk_core and clk_half
+register and the SRAM clock pins. Global route figures use placement
+parasitics. Detailed routing was not started.
+
+Stock tree
+----------
+
+The stock tree built clk_half as a tree of its own from the divider's mux,
+because the flow's constraints declare it as a separate clock. Its registers
+sat 4.3 ns behind the clk_core registers, and the worst path ran from a
+clk_half register into the core:
+
+::
+
+   Startpoint: u_core.u_event_out.half_toggle$_DFF_PN0_ (clocked by clk_half)
+   Endpoint: u_core.u_event_out.out_word[11]$_DFFE_PP_ (clocked by clk_core)
+                            7.389    7.389   clock network delay (propagated)
+                            3.065   11.398   clock network delay (propagated)
+                                    -3.484   slack (VIOLATED)
+
+Hold repair had put seven delay cells on that path.
+
+Changes
+-------
+
+* Before the tree, the half-rate mux is joined straight to the divider
+  register. Placement had put it behind a small buffer shared with data
+  loads, which gave clk_half a slew of 2.4 ns.
+* After the tree: a buf_16 at the clk_core pad, the mux copy that the tree
+  builder makes merged back, a root buffer and two subtree buffers for
+  clk_half, the 121 gated, inverted and SRAM branches that missed the median
+  arrival by more than 80 ps moved to taps of matching arrival, the divider
+  moved to an early tap, and a source latency on clk_half for the flow's own
+  repair.
+* Repeaters every 200 um with balanced levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (slow corner unless named)
+     - limit
+     - stock tree
+     - project tree
+     - after global route
+   * - skew, registers and SRAM clock pins
+     - 0.6 ns
+     - 4.671
+     - 0.486
+     - 0.489
+   * - skew, fast corner
+     - 0.6 ns
+     - 2.274
+     - 0.327
+     - 0.329
+   * - largest insertion from the pad
+     - 3.5 ns
+     - 7.397
+     - 3.169
+     - 3.172
+   * - hold-cell share of cell area
+     - 10%
+     - 2.07%
+     - 2.71%
+     - 2.71%
+   * - setup WNS / TNS
+     -
+     - -3.484 / -230.6
+     - -0.539 / -0.553
+     - -0.539 / -0.555
+   * - hold WNS, slow / fast
+     -
+     - -3.446 / not run
+     - -0.626 / -0.345
+     - -0.630 / -0.348
+   * - global route overflow
+     - 0
+     -
+     -
+     - 0 (15.9% of the resources)
+
+The forwarded outputs keep +3.78 ns (eo_data) and +3.30 ns (cc_code) of setup
+and +0.23 ns and +0.77 ns of hold at the slow corner.
+
+Open
+----
+
+* irq misses setup by 0.54 ns at the slow corner. Its budget is an output
+  delay of 0 against clk_core, and the path holds 3.06 ns of tree and 4.86 ns
+  of 30 mA pad into 10 pF. The irq register needs an early clock tap, as the
+  divider has.
+* spi_mosi into the SPI shift register misses hold by 0.63 ns (slow) and
+  0.35 ns (fast), as in the stock run. The flow does not repair it yet.
+* The flow's own view shows -10.2 ns on an SPI request register with
+  test_mode free. It does not appear with the sign-off constraints.
+* clk_half's source latency in the flow is one early and one late figure,
+  which cannot match both corners in one session.
+* Global route ran without incremental repair, and the clock report was the
+  only check of the tree. The sign-off command was not run on this database.

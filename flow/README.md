@@ -17,7 +17,10 @@ per flow variant (`VARIANT`, default `base`), and saves a database after each st
 | `make check-floorplan` | the floorplan and scan checks on `3_place.odb` |
 | `make check-floorplan-bad` | the same checks on two bad inputs, each of which must fail |
 | `make report-timing` | slow-corner timing of `REPORT_STAGE` (default `3_place`) with `constraints/$(MODE).sdc` |
-| `make cts`, `route`, `final`, `gds` | the stock ORFS stages, not yet tuned |
+| `make cts` | clock tree with the project's own hooks |
+| `make grt` | global route, to judge a change before detailed routing |
+| `make clock-report` | the clock tree targets at the slow and fast corners (`CLOCK_STAGE`, default `4_cts`) |
+| `make route`, `final`, `gds` | the stock ORFS stages, not yet tuned |
 
 ## Stages
 
@@ -29,7 +32,9 @@ per flow variant (`VARIANT`, default `base`), and saves a database after each st
 | macro placement | `macros.tcl` | the 11 SRAMs placed by query and fixed, 10 um keep-outs |
 | power grid | `pdn.tcl` | core ring and straps on TopMetal1 and TopMetal2, Metal1 rails, Metal5 macro grid over the SRAMs |
 | placement | `supply.tcl` | supply pins of new cells joined after each step |
-| clock tree | `post_cts.tcl` | constraints read again with propagated clocks, then repair |
+| clock tree | `cts_prepare.tcl` | the half-rate mux joined straight to the divider register |
+| clock tree | `cts_post.tcl` | pad buffer, clk_half root and subtree buffers, branches moved to taps of matching arrival, divider on an early tap, clk_half source latency, then repair |
+| clock tree | `clock_tree_report.tcl` | skew, largest insertion from the pad and hold-cell share, at the slow and fast corners (`make clock-report`) |
 
 ## Sizing
 
@@ -55,8 +60,11 @@ to 1, all clocks are propagated. OpenSTA stops during rebuffering (an assertion 
 `RequiredCmp::requiredsSave`) once clk_half is a generated clock, so the flow declares clk_half as
 a clock of its own on the clock mux output, in phase with clk_core, and times the forwarded clocks
 against virtual copies with a fixed latency of 4.8 ns for their register and pad. Sign-off reads
-all three as generated clocks. After the clock tree these stand-ins leave out the divider's
-insertion delay, which the clock tree stage will have to add as a source latency.
+all three as generated clocks. After the clock tree the stage gives clk_half a source latency,
+its fast-corner insertion as the early and its slow-corner insertion as the late figure, and
+false-paths the forwarded clocks in the flow only, because a source latency on them made hold
+repair insert about 1,800 buffers for misses that the sign-off constraints do not have. The
+forwarded outputs are judged with the sign-off constraints, one corner at a time.
 
 ## Checks
 
