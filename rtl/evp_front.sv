@@ -216,12 +216,30 @@ module evp_front (
   );
 
   // trigger and feature dump
+  // trigger threshold in the lanes' units
+  // Each selected detector adds its stored value, which carries an offset of
+  // 1024, so the threshold is raised by 1024 for every selected detector.
+  logic signed [24:0] trigger_threshold;
+  logic [5:0]         selected_count;
+
+  always_comb begin
+    selected_count = '0;
+    for (int detector = 0; detector < 16; detector++) begin
+      selected_count = selected_count + 6'(trigger_select_a[detector]) + 6'(trigger_select_b[detector]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) trigger_threshold <= '0;
+    else        trigger_threshold <= 25'($signed(threshold)) + {9'd0, selected_count, 10'd0};
+  end
+
   evp_trigger u_trigger (
     .clk                (clk),
     .rst_n              (rst_n),
     .run                (run),
     .pipe_reset         (pipe_reset),
-    .threshold          (threshold),
+    .threshold          (trigger_threshold),
     .window_length      (window_length),
     .drop_count         (drop_count),
     .slot_start         (commit_a),

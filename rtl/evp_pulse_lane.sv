@@ -23,6 +23,7 @@ module evp_pulse_lane (
 
   logic signed [16:0] sample_signed;
   logic               above;
+  logic signed [17:0] width_limit;
   logic [3:0]         read_index;
   logic signed [20:0] sum_base;
   logic signed [20:0] sum_term;
@@ -44,12 +45,21 @@ module evp_pulse_lane (
   logic [6:0]         next_width;
 
   // sample and entry read
+  // The width compare and the trigger sum take the stored value, offset 1024
+  // included, so that no subtraction lies between the delay line and them. The
+  // width threshold is raised by 1024 here, and the trigger threshold by 1024
+  // for each selected detector in evp_front.
   assign sample_signed = $signed({1'b0, sample_value}) - 17'sd1024;
-  assign above         = sample_signed > $signed({width_threshold[15], width_threshold});
+  assign above         = $signed({2'b0, sample_value}) > width_limit;
   assign read_index    = dump_enable ? dump_index : sample_index;
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) width_limit <= 18'sd1024;
+    else        width_limit <= 18'($signed(width_threshold)) + 18'sd1024;
+  end
+
   assign sum_base = sample_index == 4'd0 ? '0 : trigger_sum;
-  assign sum_term = trigger_select[sample_index] ? 21'(sample_signed) : '0;
+  assign sum_term = trigger_select[sample_index] ? 21'(sample_value) : '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -390,42 +390,73 @@ module evp_spi_regs #(
   end
 
   // read mux
-  logic [15:0] status;
-  logic [15:0] read_mux;
-  logic        clk_answer;
+  // The read is taken in two register stages, first within each group of 16
+  // addresses and then across groups, because a single 256-way mux on the
+  // access address missed the core period after placement.
+  logic [15:0]       status;
+  logic [10:0][15:0] group_value;
+  logic              answer_load;
+  logic              answer_valid;
+  logic              clk_group;
+  logic              clk_answer;
 
   assign status = {6'd0, output_queue_empty, engine_busy, swap_pending, active_bank,
                    window_open, timeout_b, timeout_a, ready_b, ready_a, armed};
 
-  always_comb begin
-    case (access_address) inside
-      8'h00:          read_mux = ChipId;
-      8'h01:          read_mux = Version;
-      8'h04:          read_mux = status;
-      8'h05:          read_mux = {4'd0, irq_status};
-      [8'h90:8'h9F]:  read_mux = counter_value[access_address[3:0]];
-      8'hA0:          read_mux = drop_count;
-      8'hA1:          read_mux = slot_count[15:0];
-      default:        read_mux = register_value[access_address];
+  function automatic logic [15:0] value_at(input logic [7:0] address);
+    case (address) inside
+      8'h00:          value_at = ChipId;
+      8'h01:          value_at = Version;
+      8'h04:          value_at = status;
+      8'h05:          value_at = {4'd0, irq_status};
+      [8'h90:8'h9F]:  value_at = counter_value[address[3:0]];
+      8'hA0:          value_at = drop_count;
+      8'hA1:          value_at = slot_count[15:0];
+      default:        value_at = register_value[address];
     endcase
+  endfunction
+
+  evp_clock_gate u_group_gate (
+    .clk         (clk),
+    .enable      (read_enable | in_reset),
+    .test_enable (scan_en),
+    .clk_gated   (clk_group)
+  );
+
+  for (genvar group = 0; group < 11; group++) begin : gen_read_group
+    always_ff @(posedge clk_group or negedge rst_n) begin
+      if (!rst_n) group_value[group] <= '0;
+      else        group_value[group] <= value_at({4'(group), access_address[3:0]});
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      answer_load  <= 1'b0;
+      answer_valid <= 1'b0;
+    end else begin
+      answer_load  <= read_enable;
+      answer_valid <= access_valid;
+    end
   end
 
   evp_clock_gate u_answer_gate (
     .clk         (clk),
-    .enable      (read_enable | in_reset),
+    .enable      (answer_load | in_reset),
     .test_enable (scan_en),
     .clk_gated   (clk_answer)
   );
 
   always_ff @(posedge clk_answer or negedge rst_n) begin
-    if (!rst_n) answer_data <= '0;
-    else        answer_data <= read_mux;
+    if (!rst_n)                         answer_data <= '0;
+    else if (access_address[7:4] < 4'd11) answer_data <= group_value[access_address[7:4]];
+    else                                answer_data <= '0;
   end
 
   // every request is answered, writes included, so the toggles stay paired
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)            answer_toggle <= 1'b0;
-    else if (access_valid) answer_toggle <= ~answer_toggle;
+    else if (answer_valid) answer_toggle <= ~answer_toggle;
   end
 
 endmodule

@@ -3,7 +3,7 @@ module evp_trigger (
   input  logic               rst_n,
   input  logic               run,
   input  logic               pipe_reset,
-  input  logic [23:0]        threshold,
+  input  logic signed [24:0] threshold,
   input  logic [6:0]         window_length,
   input  logic [15:0]        drop_count,
   input  logic               slot_start,
@@ -79,7 +79,7 @@ module evp_trigger (
   // decision at the end of each slot
   // the sum is compared as sum - threshold - 1 >= 0 to get one three-input adder
   assign length  = window_length == 7'd0 ? 7'd1 : window_length > 7'd64 ? 7'd64 : window_length;
-  assign above   = $signed(25'(sum_a) + 25'(sum_b) + 25'($signed(~threshold))) >= 0;
+  assign above   = $signed(25'(sum_a) + 25'(sum_b) + ~threshold) >= 0;
   assign armed   = run && ready_a && ready_b && !pipe_reset && !window_open && since_close[1];
   assign discard = window_open && !(ready_a && ready_b);
   assign opening = sum_valid && armed && slot_ready && above;
