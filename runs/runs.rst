@@ -63,3 +63,39 @@ design area that OpenROAD reports (standard cells and SRAMs).
      -
      - 2,792,657
      - Trial netlist through placement
+   * - receiver fix
+     - detailed placement
+     - -0.47 registers, -1.44 forwarded outputs
+     - -19.3
+     - -0.73
+     -
+     -
+     - 2,790,723
+     - Trial netlist through placement
+   * - register read fix
+     - detailed placement
+     - -0.71 registers, -1.68 forwarded outputs
+     - -29.3
+     - -0.73
+     -
+     -
+     - 2,808,225
+     - Trial netlist through placement
+   * - pulse lane fix
+     - detailed placement
+     - -0.18 registers, -1.80 forwarded outputs
+     - -19.2
+     - -0.74
+     -
+     -
+     - 2,814,708
+     - Trial netlist through placement
+   * - clock tree trial on the trial netlist
+     - global route
+     - -0.54 (irq output)
+     - -0.55
+     - -0.63
+     - 0
+     -
+     -
+     - Clock tree and global route of the trial netlist

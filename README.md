@@ -10,7 +10,8 @@ with 11 SRAM macros in an 85-pad ring.
 
 ![placed trial netlist](runs/placed_layout.png)
 
-The picture shows the placed trial netlist (2926 um die). The SRAMs are
+The picture shows the placed trial netlist (2932 um die), drawn from the
+placed database by `make picture`. The SRAMs are
 blue: the two delay-line stacks west and east, the coefficient memory and
 the feature queue on the south edge, the output queue on the north edge.
 Standard cells are coloured by unit: port A orange, port B yellow, pulse
@@ -18,24 +19,26 @@ lanes and trigger green, unmixing engine red, sort and charge output purple,
 event output and registers teal. Grey cells are logic that synthesis left
 without a unit name.
 
-The design is **not signed off**. It has reached a placed database. Clock
-tree, routing, GDS and the full sign-off run are still to come.
+The design is **not signed off**. It has reached a placed database, and a
+trial of the clock tree and global route on an earlier placement. Detailed
+routing, GDS and the full sign-off run are still to come.
 
 ## Targets and results
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock, slow corner, placed, registers | 8.333 ns, slack at least -0.42 ns (5%) | -0.17 ns | trial netlist through placement |
-| forwarded outputs eo_data, cc_code, placed | slack not negative after the tree | -1.47 ns with ideal clocks, open until the tree | trial netlist through placement |
-| hold, placed | not negative after repair | -0.73 ns before hold repair (SRAM write data) | trial netlist through placement |
+| core clock, slow corner, placed, registers | 8.333 ns, slack at least -0.42 ns (5%) | -0.18 ns | trial netlist through placement |
+| forwarded outputs eo_data, cc_code, placed | slack not negative after the tree | -1.80 ns with ideal clocks, open until the tree | trial netlist through placement |
+| hold, placed | not negative after repair | -0.74 ns before hold repair (SRAM write data) | trial netlist through placement |
 | MAC_LANES | 2 to 4, nearest 34,000 cells | 2 | trial synthesis |
 | cell count | about 34,000 | 53,150 logic cells (61,272 at 4 lanes) | trial synthesis |
-| utilization | 56%, square die | 57.7% placed, core 2200 um, die 2926 um | trial netlist through placement |
+| utilization | 56%, square die | 57.9% placed, core 2206 um, die 2932 um | trial netlist through placement |
 | constraints | every mode and corner | early sign-off PARTIAL, lock, sdc, constrained and exceptions pass | trial netlist through placement |
 | sustained rate | event_interval x MAC_LANES at most 768 | 384 x 2 = 768 | testbench on the RTL |
 | sort latency | at most 108 + 768 / MAC_LANES cycles | 455 of 492 | testbench on the RTL |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | testbench on the RTL |
-| clock tree skew, insertion, hold buffers | 0.6 ns, 3.5 ns, 10% | not yet built | |
+| clock tree skew, insertion, hold buffers | 0.6 ns, 3.5 ns, 10% | 0.49 ns, 3.17 ns, 2.7% (slow corner, trial tree) | clock tree and global route of the trial netlist |
+| global route overflow | none | 0 | clock tree and global route of the trial netlist |
 | static IR drop | 3% per rail | not yet run | |
 | DRC, LVS, seal ring, fill | clean, no waiver | not yet run | |
 
@@ -54,10 +57,12 @@ Open:
 
 - the cell count is 56% above the planned 34,000, so the core and die are
   larger than the plan's estimate (2.93 mm against 2.8 mm)
-- the forwarded outputs can only be judged after clock tree synthesis
+- the forwarded outputs can only be judged after clock tree synthesis (the
+  trial tree gives +3.78 ns and +3.30 ns of setup)
+- after the trial tree, irq misses setup by 0.54 ns and spi_mosi misses
+  hold by 0.63 ns
 - scan chains are replaced but not stitched
-- clock tree, routing, GDS, the project's own clock-tree, IR and scan
-  scripts, and the full sign-off run
+- detailed routing, GDS, the IR and scan scripts, and the full sign-off run
 
 ## Using the repository
 
