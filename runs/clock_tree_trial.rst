@@ -89,15 +89,49 @@ Changes
 The forwarded outputs keep +3.78 ns (eo_data) and +3.30 ns (cc_code) of setup
 and +0.23 ns and +0.77 ns of hold at the slow corner.
 
+On the last placement
+---------------------
+
+The same stage, now the flow's own (``make cts``, then ``make clock-report``
+and ``make report-timing REPORT_STAGE=4_cts``), was run on the placement
+after the register read and pulse lane fixes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - slow corner
+     - fast corner
+   * - skew, registers and SRAM clock pins
+     - 0.6 ns
+     - 0.542
+     - 0.344
+   * - largest insertion from the pad
+     - 3.5 ns
+     - 3.209
+     - 1.758
+   * - hold-cell share of cell area
+     - 10%
+     - 2.82%
+     - 2.82%
+
+At the slow corner the worst setup slack is -0.24 ns, on irq alone, and
+every register path meets. The forwarded outputs keep +3.59 ns (eo_data) and
++2.59 ns (cc_code) of setup and +0.41 ns and +1.16 ns of hold. The worst hold
+slack is -0.61 ns, from spi_mosi into the SPI shift register. Global route
+was not run on this database.
+
 Open
 ----
 
-* irq misses setup by 0.54 ns at the slow corner. Its budget is an output
+* irq misses setup by 0.54 ns at the slow corner (0.24 ns on the last
+  placement). Its budget is an output
   delay of 0 against clk_core, and the path holds 3.06 ns of tree and 4.86 ns
   of 30 mA pad into 10 pF. The irq register needs an early clock tap, as the
   divider has.
 * spi_mosi into the SPI shift register misses hold by 0.63 ns (slow) and
-  0.35 ns (fast), as in the stock run. The flow does not repair it yet.
+  0.35 ns (fast), as in the stock run, and by 0.61 ns on the last placement. The flow does not repair it yet.
 * The flow's own view shows -10.2 ns on an SPI request register with
   test_mode free. It does not appear with the sign-off constraints.
 * clk_half's source latency in the flow is one early and one late figure,

@@ -99,3 +99,12 @@ design area that OpenROAD reports (standard cells and SRAMs).
      -
      -
      - Clock tree and global route of the trial netlist
+   * - clock tree on the last placement
+     - clock tree
+     - -0.24 (irq output)
+     - -0.24
+     - -0.61
+     -
+     -
+     -
+     - Clock tree and global route of the trial netlist

@@ -37,7 +37,7 @@ routing, GDS and the full sign-off run are still to come.
 | sustained rate | event_interval x MAC_LANES at most 768 | 384 x 2 = 768 | testbench on the RTL |
 | sort latency | at most 108 + 768 / MAC_LANES cycles | 455 of 492 | testbench on the RTL |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | testbench on the RTL |
-| clock tree skew, insertion, hold buffers | 0.6 ns, 3.5 ns, 10% | 0.49 ns, 3.17 ns, 2.7% (slow corner, trial tree) | clock tree and global route of the trial netlist |
+| clock tree skew, insertion, hold buffers | 0.6 ns, 3.5 ns, 10% | 0.54 ns, 3.21 ns, 2.8% (slow corner, last placement) | clock tree and global route of the trial netlist |
 | global route overflow | none | 0 | clock tree and global route of the trial netlist |
 | static IR drop | 3% per rail | not yet run | |
 | DRC, LVS, seal ring, fill | clean, no waiver | not yet run | |
@@ -58,9 +58,9 @@ Open:
 - the cell count is 56% above the planned 34,000, so the core and die are
   larger than the plan's estimate (2.93 mm against 2.8 mm)
 - the forwarded outputs can only be judged after clock tree synthesis (the
-  trial tree gives +3.78 ns and +3.30 ns of setup)
-- after the trial tree, irq misses setup by 0.54 ns and spi_mosi misses
-  hold by 0.63 ns
+  tree gives them +3.59 ns and +2.59 ns of setup)
+- after the clock tree, irq misses setup by 0.24 ns and spi_mosi misses
+  hold by 0.61 ns
 - scan chains are replaced but not stitched
 - detailed routing, GDS, the IR and scan scripts, and the full sign-off run
 
