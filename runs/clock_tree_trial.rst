@@ -126,10 +126,15 @@ Open
 ----
 
 * irq misses setup by 0.54 ns at the slow corner (0.24 ns on the last
-  placement). Its budget is an output
-  delay of 0 against clk_core, and the path holds 3.06 ns of tree and 4.86 ns
-  of 30 mA pad into 10 pF. The irq register needs an early clock tap, as the
-  divider has.
+  placement). Its budget is an output delay of 0 against clk_core, and the
+  path holds about 3.1 ns of tree and 4.9 ns of 30 mA pad into 10 pF. Moving
+  the irq register onto the earliest trunk tap was tried on the last
+  placement: irq then met setup and the worst setup slack became -0.05 ns,
+  but the tap lay 1,746 um from the register, and the skew over the clk_core
+  registers rose to 2.32 ns (slow) and 1.20 ns (fast) against the 0.6 ns
+  limit. The change was taken back. irq needs a shorter tree to its register
+  or a place for the register near the trunk.
+
 * spi_mosi into the SPI shift register misses hold by 0.63 ns (slow) and
   0.35 ns (fast), as in the stock run, and by 0.61 ns on the last placement. The flow does not repair it yet.
 * The flow's own view shows -10.2 ns on an SPI request register with
