@@ -134,9 +134,9 @@ Open
   registers rose to 2.32 ns (slow) and 1.20 ns (fast) against the 0.6 ns
   limit. The change was taken back. irq needs a shorter tree to its register
   or a place for the register near the trunk.
-
 * spi_mosi into the SPI shift register misses hold by 0.63 ns (slow) and
-  0.35 ns (fast), as in the stock run, and by 0.61 ns on the last placement. The flow does not repair it yet.
+  0.35 ns (fast), as in the stock run, and by 0.61 ns on the last
+  placement. The flow does not repair it yet.
 * The flow's own view shows -10.2 ns on an SPI request register with
   test_mode free. It does not appear with the sign-off constraints.
 * clk_half's source latency in the flow is one early and one late figure,
