@@ -19,8 +19,8 @@ lanes and trigger green, unmixing engine red, sort and charge output purple,
 event output and registers teal. Grey cells are logic that synthesis left
 without a unit name.
 
-The design is **not signed off**. It has reached a placed database, and a
-trial of the clock tree and global route on an earlier placement. Detailed
+The design is **not signed off**. It has reached a placed database and a
+clock tree, and global route was tried on an earlier placement. Detailed
 routing, GDS and the full sign-off run are still to come.
 
 ## Targets and results
@@ -31,7 +31,7 @@ routing, GDS and the full sign-off run are still to come.
 | forwarded outputs eo_data, cc_code, placed | slack not negative after the tree | -1.80 ns with ideal clocks, open until the tree | trial netlist through placement |
 | hold, placed | not negative after repair | -0.74 ns before hold repair (SRAM write data) | trial netlist through placement |
 | MAC_LANES | 2 to 4, nearest 34,000 cells | 2 | trial synthesis |
-| cell count | about 34,000 | 53,150 logic cells (61,272 at 4 lanes) | trial synthesis |
+| cell count | about 34,000 | 53,780 logic cells, 10,299 registers (trial: 53,150, and 61,272 at 4 lanes) | trial synthesis |
 | utilization | 56%, square die | 57.9% placed, core 2206 um, die 2932 um | trial netlist through placement |
 | constraints | every mode and corner | early sign-off PARTIAL, lock, sdc, constrained and exceptions pass | trial netlist through placement |
 | sustained rate | event_interval x MAC_LANES at most 768 | 384 x 2 = 768 | testbench on the RTL |
@@ -47,15 +47,16 @@ The records in runs/ give the figures and the reports they come from.
 ## Status
 
 Closed: the interface specification, the plan and its review table, the full
-RTL of every unit with all 11 SRAMs, the reference model and the testbench,
-whose eight runs pass on the RTL and catch 27 of 30 mutants, the trial synthesis and the MAC_LANES
-choice, constraints for the func, shift and capture modes, the flow through
-placement with the floorplan and scan checks, and the early sign-off on the
-placed database.
+RTL of every unit with all 11 SRAMs, the reference model and the testbench
+(eight runs that pass on the RTL and catch 27 of 30 mutants), the trial
+synthesis and the MAC_LANES choice, constraints for the func, shift and
+capture modes, the flow through placement with the floorplan and scan checks,
+the early sign-off on the placed database, and a clock tree that meets the
+skew, insertion and hold-cell targets.
 
 Open:
 
-- the cell count is 56% above the planned 34,000, so the core and die are
+- the cell count is 58% above the planned 34,000, so the core and die are
   larger than the plan's estimate (2.93 mm against 2.8 mm)
 - the forwarded outputs can only be judged after clock tree synthesis (the
   tree gives them +3.59 ns and +2.59 ns of setup)
