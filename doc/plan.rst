@@ -346,7 +346,7 @@ at the size of its scan twin, each load of a tie cell counted as a tie cell of
 its own, and the buffers that ABC inserts left out because the floorplan stage
 removes them. The SRAMs are added and the sum is divided by the target
 utilization of 56%. The side is rounded up to the site width. The trial
-netlist at MAC_LANES = 2 gives these figures (flow run of the trial netlist,
+netlist at MAC_LANES = 2 gives these figures (the last placement of the trial netlist,
 recorded in the runs table).
 
 .. list-table::
@@ -355,18 +355,18 @@ recorded in the runs table).
    * - item
      - value
    * - standard cells, ABC buffers left out
-     - 63,347 cells, 0.969 mm2
+     - 63,941 cells, 0.981 mm2
    * - scan replacement
-     - 0.147 mm2
+     - 0.149 mm2
    * - SRAMs (nine 784.48 x 191.34 um, one 685.49 x 219.77 um, one
        784.48 x 118.78 um)
      - 1.595 mm2
    * - core at 56%
-     - 4.84 mm2, 2200.32 um square
+     - 4.87 mm2, 2206.08 um square
    * - ring margin per side
      - 362.88 um
    * - die
-     - 2926.08 um square
+     - 2931.84 um square
 
 The ring margin holds the 70 um seal ring offset, the 70 um bond pad, the
 180 um pad and 42.88 um for the core power ring (two 8 um rails, 3 um apart,
@@ -377,7 +377,7 @@ tracks (0.48 um in x and 0.42 um in y on Metal1 to Metal5) land on the cells'
 pins. Each edge holds 21 or 22 pads of 80 um between the corners, spread
 evenly with at least 25 um of IO filler between every two, so no supply pad
 abuts another. The core, not the pad ring, sets the die: a 22-pad edge needs
-1.76 mm of pads against the 2.2 mm core side.
+1.76 mm of pads against the 2.21 mm core side.
 
 .. list-table::
    :header-rows: 1
