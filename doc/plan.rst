@@ -346,8 +346,8 @@ at the size of its scan twin, each load of a tie cell counted as a tie cell of
 its own, and the buffers that ABC inserts left out because the floorplan stage
 removes them. The SRAMs are added and the sum is divided by the target
 utilization of 56%. The side is rounded up to the site width. The trial
-netlist at MAC_LANES = 2 gives these figures (the last placement of the trial netlist,
-recorded in the runs table).
+netlist at MAC_LANES = 2 gives these figures (its last placement, recorded
+in the runs table).
 
 .. list-table::
    :header-rows: 1
