@@ -100,8 +100,9 @@ Findings on the plan
      - No planned macro clock advance. The divider is clocked from an early
        tap of the core tree, and the band is measured over clk_core and
        clk_half registers and the SRAM clock pins.
-     - the project's clock-tree script after clock tree synthesis and after
-       routing (not yet run)
+     - ``make clock-report`` after clock tree synthesis and after global
+       route, at the slow and fast corners. Not yet run after detailed
+       routing
    * - R9
      - The 10 pF board load exceeds every output pad's Liberty capacitance
        limit at every corner.
@@ -123,7 +124,7 @@ Findings on the plan
      - None in the limits. The project's clock-tree script measures skew over
        every register and SRAM clock pin, the largest insertion and the hold
        buffer share.
-     - the project's clock-tree script (not yet written)
+     - ``make clock-report``, which fails on each of the three targets
 
 Second reading
 --------------
