@@ -108,5 +108,21 @@ expect_failure = if env $(1) $(CHECK) flow/check_floorplan.tcl > $(LOGS)/check_b
 	  echo "check-floorplan on $(1): $(2), as it must"; \
 	fi
 
+# four-state simulation of the placed netlist after reset, and the same with a bad netlist
+.PHONY: four-state four-state-bad
+
+four-state: place
+	RESULTS_DIR=$(RESULTS) flow/four_state.sh
+
+four-state-bad:
+	@mkdir -p build/four_state
+	@if RESULTS_DIR=$(RESULTS) FOUR_STATE_SED=tests/cases/irq_reset_cut.sed flow/four_state.sh > build/four_state/irq_reset_cut.log 2>&1; then \
+	  echo "four-state passed the bad input tests/cases/irq_reset_cut.sed"; exit 1; \
+	elif ! grep -q "rst_n low, clocks stopped): irq=x" build/four_state/irq_reset_cut.log; then \
+	  echo "four-state failed on tests/cases/irq_reset_cut.sed without an unknown irq"; exit 1; \
+	else \
+	  echo "four-state on tests/cases/irq_reset_cut.sed: irq unknown while rst_n is low, as it must"; \
+	fi
+
 clean-flow:
 	rm -rf $(WORK)/*/ihp-sg13g2/evp_chip/$(VARIANT)

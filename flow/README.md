@@ -20,6 +20,8 @@ per flow variant (`VARIANT`, default `base`), and saves a database after each st
 | `make cts` | clock tree with the project's own hooks |
 | `make grt` | global route, to judge a change before detailed routing |
 | `make clock-report` | the clock tree targets at the slow and fast corners (`CLOCK_STAGE`, default `4_cts`) |
+| `make four-state` | four-state Icarus simulation of the placed netlist: no control output unknown after reset |
+| `make four-state-bad` | the same on a netlist whose irq register has lost its reset, which must fail |
 | `make route`, `final`, `gds` | the stock ORFS stages, not yet tuned |
 
 ## Stages
