@@ -305,6 +305,57 @@ set wire [expr {[get_property $divider_clock arrival_max_rise] - $tap_arrival}]
 puts [retap $divider_iterm [expr {$wanted - $wire}] $taps]
 estimate_parasitics -placement
 
+# third pass against the sign-off view
+# The flow's clk_half starts at the mux output with an ideal edge, which put its registers up to
+# 0.45 ns later than predicted once clk_half was derived from clk_core. The divider is moved once
+# more by the error seen with the sign-off constraints.
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+estimate_parasitics -placement
+set half_now [mean [lmap pin [all_registers -clock_pins -clock [get_clocks clk_half]] {get_property $pin arrival_max_rise}]]
+set divider_now [get_property $divider_clock arrival_max_rise]
+set tap_now [get_property [sta_pin [[$divider_iterm getNet] getFirstOutput]] arrival_max_rise]
+puts [format "clk_half registers at %.3f ns for %.3f" $half_now $target]
+puts [retap $divider_iterm [expr {$tap_now - ($half_now - $target)}] $taps]
+estimate_parasitics -placement
+
+# forwarded data delay
+# eo_clk passes a falling clk_core edge through the clock pad, two placement buffers and a rising
+# output pad edge, while eo_data and eo_valid leave on the pad's faster falling edge. At the slow
+# corner that ate the 2.17 ns of hold margin that the clock's phase gives, with over 5 ns of setup
+# left, so two delay cells go in front of each of these pads. They are made in odb, because
+# insert_buffer -load_pins crashed here, and placed at the driver for detailed placement to legalize.
+set delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+set delayed 0
+foreach pad [$block getInsts] {
+  if {[[$pad getMaster] getName] ne "sg13g2_IOPadOut30mA" ||
+      (![string match {u_pad_eo_valid.u_cell} [$pad getName]] && ![string match {gen_pad_eo_data*u_pad.u_cell} [$pad getName]])} {
+    continue
+  }
+  set pad_input [$pad findITerm c2p]
+  for {set stage 0} {$stage < 2} {incr stage} {
+    set net [$pad_input getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [center [$iterm getInst]] x y
+      }
+    }
+    set name "eo_delay_${delayed}_$stage"
+    set cell [odb::dbInst_create $block $delay_master $name]
+    set output_net [odb::dbNet_create $block "${name}_out"]
+    $pad_input disconnect
+    [$cell findITerm A] connect $net
+    [$cell findITerm X] connect $output_net
+    $pad_input connect $output_net
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+  }
+  incr delayed
+}
+global_connect
+puts "$delayed forwarded outputs delayed"
+estimate_parasitics -placement
+
 # constraints as sign-off sees them
 # Sign-off derives clk_half from clk_core. The flow keeps its stand-in and gives it the latency up to
 # the mux as source latency, the fast corner's as early and the slow corner's as late, because one
@@ -321,6 +372,12 @@ puts [format "clk_half source latency %.3f early, %.3f late" $half_source_early 
 # more than one early and one late figure can hold, and the repair padded them with 4 ns of false
 # hold fixes. They are judged one corner at a time with constraints/func.sdc.
 set_false_path -to [get_clocks {clk_eo clk_cc}]
+
+# With test_mode free, the SPI shift register is also clocked by clk_core through the test mux.
+# Against clk_core's 8.3 ns the 16 ns budget of spi_cs_n and spi_mosi cannot hold, and hold repair on
+# their clk_spi paths was refused for that setup, so the clk_core paths from them are dropped here.
+# Functional mode has no such path, and the test modes time these inputs at 40 ns.
+set_false_path -from [get_ports {spi_cs_n spi_mosi}] -to [get_clocks clk_core]
 
 estimate_parasitics -placement
 repair_timing_helper

@@ -94,33 +94,73 @@ On the last placement
 
 The same stage, now the flow's own (``make cts``, then ``make clock-report``
 and ``make report-timing REPORT_STAGE=4_cts``), was run on the placement
-after the register read and pulse lane fixes:
+after the register read and pulse lane fixes. The first run met the clock
+targets and every register path, but left two misses at the ports. Three
+changes followed, all in the clock tree stage so that the placement stays
+the same:
+
+* spi_mosi into the SPI shift register missed hold by 0.61 ns. With test_mode
+  free, the flow also times spi_cs_n and spi_mosi against clk_core through the
+  SPI test mux, where their 16 ns budget cannot hold, and hold repair on the
+  clk_spi paths was refused for that setup. The stage drops those clk_core
+  paths, which functional mode does not have.
+* with that change alone, a rerun placed the clk_half registers 0.45 ns
+  later than the divider's tap predicted, because the flow's stand-in clock
+  starts at the mux with an ideal edge, and the skew rose to 0.66 ns. A
+  third pass now reads the sign-off constraints, measures the clk_half
+  registers and moves the divider once more by the error.
+* the earlier divider tap then put eo_data's hold at -0.53 ns at the slow
+  corner. eo_clk passes a falling clk_core edge through the clock pad, two
+  placement buffers and the output pad's rising edge, while eo_data leaves on
+  the pad's faster falling edge. Two delay cells now stand in front of each
+  eo_data and eo_valid pad, which leave over 3 ns of setup.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - limit
-     - slow corner
-     - fast corner
+     - first run
+     - final run, slow
+     - final run, fast
    * - skew, registers and SRAM clock pins
      - 0.6 ns
+     - 0.542
      - 0.542
      - 0.344
    * - largest insertion from the pad
      - 3.5 ns
      - 3.209
+     - 3.209
      - 1.758
    * - hold-cell share of cell area
      - 10%
      - 2.82%
-     - 2.82%
+     - 2.83%
+     - 2.83%
+   * - worst setup slack
+     -
+     - -0.24 (irq)
+     - -0.24 (irq)
+     - +2.61
+   * - worst hold slack
+     -
+     - -0.61 (spi_mosi)
+     - +0.05
+     - +0.05
+   * - eo_data setup / hold
+     -
+     - +3.59 / +0.41
+     - +3.07 / +0.82
+     -
+   * - cc_code setup / hold
+     -
+     - +2.59 / +1.16
+     - +3.02 / +0.66
+     -
 
-At the slow corner the worst setup slack is -0.24 ns, on irq alone, and
-every register path meets. The forwarded outputs keep +3.59 ns (eo_data) and
-+2.59 ns (cc_code) of setup and +0.41 ns and +1.16 ns of hold. The worst hold
-slack is -0.61 ns, from spi_mosi into the SPI shift register. Global route
-was not run on this database.
+Every register path meets at both corners, and irq is the only miss. Global
+route was not run on this database.
 
 Open
 ----
@@ -134,9 +174,8 @@ Open
   registers rose to 2.32 ns (slow) and 1.20 ns (fast) against the 0.6 ns
   limit. The change was taken back. irq needs a shorter tree to its register
   or a place for the register near the trunk.
-* spi_mosi into the SPI shift register misses hold by 0.63 ns (slow) and
-  0.35 ns (fast), as in the stock run, and by 0.61 ns on the last
-  placement. The flow does not repair it yet.
+* spi_mosi's hold miss is mended on the last placement only, and the
+  variant run of the stock placement still shows it.
 * The flow's own view shows -10.2 ns on an SPI request register with
   test_mode free. It does not appear with the sign-off constraints.
 * clk_half's source latency in the flow is one early and one late figure,

@@ -99,11 +99,20 @@ design area that OpenROAD reports (standard cells and SRAMs).
      -
      -
      - Clock tree and global route of the trial netlist
-   * - clock tree on the last placement
+   * - clock tree on the last placement, first run
      - clock tree
      - -0.24 (irq output)
      - -0.24
      - -0.61
+     -
+     -
+     -
+     - Clock tree and global route of the trial netlist
+   * - clock tree on the last placement, final run
+     - clock tree
+     - -0.24 (irq output)
+     - -0.24
+     - +0.05
      -
      -
      -

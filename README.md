@@ -29,7 +29,7 @@ routing, GDS and the full sign-off run are still to come.
 |---|---|---|---|
 | core clock, slow corner, placed, registers | 8.333 ns, slack at least -0.42 ns (5%) | -0.18 ns | trial netlist through placement |
 | forwarded outputs eo_data, cc_code, placed | slack not negative after the tree | -1.80 ns with ideal clocks, open until the tree | trial netlist through placement |
-| hold, placed | not negative after repair | -0.74 ns before hold repair (SRAM write data) | trial netlist through placement |
+| hold, placed | not negative after repair | -0.74 ns before hold repair (SRAM write data), +0.05 ns after the tree | trial netlist through placement, clock tree record |
 | MAC_LANES | 2 to 4, nearest 34,000 cells | 2 | trial synthesis |
 | cell count | about 34,000 | 53,780 logic cells, 10,299 registers (trial: 53,150, and 61,272 at 4 lanes) | trial synthesis |
 | utilization | 56%, square die | 57.9% placed, core 2206 um, die 2932 um | trial netlist through placement |
@@ -59,9 +59,10 @@ Open:
 - the cell count is 58% above the planned 34,000, so the core and die are
   larger than the plan's estimate (2.93 mm against 2.8 mm)
 - the forwarded outputs can only be judged after clock tree synthesis (the
-  tree gives them +3.59 ns and +2.59 ns of setup)
-- after the clock tree, irq misses setup by 0.24 ns and spi_mosi misses
-  hold by 0.61 ns
+  tree gives them +3.07 ns and +3.02 ns of setup, +0.82 ns and +0.66 ns of
+  hold)
+- after the clock tree, irq misses setup by 0.24 ns at the slow corner,
+  with every other path met at both corners
 - scan chains are replaced but not stitched
 - detailed routing, GDS, the IR and scan scripts, and the full sign-off run
 

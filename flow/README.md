@@ -35,7 +35,7 @@ per flow variant (`VARIANT`, default `base`), and saves a database after each st
 | power grid | `pdn.tcl` | core ring and straps on TopMetal1 and TopMetal2, Metal1 rails, Metal5 macro grid over the SRAMs |
 | placement | `supply.tcl` | supply pins of new cells joined after each step |
 | clock tree | `cts_prepare.tcl` | the half-rate mux joined straight to the divider register |
-| clock tree | `cts_post.tcl` | pad buffer, clk_half root and subtree buffers, branches moved to taps of matching arrival, divider on an early tap, clk_half source latency, then repair |
+| clock tree | `cts_post.tcl` | pad buffer, clk_half root and subtree buffers, branches moved to taps of matching arrival, divider on an early tap and moved once more by the error seen with the sign-off constraints, two delay cells in front of each eo_data and eo_valid pad, clk_half source latency, then repair |
 | clock tree | `clock_tree_report.tcl` | skew, largest insertion from the pad and hold-cell share, at the slow and fast corners (`make clock-report`) |
 
 ## Sizing
@@ -66,7 +66,9 @@ all three as generated clocks. After the clock tree the stage gives clk_half a s
 its fast-corner insertion as the early and its slow-corner insertion as the late figure, and
 false-paths the forwarded clocks in the flow only, because a source latency on them made hold
 repair insert about 1,800 buffers for misses that the sign-off constraints do not have. The
-forwarded outputs are judged with the sign-off constraints, one corner at a time.
+forwarded outputs are judged with the sign-off constraints, one corner at a time. The stage also
+drops the clk_core paths from spi_cs_n and spi_mosi, which exist only with test_mode free and
+otherwise stop hold repair on their clk_spi paths.
 
 ## Checks
 
