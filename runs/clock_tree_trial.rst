@@ -174,11 +174,11 @@ Open
   registers rose to 2.32 ns (slow) and 1.20 ns (fast) against the 0.6 ns
   limit. The change was taken back. irq needs a shorter tree to its register
   or a place for the register near the trunk.
-* spi_mosi's hold miss is mended on the last placement only, and the
-  variant run of the stock placement still shows it.
 * The flow's own view shows -10.2 ns on an SPI request register with
   test_mode free. It does not appear with the sign-off constraints.
 * clk_half's source latency in the flow is one early and one late figure,
   which cannot match both corners in one session.
-* Global route ran without incremental repair, and the clock report was the
-  only check of the tree. The sign-off command was not run on this database.
+* Global route ran without incremental repair, on the earlier placement
+  only. The clock report and the timing reports were the only checks of the
+  tree, and the sign-off command was not run on either database.
+* The shift and capture modes were not timed after the tree.
