@@ -465,9 +465,18 @@ land in the same band of arrival times. The targets are a skew within 0.6 ns
 over every register of clk_core and clk_half and every SRAM clock pin, an
 insertion of at most 3.5 ns from the pad, and hold buffers under 10% of the
 cell area. The sign-off command's clock figures count registers only, so the
-project measures these three with its own script once the tree is built. The
-ADC FIFO word registers have a short local tree from their clock pad, and the
-SPI shift register one from spi_sclk.
+project measures these three with its own script (``make clock-report``) at
+the slow and fast corners. The ADC FIFO word registers have a short local
+tree from their clock pad, and the SPI shift register one from spi_sclk.
+
+The tree builder makes the clk_core tree, and the project's clock tree stage
+then adds a strong buffer at the clk_core pad, a root buffer and two subtree
+buffers for clk_half, moves branches that miss the median arrival by more
+than 80 ps to taps of matching arrival, and moves the divider to the tap that
+puts the clk_half registers at the median. The forwarded clock eo_clk leaves
+on the output pad's rising edge while eo_data leaves on its faster falling
+edge, so two delay cells stand in front of each eo_data and eo_valid pad to
+keep the 2.0 ns hold at the slow corner.
 
 Sign-off level
 --------------
