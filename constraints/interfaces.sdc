@@ -26,7 +26,7 @@ set_output_delay -clock clk_spi -min 0.0 [get_ports spi_miso]
 # core ports
 set core_inputs [get_ports {rst_n drop_clk scan_en test_mode}]
 set_input_delay -clock clk_core 0.0 $core_inputs
-set_output_delay -clock clk_core 0.0 [get_ports irq]
+set_output_delay -clock clk_half 0.0 [get_ports irq]
 
 # The forwarded clock ports leave falling-edge registers, so they are checked against that edge.
 set_output_delay -clock clk_core -clock_fall 0.0 [get_ports {eo_clk cc_strobe}]

@@ -150,6 +150,7 @@ module evp_core #(
     .MAC_LANES (MAC_LANES)
   ) u_spi_regs (
     .clk                (clk_core),
+    .clk_half           (clk_half),
     .rst_n              (core_rst_n),
     .pad_rst_n          (rst_n),
     .test_mode          (test_mode),
