@@ -187,3 +187,16 @@ Second reading
        core, itself out of reset, has seen spi_cs_n high. The rest of an
        interrupted transfer is ignored.
      - ``review_spi``: rst_n pulse during a transfer, whose rest is ignored
+   * - C6
+     - The interface promised that a transfer starting less than 40 ns after
+       rst_n rises is ignored. The SPI logic leaves reset two core cycles
+       after the core has seen spi_cs_n high, so a transfer from about 12 ns
+       on was decoded, and one starting inside that window released the
+       slave's reset only a few nanoseconds before the first spi_sclk edge.
+     - medium
+     - The interface now asks the host to keep spi_cs_n high for 40 ns after
+       rst_n rises, as between transfers, and says that an earlier transfer
+       may be ignored. The RTL is unchanged.
+     - ``review_spi`` still starts one write 16 ns after release and expects
+       it to take effect, which rests on the RTL's timing rather than on the
+       interface

@@ -86,8 +86,8 @@ All levels are 1.2 V core logic behind 3.3 V pads. Every output drives 10 pF.
      - SPI data out, launched on the rising edge of spi_sclk
    * - irq
      - out
-     - clk_core
-     - interrupt, active high level
+     - clk_half
+     - interrupt, active high level, changing only on every second clk_core edge
    * - test_mode
      - in
      - static
@@ -157,8 +157,9 @@ the counters, the drop count and the SPI slave are reset by rst_n only.
      - irq, eo_valid, cc_strobe, cc_code and spi_miso low. SPI transfers are
        ignored.
      - registers at their reset values. A transfer whose spi_cs_n fell before
-       rst_n rose, or less than 40 ns after, is ignored up to the next rise
-       of spi_cs_n.
+       rst_n rose is ignored up to the next rise of spi_cs_n. spi_cs_n must
+       stay high for 40 ns after rst_n rises, and a transfer that starts
+       earlier may be ignored.
    * - CONTROL.rx_a_reset
      - port A receiver, baseline lane A, delay line A (frame count, buffers)
      - port A samples are ignored. An open window is closed, discarded and
@@ -198,10 +199,12 @@ a read, other bits ignored) and byte 1 is the register address.
   between rising edges 16 and 24.
 
 A transfer cut short before its 32nd edge (write) has no effect. A transfer
-whose spi_cs_n fell before rst_n rose, or less than 40 ns after it rose, is
-ignored up to the next rise of spi_cs_n, so an rst_n pulse in the middle of a
-transfer never leaves the rest of it decoded as a new command. spi_cs_n must
-be high for at least 40 ns between transfers. Addresses not listed below read as 0, and
+whose spi_cs_n fell before rst_n rose is ignored up to the next rise of
+spi_cs_n, so an rst_n pulse in the middle of a transfer never leaves the rest
+of it decoded as a new command. spi_cs_n must be high for at least 40 ns
+after rst_n rises and between transfers. A transfer that starts less than
+40 ns after rst_n rises may be ignored, because the SPI logic leaves reset
+only once the core has seen spi_cs_n high. Addresses not listed below read as 0, and
 writes to them are ignored.
 
 ADC ports
@@ -655,7 +658,8 @@ The interrupt causes in IRQ_STATUS are set by the events that the counters of
 the same names count, frame_error by either port's frame errors, timeout by
 either port entering time-out, fifo_overflow by either port's overflows, and
 record_written by every record written to the output queue. irq is high while
-any cause is set whose enable bit is set.
+any cause is set whose enable bit is set. It follows IRQ_STATUS and IRQ_ENABLE
+one or two clk_core cycles later, because it is registered on the half-rate clock.
 
 Where requests meet
 -------------------
