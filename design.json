@@ -82,7 +82,8 @@
       "+test=resets",
       "+test=queues",
       "+test=channels",
-      "+test=rearm"
+      "+test=rearm",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/interface.rst",

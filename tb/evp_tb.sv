@@ -1203,6 +1203,66 @@ module evp_tb;
     sb.check_idle_status();
   endtask
 
+  // rst_n pulse released a quarter period after a core edge, and the delay to the first eo_clk rise in core periods;
+  // eo_clk is held low in reset, so its first rise shows when the core domain left reset
+  task automatic eo_start_after_release(string mode, output real cycles);
+    real released;
+    rst_n = 1'b0;
+    enter_reset();
+    #200.0;
+    if (irq !== 1'b0 || eo_valid !== 1'b0 || cc_strobe !== 1'b0 || cc_code !== 8'h0 || spi_miso !== 1'b0)
+      fail($sformatf("%s: outputs not low in reset: irq %b eo_valid %b cc_strobe %b cc_code %h spi_miso %b",
+                     mode, irq, eo_valid, cc_strobe, cc_code, spi_miso));
+    if (eo_clk !== 1'b0) fail($sformatf("%s: eo_clk %b in reset", mode, eo_clk));
+    @(posedge clk_core);
+    #(0.25 * period);
+    rst_n = 1'b1;
+    sb.reset_left();
+    released = $realtime;
+    while (eo_clk !== 1'b1 && $realtime - released < 10.0 * period) @(eo_clk or clk_core);
+    cycles = ($realtime - released) / period;
+    $display("%s: eo_clk rises %.2f core periods after rst_n", mode, cycles);
+  endtask
+
+  // the core domain leaves reset on the second clk_core edge after rst_n rises, and at once with test_mode high.
+  // eo_data[3:0] carry the scan chain ends in test mode, which only the netlist connects, so judge stays off there.
+  task automatic test_test_mode();
+    real functional;
+    real bypassed;
+    sb.standard_detectors();
+    start_ports(50.0, 80.0);
+    eo_start_after_release("functional mode", functional);
+    if (functional < 1.75)
+      fail($sformatf("eo_clk started %.2f core periods after rst_n in functional mode", functional));
+
+    // spi_cs_n must fall at least 40 ns after rst_n rises, or the transfer is ignored
+    #100.0;
+    sb.read_lanes();
+    sb.expect_register(REG_ID, ID_VALUE, "ID in functional mode");
+
+    // test mode
+    judge = 1'b0;
+    test_mode = 1'b1;
+    wait_cycles(20);
+    eo_start_after_release("test mode", bypassed);
+    if (bypassed >= 1.0) fail($sformatf("eo_clk started %.2f core periods after rst_n in test mode", bypassed));
+    wait_cycles(20);
+    rst_n = 1'b0;
+    enter_reset();
+    wait_cycles(4);
+    test_mode = 1'b0;
+
+    // functional again
+    #200.0;
+    pulse_reset(200.0, 1'b0);
+    #100.0;
+    sb.expect_register(REG_ID, ID_VALUE, "ID after test mode");
+    sb.read_lanes();
+    sb.spi_write(REG_THRESHOLD_LOW, 16'h5A3C);
+    sb.expect_register(REG_THRESHOLD_LOW, 16'h5A3C, "THRESHOLD_LOW after test mode");
+    sb.check_idle_status();
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload":      test_workload();
@@ -1213,6 +1273,7 @@ module evp_tb;
       "queues":        test_queues();
       "channels":      test_channels();
       "rearm":         test_rearm();
+      "test_mode":     test_test_mode();
       default:         fail({"unknown test ", name});
     endcase
   endtask
