@@ -278,6 +278,26 @@ test enable while scan_en is high. Four chains enter on adc_a_data[0],
 adc_a_data[1], adc_b_data[0] and adc_b_data[1] and leave on eo_data[0] to
 eo_data[3] through the scan-out muxes in evp_chip.
 
+Every register becomes a scan flop in the floorplan stage, with its enable on
+scan_en. The chains are stitched after global placement. Each chain starts on
+half of the registers of its head port's ADC clock, so that the head pad
+feeds a register of its own clock, and goes on with a strip of core
+registers, the west half of the die for the chains entering on the west
+pads. The SPI and half-rate domains end the two chains that are shortest at
+that point, and the strips even out the lengths. Registers on one
+clock net stay together, in serpentine order from south to north, so that
+neighbours in a chain mostly share a branch of the tree. A synchronizer's
+first stage is always followed by its own second stage, so that no chain ends
+on it and it feeds no other register. A lock-up latch (sg13g2_dllrq_1, open
+while the launching clock is low) stands wherever a chain passes from one
+clock tree to another. The clk_half divider and the two falling-edge
+registers that drive eo_clk and cc_strobe stay out of the chains, because
+their outputs are clock nets, and their scan inputs join their data inputs.
+No falling-edge register is left in a chain, so no chain changes edge.
+``make check-floorplan`` traces each chain from its scan-out mux back to its
+head pad, and ``make scan-shift`` shifts a pattern through all four on the
+final netlist.
+
 Timing budgets
 --------------
 

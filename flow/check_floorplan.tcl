@@ -45,12 +45,12 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     lappend macros $inst
-  } elseif {[$master isCore]} {
+  } elseif {[$master isCore] && [$master getType] ne "CORE_SPACER"} {
     lappend cells $inst
   }
 }
 
-# utilization of the placed core, scan flops and placement buffers included
+# utilization of the core, scan flops and buffers included and filler cells left out
 set core [$block getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set used 0.0
@@ -198,6 +198,73 @@ for {set k 0} {$k < 4} {incr k} {
   }
 }
 verdict "scan chain ends" [expr {![llength $missing]}] "heads on $heads, outputs on eo_data\[3:0\], missing: $missing"
+
+# stitched chains, traced from each scan-out mux back to its head pad through buffers and
+# lock-up latches
+set head_nets {}
+foreach port $heads {
+  dict set head_nets [[[find_pad $block $port] findITerm p2c] getNet] $port
+}
+set lengths {}
+set broken {}
+set chained {}
+for {set k 0} {$k < 4} {incr k} {
+  set mux [$block findInst "gen_scan_mux\\\[$k\\\].u_scan_mux.u_cell"]
+  set net [expr {$mux eq "NULL" ? "NULL" : [[$mux findITerm A1] getNet]}]
+  set length 0
+  set reached ""
+  set last ""
+  while {$net ne "NULL" && $length <= [llength $cells]} {
+    if {[dict exists $head_nets $net]} {
+      set reached [dict get $head_nets $net]
+      break
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_sdf* $master]} {
+      if {$last eq ""} {
+        set last $net
+      }
+      incr length
+      dict set chained $inst 1
+      set net [[$inst findITerm SCD] getNet]
+    } elseif {[string match sg13g2_dllrq* $master]} {
+      set net [[$inst findITerm D] getNet]
+    } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  lappend lengths $length
+  if {$reached ne [lindex $heads $k]} {
+    lappend broken "chain $k ($length registers back from eo_data\[$k\])"
+  } elseif {$last ne "" && [regexp {\.stage1(\\?\[[0-9]+\\?\])?$} [$last getName]]} {
+    lappend broken "chain $k ends on [$last getName]"
+  }
+}
+# registers that make clocks run their scan input from their data input, outside the chains
+set outside {}
+set loose {}
+foreach cell $cells {
+  if {![string match sg13g2_sdf* [[$cell getMaster] getName]] || [dict exists $chained $cell]} {
+    continue
+  }
+  set scan_input [[$cell findITerm SCD] getNet]
+  if {$scan_input ne "NULL" && $scan_input eq [[$cell findITerm D] getNet]} {
+    lappend outside [$cell getName]
+  } else {
+    lappend loose [$cell getName]
+  }
+}
+set stitched [expr {[tcl::mathop::+ {*}$lengths]}]
+set balanced [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 0.01 * $scan}]
+verdict "scan chains" [expr {![llength $broken] && ![llength $loose] && [llength $outside] <= 3 && $balanced}] \
+  "lengths $lengths, $stitched of $scan scan flops, outside: $outside, broken: $broken [lrange $loose 0 2]"
 
 set scan_enable_net [[[find_pad $block scan_en] findITerm p2c] getNet]
 set loose 0
