@@ -60,7 +60,7 @@ export FRONT_END_GAP = 120
 export CLOCK_GAP = 100
 
 # placement
-export POST_GLOBAL_PLACE_TCL = flow/supply.tcl
+export POST_GLOBAL_PLACE_TCL = flow/post_global_place.tcl
 export POST_RESIZE_TCL = flow/supply.tcl
 export POST_DETAIL_PLACE_TCL = flow/supply.tcl
 export PLACE_DENSITY = 0.62
@@ -85,4 +85,7 @@ export PRE_CTS_TCL = flow/cts_prepare.tcl
 export POST_CTS_TCL = flow/cts_post.tcl
 
 # route and finish
+# Metal2 and Metal3 get less of their capacity in global routing than in placement, which moves
+# long wires up and leaves the lower layers to pin access in detailed routing.
+export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
