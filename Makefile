@@ -25,7 +25,7 @@ SIGNOFF_CONFIG = signoff/evp_chip.toml
 ci: bench ci-flow early check-floorplan check-floorplan-bad
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb
@@ -89,8 +89,14 @@ check-floorplan: place
 # clock tree skew, insertion and hold-buffer share, one corner per session
 CLOCK_STAGE ?= 4_cts
 
+# With SPEF_DIR set, the routed stage is read with the extracted parasitics of each corner.
+SPEF_DIR ?=
+
 clock-report:
-	@status=0; for corner in slow fast; do CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_CORNER=$$corner \
+	@status=0; for corner in slow fast; do \
+	  spef=; if [ -n "$(SPEF_DIR)" ]; then spef=$$(ls $(SPEF_DIR)/$${corner}_*.spef 2>/dev/null | head -1); \
+	    spef=$${spef:-$(SPEF_DIR)/$${corner}.spef}; fi; \
+	  CLOCK_SPEF=$$spef CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_CORNER=$$corner \
 	  $(ORFS) run RUN_SCRIPT=flow/clock_tree_report.tcl RUN_LOG_NAME_STEM=clock_$(CLOCK_STAGE)_$$corner || status=1; \
 	done; exit $$status
 
@@ -99,6 +105,7 @@ check-floorplan-bad:
 	@$(call expect_failure,CHECK_SETTINGS=tests/cases/wrong_layer.mk,FAIL signal layers)
 	@$(call expect_failure,CHECK_PREPARE=tests/cases/rotated_macro.tcl,FAIL macro orientation)
 	@$(call expect_failure,CHECK_PREPARE=tests/cases/scan_out_on_wrong_pad.tcl,FAIL scan chain ends)
+	@$(call expect_failure,CHECK_PREPARE=tests/cases/scan_chain_cut.tcl,FAIL scan chains)
 
 expect_failure = if env $(1) $(CHECK) flow/check_floorplan.tcl > $(LOGS)/check_bad.log 2>&1; then \
 	  echo "check-floorplan passed the bad input $(1)"; exit 1; \
@@ -123,6 +130,99 @@ four-state-bad:
 	else \
 	  echo "four-state on tests/cases/irq_reset_cut.sed: irq unknown while rst_n is low, as it must"; \
 	fi
+
+# scan shift through the four chains of the final netlist, and the same with one chain cut
+.PHONY: scan-shift scan-shift-bad
+
+scan-shift:
+	RESULTS_DIR=$(RESULTS) flow/scan_shift.sh
+
+scan-shift-bad:
+	@mkdir -p build/scan_shift
+	@if RESULTS_DIR=$(RESULTS) SCAN_SED=tests/cases/scan_chain_cut.sed flow/scan_shift.sh > build/scan_shift/scan_chain_cut.log 2>&1; then \
+	  echo "scan-shift passed the bad input tests/cases/scan_chain_cut.sed"; exit 1; \
+	elif ! grep -q "eo_data\[[0-3]\] stuck at 0" build/scan_shift/scan_chain_cut.log || \
+	    ! grep -q "FAIL 1 of 4 chains" build/scan_shift/scan_chain_cut.log; then \
+	  echo "scan-shift failed on tests/cases/scan_chain_cut.sed without exactly one chain stuck at 0"; exit 1; \
+	else \
+	  echo "scan-shift on tests/cases/scan_chain_cut.sed: one chain stuck at 0, as it must"; \
+	fi
+
+# floorplan, scan and layer checks on the routed database
+.PHONY: check-final pictures
+
+check-final: final
+	CHECK_ODB=$(RESULTS)/6_final.odb $(CHECK) flow/check_floorplan.tcl
+
+# routed layout and global-route congestion, committed in runs/
+pictures: final
+	$(PYTHON_EXE) flow/congestion_picture.py $(RESULTS)/route.guide runs/congestion.png
+	$(PYTHON_EXE) flow/routed_picture.py $(RESULTS)/6_final.gds runs/routed_layout.png
+
+# seal ring and fill on the final GDS, giving the GDS that sign-off reads
+.PHONY: sealed-gds sealed-density
+
+SEAL_FILL_IN ?= $(RESULTS)/6_final.gds
+SEALED_GDS ?= $(RESULTS)/evp_chip_sealed.gds
+
+sealed-gds: $(SEALED_GDS)
+
+$(SEALED_GDS): $(SEAL_FILL_IN) flow/seal_fill.py
+	$(PYTHON_EXE) flow/seal_fill.py --input $< --output $@ --work build/sealfill
+
+# the kit's density rules alone on the sealed GDS, about 10 minutes; any marker fails
+sealed-density:
+	rm -rf build/sealfill/density
+	$(PYTHON_EXE) $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=$(abspath $(SEALED_GDS)) \
+	  --topcell=evp_chip --run_dir=$(abspath build/sealfill/density) --density_only --density_thr=3
+
+# DC current density of the supply nets, from the ir folder of a sign-off run
+.PHONY: current-density current-density-bad
+
+IR_DIR ?= build/signoff/evp_chip/ir
+PLATFORM_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CURRENT_LEFS = $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef \
+  $(KIT_REF)/sg13g2_io/lef/sg13g2_io.lef $(PLATFORM_LEF)/bondpad_70x70.lef \
+  $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+  $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
+  $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+
+current-density:
+	python3 flow/current_density.py $(IR_DIR) --nets VDD VSS --lef $(CURRENT_LEFS)
+
+current-density-bad:
+	@$(call current_failure,current_over_limit,FAIL current density: 1 of 3 segments over the limit)
+	@$(call current_failure,current_unknown_layer,unknown layer Metal9)
+
+current_failure = mkdir -p build/current; \
+	if python3 flow/current_density.py tests/cases/$(1) --nets VDD --def tests/cases/current_over_limit/grid.def \
+	  --lef $(PLATFORM_LEF)/sg13g2_tech.lef > build/current/$(1).log 2>&1; then \
+	  echo "current-density passed the bad input tests/cases/$(1)"; exit 1; \
+	elif ! grep -q "$(2)" build/current/$(1).log; then \
+	  echo "current-density failed on tests/cases/$(1) without '$(2)'"; exit 1; \
+	else \
+	  echo "current-density on tests/cases/$(1): $(2), as it must"; \
+	fi
+
+# full pass: every stage to the sealed GDS, the sign-off run in every mode and corner with its
+# record, then the project's own checks. Each runs even when an earlier one fails.
+.PHONY: signoff
+
+SIGNOFF_OUT = build/signoff/evp_chip
+OWN_CHECKS = check-final \
+  "clock-report CLOCK_STAGE=6_final SPEF_DIR=$(SIGNOFF_OUT)/parasitics" \
+  "current-density IR_DIR=$(SIGNOFF_OUT)/ir" \
+  "scan-shift SCAN_SOURCE=$(RESULTS)/6_final.odb" \
+  "four-state FOUR_STATE_DB=$(RESULTS)/6_final.odb"
+
+signoff: final sealed-gds
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --record --out $(SIGNOFF_OUT) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(WORK)/*/ihp-sg13g2/evp_chip/$(VARIANT)

@@ -36,10 +36,19 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 
-# A saved database holds no global routes, and read_guides gives no parasitics, so every stage is
-# read with placement estimates.
-estimate_parasitics -placement
-puts "clock tree of [file tail $odb_file] at $corner, placement parasitics, constraints/func.sdc"
+# A saved database holds no global routes, and read_guides gives no parasitics, so a stage before
+# routing is read with placement estimates. A routed one is read with its extracted parasitics.
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+  if {![file exists $::env(CLOCK_SPEF)]} {
+    give_up parasitics "$::env(CLOCK_SPEF) not found"
+  }
+  read_spef $::env(CLOCK_SPEF)
+  set parasitics "parasitics from [file tail $::env(CLOCK_SPEF)]"
+} else {
+  estimate_parasitics -placement
+  set parasitics "placement parasitics"
+}
+puts "clock tree of [file tail $odb_file] at $corner, $parasitics, constraints/func.sdc"
 
 set clocks [get_clocks -quiet {clk_core clk_half}]
 if {[llength $clocks] != 2} {

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 
 VARIANT=${VARIANT:-base}
 RESULTS=${RESULTS_DIR:-build/orfs/results/ihp-sg13g2/evp_chip/$VARIANT}
-PLACE_DB=$RESULTS/3_place.odb
+PLACE_DB=${FOUR_STATE_DB:-$RESULTS/3_place.odb}
 KIT=${PDK_ROOT:?PDK_ROOT must point to the kit folder}/ihp-sg13g2/libs.ref
 SRAM=$KIT/sg13g2_sram/verilog
 
