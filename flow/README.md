@@ -22,7 +22,15 @@ per flow variant (`VARIANT`, default `base`), and saves a database after each st
 | `make clock-report` | the clock tree targets at the slow and fast corners (`CLOCK_STAGE`, default `4_cts`) |
 | `make four-state` | four-state Icarus simulation of the placed netlist: no control output unknown after reset |
 | `make four-state-bad` | the same on a netlist whose irq register has lost its reset, which must fail |
-| `make route`, `final`, `gds` | the stock ORFS stages, not yet tuned |
+| `make scan-shift` | shift through the four chains of a netlist (`SCAN_SOURCE`, default `6_final.v`), each output checked against its input delayed by the chain's length |
+| `make scan-shift-bad` | the same on a netlist with one scan input tied low, which must fail |
+| `make route`, `final`, `gds` | detailed route with antenna repair, filler cells, `6_final.odb` and `6_final.gds` |
+| `make sealed-gds` | seal ring and fill added to `6_final.gds`, the GDS that sign-off reads |
+| `make check-final` | the floorplan and scan checks on `6_final.odb` |
+| `make pictures` | `runs/routed_layout.png` and `runs/congestion.png` (wire demand of the global route) |
+| `make current-density` | DC current of every supply segment and via against the technology LEF, from a sign-off run's ir folder (`IR_DIR`) |
+| `make current-density-bad` | the same on two bad inputs, which must fail |
+| `make signoff` | every stage to the sealed GDS, `signoff run` with `--record`, then the checks above on the final database |
 
 ## Stages
 
@@ -33,9 +41,11 @@ per flow variant (`VARIANT`, default `base`), and saves a database after each st
 | floorplan | `post_floorplan.tcl` | every flop replaced by its scan twin, scan enables joined to `scan_en` |
 | macro placement | `macros.tcl` | the 11 SRAMs placed by query and fixed, 10 um keep-outs |
 | power grid | `pdn.tcl` | core ring and straps on TopMetal1 and TopMetal2, Metal1 rails, Metal5 macro grid over the SRAMs |
+| placement | `scan_stitch.tcl` (from `post_global_place.tcl`) | four scan chains stitched by location after global placement, lock-up latches between clock trees, `scan_chains.tsv` written to the results |
 | placement | `supply.tcl` | supply pins of new cells joined after each step |
 | clock tree | `cts_prepare.tcl` | the half-rate mux joined straight to the divider register |
 | clock tree | `cts_post.tcl` | pad buffer, clk_half root and subtree buffers, branches moved to taps of matching arrival, divider on an early tap and moved once more by the error seen with the sign-off constraints, two delay cells in front of each eo_data and eo_valid pad, clk_half source latency, then repair |
+| global route | `global_route.tcl` | Metal2 and Metal3 kept at 35% and 50% of their tracks, Metal4 and Metal5 at 85% |
 | clock tree | `clock_tree_report.tcl` | skew, largest insertion from the pad and hold-cell share, at the slow and fast corners (`make clock-report`) |
 
 ## Sizing
@@ -75,11 +85,10 @@ otherwise stop hold repair on their clk_spi paths.
 `ci_checks.tcl` reads `3_3_place_gp.odb` and fails on a macro that is not fixed, lies outside the
 core, off the manufacturing grid or on another macro, on a supply pin without a net, on a macro or
 pad that the grid does not reach, on a name in any mode's constraints that matches nothing, and on
-an unconstrained endpoint or port. Scan inputs (SCD) are left out of the endpoints until the chains
-are stitched, and the count is printed.
+an unconstrained endpoint or port. The chains are stitched by then.
 
-`check_floorplan.tcl` reads `3_place.odb`, after scan replacement and placement repair and before
-the clock tree, and fails on any of these:
+`check_floorplan.tcl` reads `3_place.odb` (or `CHECK_ODB`, which `make check-final` sets to
+`6_final.odb`), leaves filler cells out, and fails on any of these:
 
 | check | requirement |
 |---|---|
@@ -87,11 +96,13 @@ the clock tree, and fails on any of these:
 | keep-outs | no standard cell within 10 um of an SRAM |
 | pads | every signal and supply pad on its planned edge, in the planned order, with a filler on each side |
 | macro orientation | FIFOs A0 and A2 MX, A1 and A3 R0, B0 and B2 R180, B1 and B3 MY, coefficient memory and feature queue MX, output queue R0 |
-| scan flops | no plain flop is left. Clock gates and lock-up latches are not flops, and no flop is excluded |
+| scan flops | no plain flop is left. Clock gates and lock-up latches are not flops |
 | scan chain ends | the four chain heads' pads (adc_a_data[0], adc_a_data[1], adc_b_data[0], adc_b_data[1]) drive the core, and the scan-out mux of chain k drives the eo_data[k] pad and is selected by test_mode |
+| scan chains | each chain traced from its scan-out mux through buffers, delay cells and lock-up latches reaches its head pad, no chain ends on a synchronizer's first stage, lengths within 1%, and every scan flop is on a chain but at most three clock-making registers whose scan input is their data input |
 | scan enables | every scan flop's SCE is connected |
 | layers | MAX_ROUTING_LAYER is Metal5 and VDD and VSS run on Metal5, TopMetal1 and TopMetal2 |
 
 The bad inputs are `tests/cases/wrong_layer.mk` (a settings file with TopMetal1 as the top
 signal layer), `tests/cases/rotated_macro.tcl` (FIFO A1 turned to MX in memory) and
-`tests/cases/scan_out_on_wrong_pad.tcl` (chain 2's scan-out mux moved onto the eo_data[3] pad).
+`tests/cases/scan_out_on_wrong_pad.tcl` (chain 2's scan-out mux moved onto the eo_data[3] pad) and
+`tests/cases/scan_chain_cut.tcl` (one scan input opened in the middle of chain 3).
