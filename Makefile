@@ -170,7 +170,7 @@ sealed-gds: $(SEALED_GDS)
 $(SEALED_GDS): $(SEAL_FILL_IN) flow/seal_fill.py
 	$(PYTHON_EXE) flow/seal_fill.py --input $< --output $@ --work build/sealfill
 
-# the kit's density rules alone on the sealed GDS, about 10 minutes; any marker fails
+# the kit's density rules alone on the sealed GDS, which take about 10 minutes and fail on any marker
 sealed-density:
 	rm -rf build/sealfill/density
 	$(PYTHON_EXE) $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=$(abspath $(SEALED_GDS)) \
@@ -204,6 +204,23 @@ current_failure = mkdir -p build/current; \
 	else \
 	  echo "current-density on tests/cases/$(1): $(2), as it must"; \
 	fi
+
+# timing repair on the routed database, as a variant of its own that ends in 6_final.odb and GDS
+.PHONY: eco
+
+ECO_RESULTS = $(WORK)/results/ihp-sg13g2/evp_chip/eco
+ECO_OBJECTS = $(WORK)/objects/ihp-sg13g2/evp_chip/eco
+ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=eco \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
+
+eco: final
+	rm -rf $(ECO_RESULTS) $(ECO_OBJECTS)
+	mkdir -p $(ECO_RESULTS) $(ECO_OBJECTS)
+	cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/scan_chains.tsv $(ECO_RESULTS)/
+	cp $(WORK)/objects/ihp-sg13g2/evp_chip/$(VARIANT)/size.mk $(ECO_OBJECTS)/
+	$(ORFS_ECO) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS_ECO) do-6_report do-gds
 
 # full pass: every stage to the sealed GDS, the sign-off run in every mode and corner with its
 # record, then the project's own checks. Each runs even when an earlier one fails.

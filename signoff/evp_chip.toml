@@ -5,7 +5,7 @@ patience = 4
 [files]
 synth = "build/orfs/results/ihp-sg13g2/evp_chip/base/1_2_yosys.v"
 odb = "build/orfs/results/ihp-sg13g2/evp_chip/base/6_final.odb"
-gds = "build/orfs/results/ihp-sg13g2/evp_chip/base/6_final.gds"
+gds = "build/orfs/results/ihp-sg13g2/evp_chip/base/evp_chip_sealed.gds"
 
 # pad views for the locked corners
 [[corner]]

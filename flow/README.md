@@ -25,7 +25,8 @@ per flow variant (`VARIANT`, default `base`), and saves a database after each st
 | `make scan-shift` | shift through the four chains of a netlist (`SCAN_SOURCE`, default `6_final.v`), each output checked against its input delayed by the chain's length |
 | `make scan-shift-bad` | the same on a netlist with one scan input tied low, which must fail |
 | `make route`, `final`, `gds` | detailed route with antenna repair, filler cells, `6_final.odb` and `6_final.gds` |
-| `make sealed-gds` | seal ring and fill added to `6_final.gds`, the GDS that sign-off reads |
+| `make sealed-gds` | the kit's seal ring and the project's Activ, GatPoly and metal fill added to `6_final.gds`, giving `evp_chip_sealed.gds`, the GDS that sign-off reads |
+| `make sealed-density` | the kit's density rules alone on the sealed GDS, which fail on an unfilled one |
 | `make check-final` | the floorplan and scan checks on `6_final.odb` |
 | `make pictures` | `runs/routed_layout.png` and `runs/congestion.png` (wire demand of the global route) |
 | `make current-density` | DC current of every supply segment and via against the technology LEF, from a sign-off run's ir folder (`IR_DIR`) |
