@@ -99,23 +99,32 @@ address.
    * - C+1+t
      - detector t (0 to 15) read in both delay lines, from macro t/4
    * - C+3+t
+     - detector t's word selected from the captured macro output and
+       registered beside the macros
+   * - C+4+t
      - pulse lane stage 1: restored sample, width compare, trigger partial
        sum, accumulator entry read
-   * - C+4+t
+   * - C+5+t
      - pulse lane stage 2: accumulator entry t initialized, accumulated or
        held
    * - C+19
-     - trigger decision (window open or close, timestamp, drop number).
-       Earliest next port A commit
-   * - C+20+w
+     - earliest next port A commit
+   * - C+20
+     - trigger decision (window open or close, timestamp, drop number), with
+       the slot count, drop count and port readiness of cycle C+19
+   * - C+21+w
      - feature word w (0 to 31) to the feature queue after a window's last
-       slot, so feature_last is at C+51
+       slot, so feature_last is at C+52
 
 Port A frames arrive every 19.2 core cycles at 100 MHz, so a slot of at least
 19 cycles keeps pace and the two-entry write buffer absorbs the arrival
-jitter. The commit comes 6 to 7 core cycles after the ADC edge of the frame's
-last sample (receiver capture, FIFO pointer synchronizer, baseline), so
-feature_last follows that edge of the window's last frame by 57 to 58 cycles.
+jitter. The commit comes 8 to 9 core cycles after the ADC edge of the frame's
+last sample (receiver capture, FIFO pointer synchronizer, baseline level read
+and restore, delay-line input register), so feature_last follows that edge of
+the window's last frame by 60 to 61 cycles. The level read, the input register
+and the word select register were added after the first routed run, whose
+paths from the baseline and delay-line index registers across the macro stack
+missed the period by up to 3 ns.
 
 The accumulators of a detector are visited once per slot. In a slot outside a
 window each entry is loaded from its sample, so that when the slot's trigger
@@ -345,7 +354,7 @@ shared out as follows.
    * - stage
      - budget (core cycles)
    * - ADC edge to feature_last (receiver, baseline, slot, dump)
-     - 60
+     - 63
    * - feature_last to result
      - 768 / MAC_LANES + 20
    * - result to sort decision and record
@@ -353,9 +362,9 @@ shared out as follows.
    * - record to first byte on eo_data
      - 10
    * - total at 2 lanes, as built
-     - 478 of 492
+     - 481 of 492
    * - total at 4 lanes
-     - 286 of 300
+     - 289 of 300
 
 Floorplan
 ---------

@@ -16,6 +16,10 @@ module evp_baseline (
   logic [23:0] level [16];
   logic [15:0] seeded;
 
+  logic               read_valid;
+  logic [3:0]         read_index;
+  logic [15:0]        read_data;
+  logic               read_first;
   logic [23:0]        current;
   logic signed [16:0] restored;
   logic signed [17:0] offset;
@@ -30,12 +34,32 @@ module evp_baseline (
   logic               track;
   logic [23:0]        next_level;
 
-  // restore
+  // level read
+  // The detector's level is registered before the restore, because the 16-way selection and the
+  // subtraction did not fit one cycle. A detector comes back at most once in 16 samples, so its
+  // update two cycles later is always in place for its next read.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+      read_index <= '0;
+      read_first <= 1'b0;
+    end else begin
+      read_valid <= sample_valid && !rx_reset;
+      read_index <= sample_index;
+      read_first <= !seeded[sample_index];
+    end
+  end
+
   // an unseeded detector takes the sample as its level, so r is 0 and the
   // update loads x
-  assign current    = seeded[sample_index] ? level[sample_index] : {sample_data, 8'h00};
-  assign restored   = $signed({1'b0, sample_data}) - $signed({1'b0, current[23:8]});
-  assign difference = $signed({1'b0, sample_data, 8'h00}) - $signed({1'b0, current});
+  always_ff @(posedge clk) begin
+    read_data <= sample_data;
+    current   <= seeded[sample_index] ? level[sample_index] : {sample_data, 8'h00};
+  end
+
+  // restore
+  assign restored   = $signed({1'b0, read_data}) - $signed({1'b0, current[23:8]});
+  assign difference = $signed({1'b0, read_data, 8'h00}) - $signed({1'b0, current});
   assign offset     = 18'(restored) + 18'sd1024;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -46,11 +70,11 @@ module evp_baseline (
       update_index <= '0;
       update_first <= 1'b0;
     end else begin
-      stored_valid <= sample_valid && !rx_reset;
-      stored_index <= sample_index;
-      update_valid <= sample_valid && !rx_reset;
-      update_index <= sample_index;
-      update_first <= !seeded[sample_index];
+      stored_valid <= read_valid && !rx_reset;
+      stored_index <= read_index;
+      update_valid <= read_valid && !rx_reset;
+      update_index <= read_index;
+      update_first <= read_first;
     end
   end
 

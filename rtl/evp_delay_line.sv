@@ -32,10 +32,31 @@ module evp_delay_line (
 
   logic       tag_valid;
   logic [3:0] tag_index;
+  logic       select_valid;
+  logic [3:0] select_index;
+
+  logic        write_valid;
+  logic [3:0]  write_index;
+  logic [15:0] write_value;
 
   logic [15:0] buffer [2][16];
   logic [63:0] read_data [4];
   logic [63:0] captured [4];
+
+  // input stage
+  // The baseline unit sits away from the macros, so its samples are taken into a register here
+  // before they select one of the 32 buffer gates.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+      write_index <= '0;
+    end else begin
+      write_valid <= stored_valid && !rx_reset;
+      write_index <= stored_index;
+    end
+  end
+
+  always_ff @(posedge clk) write_value <= stored_value;
 
   // write buffer, one gated bank per detector and entry
   for (genvar entry = 0; entry < 2; entry++) begin : gen_entry
@@ -45,12 +66,12 @@ module evp_delay_line (
 
       evp_clock_gate u_buffer_gate (
         .clk         (clk),
-        .enable      (stored_valid && fill_select == 1'(entry) && stored_index == 4'(detector)),
+        .enable      (write_valid && fill_select == 1'(entry) && write_index == 4'(detector)),
         .test_enable (scan_en),
         .clk_gated   (buffer_clock)
       );
 
-      always_ff @(posedge buffer_clock) buffer_value <= stored_value;
+      always_ff @(posedge buffer_clock) buffer_value <= write_value;
 
       assign buffer[entry][detector] = buffer_value;
     end
@@ -72,7 +93,7 @@ module evp_delay_line (
       full          <= 2'b00;
       frame_count   <= '0;
     end else begin
-      if (stored_valid && stored_index == 4'd15) begin
+      if (write_valid && write_index == 4'd15) begin
         full[fill_select] <= 1'b1;
         fill_select       <= !fill_select;
       end
@@ -137,21 +158,27 @@ module evp_delay_line (
     always_ff @(posedge clk) captured[k] <= read_data[k];
   end
 
-  // read stream, two cycles behind the address
+  // read stream, three cycles behind the address
+  // The detector's word is selected from the captured macro outputs and registered here, next
+  // to the macros, because the selection and the wire to the pulse lane did not fit one cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_valid     <= 1'b0;
       tag_index     <= '0;
+      select_valid  <= 1'b0;
+      select_index  <= '0;
       delayed_valid <= 1'b0;
       delayed_index <= '0;
     end else begin
       tag_valid     <= reading;
       tag_index     <= read_step;
-      delayed_valid <= tag_valid;
-      delayed_index <= tag_index;
+      select_valid  <= tag_valid;
+      select_index  <= tag_index;
+      delayed_valid <= select_valid;
+      delayed_index <= select_index;
     end
   end
 
-  assign delayed_value = captured[delayed_index[3:2]][16 * delayed_index[1:0] +: 16];
+  always_ff @(posedge clk) delayed_value <= captured[select_index[3:2]][16 * select_index[1:0] +: 16];
 
 endmodule

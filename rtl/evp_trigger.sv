@@ -76,12 +76,35 @@ module evp_trigger (
   // are at least 19 cycles apart
   always_ff @(posedge clk) slot_next <= slot_count + 32'd1;
 
+  // decision inputs
+  // The lanes' sums arrive 20 cycles after the slot start, one cycle after the earliest next
+  // start, so the slot count, drop count and port states are taken from the cycle before.
+  logic        run_late;
+  logic        ready_late;
+  logic [31:0] slot_late;
+  logic [15:0] drop_late;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_late   <= 1'b0;
+      ready_late <= 1'b0;
+    end else begin
+      run_late   <= run;
+      ready_late <= ready_a && ready_b;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slot_late <= slot_count;
+    drop_late <= drop_count;
+  end
+
   // decision at the end of each slot
   // the sum is compared as sum - threshold - 1 >= 0 to get one three-input adder
   assign length  = window_length == 7'd0 ? 7'd1 : window_length > 7'd64 ? 7'd64 : window_length;
   assign above   = $signed(25'(sum_a) + 25'(sum_b) + ~threshold) >= 0;
-  assign armed   = run && ready_a && ready_b && !pipe_reset && !window_open && since_close[1];
-  assign discard = window_open && !(ready_a && ready_b);
+  assign armed   = run_late && ready_late && !pipe_reset && !window_open && since_close[1];
+  assign discard = window_open && !ready_late;
   assign opening = sum_valid && armed && slot_ready && above;
   assign closing = !discard && ((opening && length == 7'd1) || (sum_valid && window_open && slots_left == 6'd1));
 
@@ -119,8 +142,8 @@ module evp_trigger (
 
   always_ff @(posedge clk) begin
     if (opening) begin
-      event_timestamp <= slot_count;
-      event_drop      <= drop_count;
+      event_timestamp <= slot_late;
+      event_drop      <= drop_late;
     end
   end
 
