@@ -28,7 +28,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) --early $(RESULTS)/3_place.odb
 
 # layout picture of the placed database, committed in runs/
 picture: place
@@ -226,7 +226,7 @@ eco: final
 # record, then the project's own checks. Each runs even when an earlier one fails.
 .PHONY: signoff
 
-SIGNOFF_OUT = build/signoff/evp_chip
+SIGNOFF_OUT = build/signoff/evp_chip-$(VARIANT)
 OWN_CHECKS = check-final \
   "clock-report CLOCK_STAGE=6_final SPEF_DIR=$(SIGNOFF_OUT)/parasitics" \
   "current-density IR_DIR=$(SIGNOFF_OUT)/ir" \
@@ -235,7 +235,7 @@ OWN_CHECKS = check-final \
 
 signoff: final sealed-gds
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --record --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -j $(NUM_CORES) --record --out $(SIGNOFF_OUT) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
 	done; \

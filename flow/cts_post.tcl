@@ -383,9 +383,21 @@ set_false_path -to [get_clocks {clk_eo clk_cc}]
 
 # With test_mode free, the SPI shift register is also clocked by clk_core through the test mux.
 # Against clk_core's 8.3 ns the 16 ns budget of spi_cs_n and spi_mosi cannot hold, and hold repair on
-# their clk_spi paths was refused for that setup, so the clk_core paths from them are dropped here.
-# Functional mode has no such path, and the test modes time these inputs at 40 ns.
-set_false_path -from [get_ports {spi_cs_n spi_mosi}] -to [get_clocks clk_core]
+# their clk_spi paths was refused for that setup, so the clk_core setup paths from them are dropped
+# here. Functional mode has no such path, and the test modes time these inputs at 40 ns.
+set_false_path -setup -from [get_ports {spi_cs_n spi_mosi}] -to [get_clocks clk_core]
+
+# test-mode hold
+# In the test modes the tester drives every input with a minimum delay of 0 against clk_core,
+# which then reaches the ADC word registers and the SPI logic through the clock muxes, about
+# 2.3 ns after the pads, and resets every register through the synchronizer bypass. The first
+# routed run missed hold there by up to 2.3 ns and removal by 1.9 ns in shift and capture. These
+# inputs get that minimum delay here as well, and rst_n and drop_clk lose their functional hold
+# exception, so that the repair delays them.
+set tester_inputs [get_ports {adc_a_data[*] adc_a_frame adc_b_data[*] adc_b_frame spi_cs_n spi_mosi}]
+set_input_delay -clock clk_core -min 0.0 -add_delay $tester_inputs
+unset_path_exceptions -hold -from [get_ports rst_n]
+unset_path_exceptions -hold -from [get_ports drop_clk]
 
 estimate_parasitics -placement
 repair_timing_helper

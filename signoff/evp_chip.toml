@@ -2,10 +2,14 @@ include = "signoff/evp_chip.limits.toml"
 design = "design.json"
 patience = 4
 
+# the flow variant under build/orfs, as the Makefile's VARIANT
+[vars]
+variant = "base"
+
 [files]
-synth = "build/orfs/results/ihp-sg13g2/evp_chip/base/1_2_yosys.v"
-odb = "build/orfs/results/ihp-sg13g2/evp_chip/base/6_final.odb"
-gds = "build/orfs/results/ihp-sg13g2/evp_chip/base/evp_chip_sealed.gds"
+synth = "build/orfs/results/ihp-sg13g2/evp_chip/$variant/1_2_yosys.v"
+odb = "build/orfs/results/ihp-sg13g2/evp_chip/$variant/6_final.odb"
+gds = "build/orfs/results/ihp-sg13g2/evp_chip/$variant/evp_chip_sealed.gds"
 
 # pad views for the locked corners
 [[corner]]
