@@ -51,8 +51,9 @@ proc tap_list {iterms} {
 }
 
 # Moves a clock input pin onto the tree net whose arrival comes nearest the target. Far taps pay
-# 0.2 ps a micron, about the wire's own delay, and nets with 8 loads are skipped.
-proc retap {iterm target taps} {
+# 0.2 ps a micron, about the wire's own delay, and nets with 8 loads are skipped, as are taps
+# beyond the given distance.
+proc retap {iterm target taps {reach 1e9}} {
   lassign [center [$iterm getInst]] x y
   set best ""
   set best_cost 1e9
@@ -63,6 +64,9 @@ proc retap {iterm target taps} {
       continue
     }
     set distance [ord::dbu_to_microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
+    if {$distance > $reach} {
+      continue
+    }
     set cost [expr {abs($arrival - $target) + 0.0002 * $distance}]
     if {$cost < $best_cost} {
       set best_cost $cost
@@ -70,7 +74,7 @@ proc retap {iterm target taps} {
     }
   }
   if {$best eq ""} {
-    error "no free tap for [$iterm getName]"
+    return "[$iterm getName] kept on [[$iterm getNet] getName], no free tap within $reach um"
   }
   lassign $best net arrival distance
   if {$net ne [$iterm getNet]} {
@@ -265,9 +269,11 @@ foreach tap_iterm $tap_iterms {
     }
   }
 }
+# Branches keep within 250 um of their tap. Moves of up to 700 um left five clock pins at 289 ps
+# of slew in the first routed run, against the 150 ps that sign-off allows.
 foreach move $moves {
   lassign $move iterm wanted shift
-  puts [format "branch %+.3f: %s" $shift [retap $iterm $wanted $taps]]
+  puts [format "branch %+.3f: %s" $shift [retap $iterm $wanted $taps 250.0]]
 }
 puts "[llength $moves] branches moved"
 estimate_parasitics -placement

@@ -5,6 +5,7 @@ module evp_clocks (
   input  logic spi_sclk,
   input  logic test_mode,
   input  logic rst_n,
+  input  logic divider_rst_n,
   output logic clk_adc_a,
   output logic clk_adc_b,
   output logic clk_spi,
@@ -39,9 +40,11 @@ module evp_clocks (
   );
 
   // divide by two
-  always_ff @(posedge clk_core or negedge rst_n) begin
-    if (!rst_n) half_q <= 1'b0;
-    else        half_q <= ~half_q;
+  // The divider sits on an early tap of the tree. Its reset keeps the synchronizer in test mode
+  // too, so that it is no port register of rst_n, whose other registers are clocked 1.9 ns later.
+  always_ff @(posedge clk_core or negedge divider_rst_n) begin
+    if (!divider_rst_n) half_q <= 1'b0;
+    else                half_q <= ~half_q;
   end
 
   evp_clock_mux u_half_mux (

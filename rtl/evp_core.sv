@@ -32,6 +32,7 @@ module evp_core #(
   logic clk_half;
   logic half_phase;
   logic core_rst_n;
+  logic divider_rst_n;
   logic adc_a_rst_n;
   logic adc_b_rst_n;
 
@@ -42,6 +43,7 @@ module evp_core #(
     .spi_sclk   (spi_sclk),
     .test_mode  (test_mode),
     .rst_n      (core_rst_n),
+    .divider_rst_n (divider_rst_n),
     .clk_adc_a  (clk_adc_a),
     .clk_adc_b  (clk_adc_b),
     .clk_spi    (clk_spi),
@@ -57,6 +59,7 @@ module evp_core #(
     .async_rst_n (rst_n),
     .test_mode   (test_mode),
     .rst_n       (core_rst_n),
+    .divider_rst_n (divider_rst_n),
     .adc_a_rst_n (adc_a_rst_n),
     .adc_b_rst_n (adc_b_rst_n)
   );

@@ -2,7 +2,8 @@ module evp_reset_sync (
   input  logic clk,
   input  logic async_rst_n,
   input  logic test_mode,
-  output logic rst_n
+  output logic rst_n,
+  output logic synced_rst_n
 );
 
   logic stage1;
@@ -20,5 +21,8 @@ module evp_reset_sync (
 
   // bypass in test mode so that the tester drives every reset from rst_n
   assign rst_n = test_mode ? async_rst_n : stage2;
+
+  // without the bypass, for a register that must stay off the tester's reset timing
+  assign synced_rst_n = stage2;
 
 endmodule
