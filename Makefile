@@ -205,35 +205,23 @@ current_failure = mkdir -p build/current; \
 	  echo "current-density on tests/cases/$(1): $(2), as it must"; \
 	fi
 
-# timing repair on the routed database, as a variant of its own that ends in 6_final.odb and GDS
-.PHONY: eco
-
-ECO_RESULTS = $(WORK)/results/ihp-sg13g2/evp_chip/eco
-ECO_OBJECTS = $(WORK)/objects/ihp-sg13g2/evp_chip/eco
-ORFS_ECO = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=eco \
-  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
-
-eco: final
-	rm -rf $(ECO_RESULTS) $(ECO_OBJECTS)
-	mkdir -p $(ECO_RESULTS) $(ECO_OBJECTS)
-	cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/scan_chains.tsv $(ECO_RESULTS)/
-	cp $(WORK)/objects/ihp-sg13g2/evp_chip/$(VARIANT)/size.mk $(ECO_OBJECTS)/
-	$(ORFS_ECO) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	$(ORFS_ECO) do-6_report do-gds
+$(RESULTS)/6_final.gds:
+	$(ORFS) finish
 
 # full pass: every stage to the sealed GDS, the sign-off run in every mode and corner with its
-# record, then the project's own checks. Each runs even when an earlier one fails.
+# record, then the project's own checks on the same database. Each runs even when an earlier one
+# fails.
 .PHONY: signoff
 
 SIGNOFF_OUT = build/signoff/evp_chip-$(VARIANT)
-OWN_CHECKS = check-final \
+OWN_CHECKS = "check-floorplan CHECK_ODB=$(RESULTS)/6_final.odb" \
   "clock-report CLOCK_STAGE=6_final SPEF_DIR=$(SIGNOFF_OUT)/parasitics" \
   "current-density IR_DIR=$(SIGNOFF_OUT)/ir" \
   "scan-shift SCAN_SOURCE=$(RESULTS)/6_final.odb" \
   "four-state FOUR_STATE_DB=$(RESULTS)/6_final.odb"
 
-signoff: final sealed-gds
+signoff: $(RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory sealed-gds
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -j $(NUM_CORES) --record --out $(SIGNOFF_OUT) || status=1; \
 	for check in $(OWN_CHECKS); do \

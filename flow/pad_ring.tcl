@@ -52,3 +52,31 @@ foreach name $pad_names {
 }
 
 remove_io_rows
+
+# port terminals on the pad cells' own pins
+# place_bondpad puts each signal port on its bond pad in TopMetal2. The terminal moves to the
+# pad cell's pin on Metal5, which the bond pad joins through the pin's own stack, so that no
+# signal net has a shape above the top routing layer.
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set pad_pin ""
+  foreach iterm [$net getITerms] {
+    if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "pad"} {
+      set pad_pin $iterm
+    }
+  }
+  if {$pad_pin eq ""} {
+    utl::error FLW 4 "no pad cell pin on port [$bterm getName]"
+  }
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set box [$pad_pin getBBox]
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $metal5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  $bpin setPlacementStatus FIRM
+}
