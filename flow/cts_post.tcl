@@ -362,6 +362,50 @@ global_connect
 puts "$delayed forwarded outputs delayed"
 estimate_parasitics -placement
 
+# clock fanout
+# The tree builder left the clk_spi root driving 16 sinks, against Liberty's fanout limit of 8.
+# Copies of such a buffer, driven from its input net and placed beside it, take every eight loads
+# past the first eight, from west to east.
+set split 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list [lindex [center [$iterm getInst]] 0] $iterm]
+    }
+  }
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set loads [lsort -integer -index 0 $loads]
+  for {set first 8} {$first < [llength $loads]} {incr first 8} {
+    set name "[$inst getName]_split$first"
+    set copy [odb::dbInst_create $block [$inst getMaster] $name]
+    set copy_net [odb::dbNet_create $block "${name}_net"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    [$copy findITerm X] connect $copy_net
+    foreach load [lrange $loads $first [expr {$first + 7}]] {
+      set iterm [lindex $load 1]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    $copy setLocation {*}[$inst getLocation]
+    $copy setPlacementStatus PLACED
+    incr split
+  }
+}
+global_connect
+puts "$split clock buffers copied for fanout"
+estimate_parasitics -placement
+
 # constraints as sign-off sees them
 # Sign-off derives clk_half from clk_core. The flow keeps its stand-in and gives it the latency up to
 # the mux as source latency, the fast corner's as early and the slow corner's as late, because one
