@@ -406,7 +406,9 @@ tracks (0.48 um in x and 0.42 um in y on Metal1 to Metal5) land on the cells'
 pins. Each edge holds 21 or 22 pads of 80 um between the corners, spread
 evenly with at least 25 um of IO filler between every two, so no supply pad
 abuts another. The core, not the pad ring, sets the die: a 22-pad edge needs
-1.76 mm of pads against the 2.21 mm core side.
+1.76 mm of pads against the 2.21 mm core side. Each signal port's terminal
+lies on its pad cell's pad pin on Metal5, and the bond pad joins that pin
+through the pin's own stack, so no signal net reaches above Metal5.
 
 .. list-table::
    :header-rows: 1
@@ -501,8 +503,12 @@ tree from their clock pad, and the SPI shift register one from spi_sclk.
 The tree builder makes the clk_core tree, and the project's clock tree stage
 then adds a strong buffer at the clk_core pad, a root buffer and two subtree
 buffers for clk_half, moves branches that miss the median arrival by more
-than 80 ps to taps of matching arrival, and moves the divider to the tap that
-puts the clk_half registers at the median. The forwarded clock eo_clk leaves
+than 80 ps to taps of matching arrival within 250 um, and moves the divider to
+the tap that puts the clk_half registers at the median. A tree buffer left
+with more than eight sinks gets a copy for each further eight. The repair
+after the tree sees scan_en and test_mode free, and the tester's minimum input
+delay of 0 against clk_core on the ADC and SPI inputs, so that the scan paths
+and the test-mode input and reset paths get their hold buffers. The forwarded clock eo_clk leaves
 on the output pad's rising edge while eo_data leaves on its faster falling
 edge, so two delay cells stand in front of each eo_data and eo_valid pad to
 keep the 2.0 ns hold at the slow corner.
