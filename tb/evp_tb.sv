@@ -880,9 +880,14 @@ module evp_tb;
     bit [15:0] value;
     control = port == 0 ? 16'h0003 : 16'h0005;
     sb.spi_write(REG_WINDOW_LENGTH, 16'd16);
+    sb.spi_write(REG_BASELINE_GATE, 16'd0);
     frame = sb.safe_frame(sb.next_frame[0] + 12);
     sb.add_pulse(0, frame, 2500);
     sb.spi_write_at(REG_CONTROL, control, sb.a_end_estimate(frame + 8));
+
+    // the port's levels rise while it is held; with BASELINE_GATE 0 only the first sample after the reset
+    // can load the new level, so a baseline left at the old one offsets every feature of the port
+    for (int k = 0; k < 16; k++) sb.base_level[16 * port + k] += 300;
     repeat (20 * 16) @(posedge adc_a_clk);
     sb.check_idle_status();
     sb.spi_write(REG_WINDOW_LENGTH, 16'd8);
@@ -912,6 +917,7 @@ module evp_tb;
     sb.drain();
     sb.check_counters('{CNT_WINDOWS, CNT_WINDOWS_DISCARDED, CNT_RECORDS, CNT_TIMEOUTS_A, CNT_TIMEOUTS_B});
     sb.clear_irq();
+    sb.spi_write(REG_BASELINE_GATE, 16'h0100);
   endtask
 
   // port B stops for 2 us while a window is open: the time-out discards the window, and the trigger stays
@@ -1224,6 +1230,35 @@ module evp_tb;
     $display("%s: eo_clk rises %.2f core periods after rst_n", mode, cycles);
   endtask
 
+  // rst_n rises 3 ns before an edge of the port's ADC clock, so that a frame strobe comes on edge `taken_edge` after
+  // the release, and that frame is cut to 8 samples. The port leaves reset on its second edge, so only a strobe on
+  // the third edge or later is taken, and the next strobe then finds the frame short and counts a frame error.
+  task automatic adc_release_case(int port, int taken_edge);
+    int frame;
+    real strobe;
+    bit [15:0] errors[2];
+    bit [15:0] want[2];
+    frame = sb.next_frame[port] + 3;
+    sb.short_frame[port] = frame;
+    sb.short_length[port] = 8;
+    rst_n = 1'b0;
+    enter_reset();
+    strobe = (port == 0 ? sb.a_end_estimate(frame - 1) : sb.b_end_estimate(frame - 1)) + sb.adc_period[port];
+    wait_until(strobe - (taken_edge - 1) * sb.adc_period[port] - 3.0);
+    rst_n = 1'b1;
+    sb.reset_left();
+
+    while (sb.next_frame[port] <= frame + 2) #20.0;
+    sb.spi_read(REG_COUNTER0 + CNT_FRAME_ERRORS_A, errors[0]);
+    sb.spi_read(REG_COUNTER0 + CNT_FRAME_ERRORS_B, errors[1]);
+    want = '{16'd0, 16'd0};
+    want[port] = taken_edge >= 3 ? 16'd1 : 16'd0;
+    if (errors != want)
+      fail($sformatf("strobe of port %0d on edge %0d after rst_n: frame errors %0d and %0d, expected %0d and %0d",
+                     port, taken_edge, errors[0], errors[1], want[0], want[1]));
+    sb.short_frame[port] = -1;
+  endtask
+
   // the core domain leaves reset on the second clk_core edge after rst_n rises, and at once with test_mode high.
   // eo_data[3:0] carry the scan chain ends in test mode, which only the netlist connects, so judge stays off there.
   task automatic test_test_mode();
@@ -1239,6 +1274,12 @@ module evp_tb;
     #100.0;
     sb.read_lanes();
     sb.expect_register(REG_ID, ID_VALUE, "ID in functional mode");
+
+    // ADC domains after rst_n
+    for (int port = 0; port < 2; port++) begin
+      adc_release_case(port, 2);
+      adc_release_case(port, 3);
+    end
 
     // test mode
     judge = 1'b0;
