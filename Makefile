@@ -208,6 +208,14 @@ current_failure = mkdir -p build/current; \
 $(RESULTS)/6_final.gds:
 	$(ORFS) finish
 
+# routed cell area and the core and die that 56% utilization gives
+.PHONY: area-report
+
+AREA_ODB ?= $(RESULTS)/6_final.odb
+
+area-report:
+	AREA_ODB=$(AREA_ODB) $(OPENROAD) -no_init -no_splash -exit flow/area_report.tcl
+
 # full pass: every stage to the sealed GDS, the sign-off run in every mode and corner with its
 # record, then the project's own checks on the same database. Each runs even when an earlier one
 # fails.

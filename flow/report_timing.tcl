@@ -9,7 +9,11 @@ read_db $::env(RESULTS_DIR)/$stage.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built [expr {[string match 4_* $stage] || [string match 5_* $stage] || [string match 6_* $stage]}]
 read_sdc $mode_sdc
-estimate_parasitics -placement
+if {[info exists ::env(REPORT_SPEF)] && $::env(REPORT_SPEF) ne ""} {
+  read_spef $::env(REPORT_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 puts "timing of $stage at $corner with $mode_sdc"
 report_worst_slack -max -digits 3

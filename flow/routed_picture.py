@@ -37,7 +37,7 @@ for name, number, colour in layers:
     props.name = name
     props.fill_color = colour
     props.frame_color = colour
-    props.dither_pattern = 1
+    props.dither_pattern = 0
     props.width = 0
     view.insert_layer(view.end_layers(), props)
 view.max_hier()
