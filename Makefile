@@ -22,7 +22,7 @@ CHECK = RESULTS_DIR=$(RESULTS) LOG_DIR=$(LOGS) $(OPENROAD) -no_init -no_splash -
 # the test command that CI runs
 SIGNOFF_CONFIG = signoff/evp_chip.toml
 
-ci: bench ci-flow early check-floorplan check-floorplan-bad
+ci: bench ci-flow early check-floorplan check-floorplan-bad current-density-bad
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
@@ -100,8 +100,22 @@ clock-report:
 	  $(ORFS) run RUN_SCRIPT=flow/clock_tree_report.tcl RUN_LOG_NAME_STEM=clock_$(CLOCK_STAGE)_$$corner || status=1; \
 	done; exit $$status
 
+# a register clocked straight from the clk_core pad must fail the skew target
+.PHONY: clock-report-bad
+
+clock-report-bad:
+	@if CLOCK_CORNER=slow CLOCK_PREPARE=tests/cases/early_clock_pin.tcl \
+	    $(ORFS) run RUN_SCRIPT=flow/clock_tree_report.tcl RUN_LOG_NAME_STEM=clock_bad > /dev/null 2>&1; then \
+	  echo "clock-report passed the bad input tests/cases/early_clock_pin.tcl"; exit 1; \
+	elif ! grep -q "FAIL skew" $(LOGS)/clock_bad.log; then \
+	  echo "clock-report failed on tests/cases/early_clock_pin.tcl without a skew failure"; exit 1; \
+	else \
+	  echo "clock-report on tests/cases/early_clock_pin.tcl: FAIL skew, as it must"; \
+	fi
+
 # each bad input must fail its own check
 check-floorplan-bad:
+	@$(call expect_failure,CHECK_SETTINGS=tests/cases/low_utilization.mk,FAIL utilization)
 	@$(call expect_failure,CHECK_SETTINGS=tests/cases/wrong_layer.mk,FAIL signal layers)
 	@$(call expect_failure,CHECK_PREPARE=tests/cases/rotated_macro.tcl,FAIL macro orientation)
 	@$(call expect_failure,CHECK_PREPARE=tests/cases/scan_out_on_wrong_pad.tcl,FAIL scan chain ends)
@@ -226,7 +240,8 @@ OWN_CHECKS = "check-floorplan CHECK_ODB=$(RESULTS)/6_final.odb" \
   "clock-report CLOCK_STAGE=6_final SPEF_DIR=$(SIGNOFF_OUT)/parasitics" \
   "current-density IR_DIR=$(SIGNOFF_OUT)/ir" \
   "scan-shift SCAN_SOURCE=$(RESULTS)/6_final.odb" \
-  "four-state FOUR_STATE_DB=$(RESULTS)/6_final.odb"
+  "four-state FOUR_STATE_DB=$(RESULTS)/6_final.odb" \
+  check-floorplan-bad clock-report-bad current-density-bad scan-shift-bad four-state-bad
 
 signoff: $(RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory sealed-gds

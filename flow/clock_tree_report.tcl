@@ -32,6 +32,9 @@ if {![file exists $odb_file]} {
   give_up database "$odb_file not found"
 }
 read_db $odb_file
+if {[info exists ::env(CLOCK_PREPARE)]} {
+  source $::env(CLOCK_PREPARE)
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
