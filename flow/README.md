@@ -31,7 +31,9 @@ per flow variant (`VARIANT`, default `base`), and saves a database after each st
 | `make pictures` | `runs/routed_layout.png` and `runs/congestion.png` (wire demand of the global route) |
 | `make current-density` | DC current of every supply segment and via against the technology LEF, from a sign-off run's ir folder (`IR_DIR`) |
 | `make current-density-bad` | the same on two bad inputs, which must fail |
-| `make signoff` | every stage to the sealed GDS, `signoff run` with `--record`, then the checks above on the final database |
+| `make clock-report-bad` | the clock tree report with one register clocked straight from the pad, which must fail on skew |
+| `make area-report` | routed standard-cell and SRAM area, and the square core and die that 56% utilization gives |
+| `make signoff` | every stage to the sealed GDS, `signoff run` with `--record`, then the checks above on the final database and every bad input |
 
 ## Stages
 
@@ -103,7 +105,7 @@ an unconstrained endpoint or port. The chains are stitched by then.
 | scan enables | every scan flop's SCE is connected |
 | layers | MAX_ROUTING_LAYER is Metal5 and VDD and VSS run on Metal5, TopMetal1 and TopMetal2 |
 
-The bad inputs are `tests/cases/wrong_layer.mk` (a settings file with TopMetal1 as the top
-signal layer), `tests/cases/rotated_macro.tcl` (FIFO A1 turned to MX in memory) and
+The bad inputs are `tests/cases/low_utilization.mk` (a plan of 40%), `tests/cases/wrong_layer.mk`
+(a settings file with TopMetal1 as the top signal layer), `tests/cases/rotated_macro.tcl` (FIFO A1 turned to MX in memory) and
 `tests/cases/scan_out_on_wrong_pad.tcl` (chain 2's scan-out mux moved onto the eo_data[3] pad) and
 `tests/cases/scan_chain_cut.tcl` (one scan input opened in the middle of chain 3).
