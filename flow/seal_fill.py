@@ -43,18 +43,25 @@ POLY_SPACE = 0.8
 CELL_SPACING = 1.1
 PAD_SPACING = 11.2
 
-# metal tiles, largest first, then space between tiles, to other shapes, and to macros and pads
-# metal1 has room only outside the cells, so it gets 5 um squares at close spacing to reach 35%.
-# metal3 to metal5 keep the kit's sparser pattern because routing still adds to their 60% limit.
+# metal tiles as width, height and space to the next tile, largest first, then the space to
+# other shapes and to macros and pads.
+# the first tile keeps the open areas below the 75% window limit, and the narrow ones after it
+# take the routing gaps, where a tile needs only 1 um plus the space on both sides.
+# metal3 to metal5 keep a sparse first tile because their routing already sits near 45%.
+GAP_TILES = [(1.0, 5.0, 0.5), (5.0, 1.0, 0.5), (1.0, 2.0, 0.5), (2.0, 1.0, 0.5), (1.0, 1.0, 0.5)]
 METAL_FILL = {
-    "Metal1": ([(5.0, 5.0), (2.0, 5.0), (5.0, 2.0)], 0.6, 0.6, 2.0),
-    "Metal2": ([(5.0, 2.0), (2.0, 2.0)], 0.8, 0.6, 2.0),
-    "Metal3": ([(2.0, 5.0)], 1.2, 1.0, 2.0),
-    "Metal4": ([(5.0, 2.0)], 1.2, 1.0, 2.0),
-    "Metal5": ([(2.0, 5.0)], 1.2, 1.0, 2.0),
-    "TopMetal1": ([(10.0, 5.0)], 3.0, 4.9, 4.9),
-    "TopMetal2": ([(5.0, 10.0)], 3.0, 4.9, 4.9),
+    "Metal1": ([(5.0, 5.0, 0.6), (2.0, 5.0, 0.6), (5.0, 2.0, 0.6)], 0.6, 2.0),
+    "Metal2": ([(5.0, 2.0, 0.6), (2.0, 2.0, 0.5)] + GAP_TILES, 0.5, 2.0),
+    "Metal3": ([(2.0, 5.0, 1.2)] + GAP_TILES, 0.5, 2.0),
+    "Metal4": ([(5.0, 2.0, 1.2)] + GAP_TILES, 0.5, 2.0),
+    "Metal5": ([(2.0, 5.0, 1.2)] + GAP_TILES, 0.5, 2.0),
+    "TopMetal1": ([(10.0, 5.0, 3.0)], 4.9, 4.9),
+    "TopMetal2": ([(5.0, 10.0, 3.0)], 4.9, 4.9),
 }
+
+# wires wider than 10 um need 0.6 um to any metal (Mn.f), so fill keeps this from them
+WIDE_WIRE = 10.0
+WIDE_CLEARANCE = 0.65
 
 # a cell whose longer side exceeds this is a macro or a pad, and no fill goes over it
 BLOCK_SIDE = 20.0
@@ -158,13 +165,13 @@ def layer_shapes(layout, top, layer, wiring=None):
     return db.Region(iterator)
 
 
-def fill(layout, allowed, passes, space, origin):
+def fill(layout, allowed, passes, origin):
     scratch = db.Layout()
     scratch.dbu = layout.dbu
     holder = scratch.create_cell("holder")
     indexes = {}
     remaining = allowed
-    for number, (tiles, width, height) in enumerate(passes):
+    for number, (tiles, width, height, space) in enumerate(passes):
         tile = scratch.create_cell(f"tile{number}")
         for layer, box in tiles:
             indexes.setdefault(layer, scratch.layer(*layer))
@@ -241,33 +248,43 @@ def main():
     inset = (poly - um(ACTIV_SIDE, layout)) // 2
     tiles = [((GATPOLY, FILL_DATATYPE), db.Box(0, 0, poly, poly)),
              ((ACTIV, FILL_DATATYPE), db.Box(inset, inset, poly - inset, poly - inset))]
-    passes = [(tiles, poly, poly)]
-    for layer, region in fill(layout, allowed, passes, um(POLY_SPACE, layout), origin):
+    passes = [(tiles, poly, poly, um(POLY_SPACE, layout))]
+    for layer, region in fill(layout, allowed, passes, origin):
         added[layer] = region
     log("Activ and GatPoly fill", start)
 
     # metals
     transistors = layer_shapes(layout, top, TRANS)
     no_metal = layer_shapes(layout, top, NO_METAL_FILL)
+    top_metal = layout.find_layer(ROUTING["TopMetal1"], 0)
+    core_macros = {i for i in blocks if top_metal is None or layout.cell(i).bbox(top_metal).empty()}
     for name, number in ROUTING.items():
-        sizes, space, clearance, block_clearance = METAL_FILL[name]
-        keep = macros.sized(um(block_clearance, layout))
+        sizes, clearance, block_clearance = METAL_FILL[name]
+        index = layout.find_layer(number, 0)
+
+        # memories are filled over on the layers they leave free, while pad cells stay whole
+        used = [i for i in blocks if i not in core_macros
+                or (index is not None and not layout.cell(i).bbox(index).empty())]
+        keep = union(outlines, used).sized(um(block_clearance, layout))
         keep += (transistors + no_metal).sized(um(clearance, layout))
         keep += layer_shapes(layout, top, (number, NOFILL_DATATYPE))
         for datatype in (0, 2, FILL_DATATYPE):
             shapes = layer_shapes(layout, top, (number, datatype), wiring)
             keep += shapes.sized(um(clearance, layout))
+            if name.startswith("Metal"):
+                half = um(WIDE_WIRE / 2, layout)
+                keep += shapes.sized(-half).sized(half).sized(um(WIDE_CLEARANCE, layout))
+
         # cells that draw on this layer keep it whole, since only their outline is read
-        index = layout.find_layer(number, 0)
         drawn = [i for i in outlines if i not in blocks and index is not None
                  and not layout.cell(i).bbox(index).empty()]
         keep += union(outlines, drawn).sized(um(clearance, layout))
         allowed = inside - keep
         passes = []
-        for width, height in sizes:
+        for width, height, space in sizes:
             w, h = um(width, layout), um(height, layout)
-            passes.append(([((number, FILL_DATATYPE), db.Box(0, 0, w, h))], w, h))
-        for layer, region in fill(layout, allowed, passes, um(space, layout), origin):
+            passes.append(([((number, FILL_DATATYPE), db.Box(0, 0, w, h))], w, h, um(space, layout)))
+        for layer, region in fill(layout, allowed, passes, origin):
             added[layer] = region
         log(f"{name} fill", start)
 
