@@ -167,7 +167,7 @@ foreach port $heads {
 }
 set test_mode_pad [find_pad $block test_mode]
 
-# the net's source, through any buffers that placement added
+# the net's source, through any buffers and delay cells that the flow added
 proc source_instance {net} {
   while {$net ne "NULL"} {
     set driver NULL
@@ -176,7 +176,8 @@ proc source_instance {net} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "NULL" || ![string match sg13g2_buf* [[$driver getMaster] getName]]} {
+    if {$driver eq "NULL" || (![string match sg13g2_buf* [[$driver getMaster] getName]] &&
+                              ![string match sg13g2_dlygate* [[$driver getMaster] getName]])} {
       return $driver
     }
     set net [[$driver findITerm A] getNet]
@@ -188,9 +189,8 @@ for {set k 0} {$k < 4} {incr k} {
   set mux [$block findInst "gen_scan_mux\\\[$k\\\].u_scan_mux.u_cell"]
   set ok 0
   if {$mux ne "NULL"} {
-    set out_net [[$mux findITerm X] getNet]
     set pad [find_pad $block "eo_data\[$k\]"]
-    set ok [expr {$out_net ne "NULL" && $out_net eq [[$pad findITerm c2p] getNet] &&
+    set ok [expr {[source_instance [[$pad findITerm c2p] getNet]] eq $mux &&
                   [source_instance [[$mux findITerm S] getNet]] eq $test_mode_pad}]
   }
   if {!$ok} {
