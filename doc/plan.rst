@@ -374,9 +374,8 @@ synthesis stage adds the area of every standard cell, with each flop counted
 at the size of its scan twin, each load of a tie cell counted as a tie cell of
 its own, and the buffers that ABC inserts left out because the floorplan stage
 removes them. The SRAMs are added and the sum is divided by the target
-utilization of 56%. The side is rounded up to the site width. The trial
-netlist at MAC_LANES = 2 gives these figures (its last placement, recorded
-in the runs table).
+utilization of 56%. The side is rounded up to the site width. The frozen
+RTL at MAC_LANES = 2 gives these figures (RTL freeze run).
 
 .. list-table::
    :header-rows: 1
@@ -384,18 +383,24 @@ in the runs table).
    * - item
      - value
    * - standard cells, ABC buffers left out
-     - 63,941 cells, 0.981 mm2
+     - 64,278 cells, 0.994 mm2
    * - scan replacement
-     - 0.149 mm2
+     - 0.153 mm2
    * - SRAMs (nine 784.48 x 191.34 um, one 685.49 x 219.77 um, one
        784.48 x 118.78 um)
      - 1.595 mm2
    * - core at 56%
-     - 4.87 mm2, 2206.08 um square
+     - 4.90 mm2, 2212.80 um square
    * - ring margin per side
      - 362.88 um
    * - die
-     - 2931.84 um square
+     - 2938.56 um square
+
+The clock tree, hold buffers, timing repair and antenna diodes take the
+routed standard cells to 82,356 cells and 1.427 mm2, 61.8% of that core with
+the SRAMs. At RTL freeze the outline is therefore derived from the routed
+area instead: a square core of 2328.48 um at 56% (on the 30.24 um grid) and a
+die of 3054.24 um, which is the outline proposed for the limits.
 
 The ring margin holds the 70 um seal ring offset, the 70 um bond pad, the
 180 um pad and 42.88 um for the core power ring (two 8 um rails, 3 um apart,
