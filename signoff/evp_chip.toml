@@ -101,7 +101,7 @@ reason = "With test_mode high the reset synchronizers and the SPI reset gating a
 
 [[crossing]]
 scheme = "other"
-from = ["u_core.u_resets.u_core_sync.stage2"]
+from = ["u_core.u_resets.u_core_sync.synced_rst_n"]
 to = ["u_core.u_spi_regs.u_slave.*"]
 reason = "The core reset is released on clk_core while spi_enable is still low, so the SPI shift logic stays in reset and every clk_spi flop under rst_n has its reset value as its next state. Its release therefore changes no clk_spi flop."
 
