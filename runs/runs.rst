@@ -117,3 +117,21 @@ design area that OpenROAD reports (standard cells and SRAMs).
      -
      -
      - Clock tree and global route of the trial netlist
+   * - first full pass (variant base)
+     - sealed GDS and full sign-off
+     - -3.97
+     - -97.5
+     - -0.074 (fast corner), -2.33 in the test modes
+     - 0
+     - 0 router markers
+     - 3,005,363 routed
+     - First full pass
+   * - RTL freeze run (variant v2)
+     - sealed GDS and full sign-off
+     - -3.59
+     - -86.3
+     - -0.046 (fast corner), -2.34 in the test modes
+     - 0
+     - 0 router markers
+     - 3,022,001 routed
+     - RTL freeze run
