@@ -11,9 +11,10 @@ the committed scripts, not from a fresh checkout.
 RTL freeze
 ----------
 
-The RTL is frozen from this run on. The first full pass called for four RTL
-changes, each described with its reason in the plan and in the first
-pass's record: irq on clk_half, the baseline's level read, the delay line's
+The RTL is frozen from this run on. The clock tree stage and the first full
+pass called for four RTL changes, each described with its reason in the plan
+and in the first pass's record: irq on clk_half (0.24 ns short after the
+tree), the baseline's level read, the delay line's
 input register and its selected-word register with the trigger's decision
 inputs taken a cycle earlier, and the divider's synchronized reset in the
 test modes. The misses left in this run lie in the delay line's word select
