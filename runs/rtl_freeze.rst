@@ -144,14 +144,14 @@ check:
      - fail: 158.3 ps of slew on 4 clock pins against 150 ps at the typical
        corner; the port skew miss of the first pass is gone
    * - drc
-     - not finished when this record was written, 45 minutes into the kit's
+     - not finished when this record was written, an hour into the kit's
        decks. Finished so far: the density deck fails, with Metal2 fill
        density 32.98% against 35% (M2.j) and 12 windows of 800 um below 25%
        (Metal2 9, Metal3 3), Activ 36.95%, GatPoly 17.85%, Metal1 36.83%,
        Metal3 45.54%, Metal4 48.20%, Metal5 49.38%; the back-end deck lists
        1,056 recommended Pad.fR items (metal exit length at the pads, 601 on
-       Metal2); three of the six further decks are clean. The main,
-       front-end and two further decks were still running
+       Metal2); the front-end and well decks and three of the six further
+       decks are clean. The other three further decks were still running
    * - lvs
      - pass, 24 of 24 items (SRAMs, pads and fillers as the kit's black boxes)
    * - goals, faults, record, levels

@@ -43,7 +43,7 @@ Figures are from the RTL freeze run (variant `v2`, sign-off out folder
 | global route overflow | none | 0 (18.8% usage) | RTL freeze |
 | routing, antenna | no violation | router and sign-off routing check clean, no antenna violation | RTL freeze |
 | static IR drop | 3% per rail | 0.61% VDD, 0.51% VSS | RTL freeze |
-| DRC with seal ring and fill | clean, no waiver | Metal2 fill density 32.98% against 35% (M2.j) and 12 windows of 800 um below 25% on Metal2 (9) and Metal3 (3); the back-end deck lists 1,056 recommended Pad.fR items at the pads; the main, front-end and two further decks had not finished when this was written | RTL freeze |
+| DRC with seal ring and fill | clean, no waiver | Metal2 fill density 32.98% against 35% (M2.j) and 12 windows of 800 um below 25% on Metal2 (9) and Metal3 (3); the back-end deck lists 1,056 recommended Pad.fR items at the pads; the front-end and well decks are clean, and three further decks had not finished when this was written | RTL freeze |
 | LVS | clean | passes (24 of 24) | RTL freeze |
 | DC current density | technology LEF limits | worst 0.665 of the limit (Metal1 rail), none over | RTL freeze |
 | scan | four balanced chains, shift through each | 2631, 2631, 2629, 2631 registers, shift passes on the routed netlist | RTL freeze |
