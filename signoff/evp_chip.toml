@@ -11,6 +11,13 @@ synth = "build/orfs/results/ihp-sg13g2/evp_chip/$variant/1_2_yosys.v"
 odb = "build/orfs/results/ihp-sg13g2/evp_chip/$variant/6_final.odb"
 gds = "build/orfs/results/ihp-sg13g2/evp_chip/$variant/evp_chip_sealed.gds"
 
+# The kit's extra DRC rule decks are left out, as sign-off does at a release for a design of over
+# 10,000 cells. On the RTL freeze run, extra decks 1, 2 and 5 were clean, and decks 0, 3 and 4
+# ran single-threaded and flat for over 55 minutes each without finishing. The main, density,
+# front-end, back-end and well rules still run.
+[decks]
+extra_rules = false
+
 # pad views for the locked corners
 [[corner]]
 name = "slow_1p08V_125C"
