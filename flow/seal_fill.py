@@ -44,20 +44,31 @@ CELL_SPACING = 1.1
 PAD_SPACING = 11.2
 
 # metal tiles as width, height and space to the next tile, largest first, then the space to
-# other shapes and to macros and pads.
+# other shapes and to macros and pads, and whether each polygon of free area gets its own grid.
 # the first tile keeps the open areas below the 75% window limit, and the narrow ones after it
 # take the routing gaps, where a tile needs only 1 um plus the space on both sides.
 # metal3 to metal5 keep a sparse first tile because their routing already sits near 45%.
 GAP_TILES = [(1.0, 5.0, 0.5), (5.0, 1.0, 0.5), (1.0, 2.0, 0.5), (2.0, 1.0, 0.5), (1.0, 1.0, 0.5)]
+
+# metal2 and metal3 fall short of the 25% window minimum over the standard cells, where the free
+# area is mostly routing gaps a few um wide. these layers use the kit's spacings (MFil.b and
+# MFil.c, both 0.42 um) and gap tiles in several widths, and every gap gets a grid of its own.
+NARROW_SPACE = 0.42
+NARROW_TILES = [tile for width in (2.0, 1.6, 1.3, 1.0)
+                for tile in ((width, 5.0, NARROW_SPACE), (5.0, width, NARROW_SPACE))]
+NARROW_TILES += [(1.0, 2.0, NARROW_SPACE), (2.0, 1.0, NARROW_SPACE), (1.0, 1.0, NARROW_SPACE)]
 METAL_FILL = {
-    "Metal1": ([(5.0, 5.0, 0.6), (2.0, 5.0, 0.6), (5.0, 2.0, 0.6)], 0.6, 2.0),
-    "Metal2": ([(5.0, 2.0, 0.6), (2.0, 2.0, 0.5)] + GAP_TILES, 0.5, 2.0),
-    "Metal3": ([(2.0, 5.0, 1.2)] + GAP_TILES, 0.5, 2.0),
-    "Metal4": ([(5.0, 2.0, 1.2)] + GAP_TILES, 0.5, 2.0),
-    "Metal5": ([(2.0, 5.0, 1.2)] + GAP_TILES, 0.5, 2.0),
-    "TopMetal1": ([(10.0, 5.0, 3.0)], 4.9, 4.9),
-    "TopMetal2": ([(5.0, 10.0, 3.0)], 4.9, 4.9),
+    "Metal1": ([(5.0, 5.0, 0.6), (2.0, 5.0, 0.6), (5.0, 2.0, 0.6)], 0.6, 2.0, False),
+    "Metal2": ([(5.0, 2.0, 0.6), (2.0, 2.0, 0.5)] + NARROW_TILES, 0.42, 2.0, True),
+    "Metal3": ([(2.0, 5.0, 1.2)] + NARROW_TILES, 0.42, 2.0, True),
+    "Metal4": ([(5.0, 2.0, 1.2)] + GAP_TILES, 0.5, 2.0, False),
+    "Metal5": ([(2.0, 5.0, 1.2)] + GAP_TILES, 0.5, 2.0, False),
+    "TopMetal1": ([(10.0, 5.0, 3.0)], 4.9, 4.9, False),
+    "TopMetal2": ([(5.0, 10.0, 3.0)], 4.9, 4.9, False),
 }
+
+# fill to TRANS, MFil.d
+TRANS_CLEARANCE = 1.0
 
 # wires wider than 10 um need 0.6 um to any metal (Mn.f), so fill keeps this from them
 WIDE_WIRE = 10.0
@@ -165,7 +176,7 @@ def layer_shapes(layout, top, layer, wiring=None):
     return db.Region(iterator)
 
 
-def fill(layout, allowed, passes, origin):
+def fill(layout, allowed, passes, origin, local=False):
     scratch = db.Layout()
     scratch.dbu = layout.dbu
     holder = scratch.create_cell("holder")
@@ -178,13 +189,21 @@ def fill(layout, allowed, passes, origin):
             tile.shapes(indexes[layer]).insert(box)
         footprint = db.Box(0, 0, width, height)
         step_x, step_y = width + space, height + space
+        margin = db.Vector(space, space)
+        if local:
+            left = db.Region()
+            holder.fill_region_multi(remaining, tile.cell_index(), footprint, db.Vector(step_x, 0),
+                                     db.Vector(0, step_y), margin, left, db.Box())
+            remaining = left
+            continue
+
         # each grid is tried twice, the second time shifted by half a step, and every pass
         # only sees what the earlier ones left, less the tile space
         for shift in (db.Vector(0, 0), db.Vector(step_x // 2, step_y // 2)):
             left = db.Region()
             holder.fill_region(remaining, tile.cell_index(), footprint, db.Vector(step_x, 0),
                                db.Vector(0, step_y), origin + shift, left,
-                               db.Vector(space, space), None)
+                               margin, None)
             remaining = left
     # copy the shapes out, since a region that only reads the scratch layout dies with it
     placed = []
@@ -193,6 +212,13 @@ def fill(layout, allowed, passes, origin):
         region.insert(holder.begin_shapes_rec(index))
         placed.append((layer, region))
     return placed
+
+
+def drop_crowded(region, space):
+    # the grids of two gaps are not aligned, so tiles on either side of a thin keep-out can end
+    # up closer than MFil.b. one tile of each such pair is dropped.
+    crowded = region.space_check(space).first_edges()
+    return region - region.interacting(crowded)
 
 
 def snap(value, grid):
@@ -259,14 +285,15 @@ def main():
     top_metal = layout.find_layer(ROUTING["TopMetal1"], 0)
     core_macros = {i for i in blocks if top_metal is None or layout.cell(i).bbox(top_metal).empty()}
     for name, number in ROUTING.items():
-        sizes, clearance, block_clearance = METAL_FILL[name]
+        sizes, clearance, block_clearance, local = METAL_FILL[name]
         index = layout.find_layer(number, 0)
 
         # memories are filled over on the layers they leave free, while pad cells stay whole
         used = [i for i in blocks if i not in core_macros
                 or (index is not None and not layout.cell(i).bbox(index).empty())]
         keep = union(outlines, used).sized(um(block_clearance, layout))
-        keep += (transistors + no_metal).sized(um(clearance, layout))
+        keep += transistors.sized(um(TRANS_CLEARANCE, layout))
+        keep += no_metal.sized(um(clearance, layout))
         keep += layer_shapes(layout, top, (number, NOFILL_DATATYPE))
         for datatype in (0, 2, FILL_DATATYPE):
             shapes = layer_shapes(layout, top, (number, datatype), wiring)
@@ -280,11 +307,17 @@ def main():
                  and not layout.cell(i).bbox(index).empty()]
         keep += union(outlines, drawn).sized(um(clearance, layout))
         allowed = inside - keep
+        if local:
+            # each gap grid starts at a corner of its free area, so the area is pulled in by just
+            # over half a grid step and snapped, which keeps every tile on the 5 nm grid
+            allowed = allowed.sized(-(grid // 2 + 1)).snapped(grid, grid)
         passes = []
         for width, height, space in sizes:
             w, h = um(width, layout), um(height, layout)
             passes.append(([((number, FILL_DATATYPE), db.Box(0, 0, w, h))], w, h, um(space, layout)))
-        for layer, region in fill(layout, allowed, passes, origin):
+        for layer, region in fill(layout, allowed, passes, origin, local):
+            if local:
+                region = drop_crowded(region, um(NARROW_SPACE, layout))
             added[layer] = region
         log(f"{name} fill", start)
 
