@@ -518,6 +518,15 @@ on the output pad's rising edge while eo_data leaves on its faster falling
 edge, so two delay cells stand in front of each eo_data and eo_valid pad to
 keep the 2.0 ns hold at the slow corner.
 
+The tree is balanced with placement estimates, and extraction of the routed
+wires spreads it further (0.58 ns estimated, 0.70 ns extracted on the RTL
+freeze run). The repair after detailed routing therefore measures the tree on
+an extracted copy of the routed database and puts a delay cell of about
+0.2 ns on every register or SRAM clock pin that is more than 0.57 ns ahead of
+the latest sink, and a buffer next to every register or SRAM clock pin whose
+slew at the slow corner is over 0.17 ns, which is the sign-off limit of 150 ps
+at the typical corner with some margin.
+
 Sign-off level
 --------------
 

@@ -88,7 +88,7 @@ export POST_CTS_TCL = flow/cts_post.tcl
 # Metal2 and Metal3 get less of their capacity in global routing than in placement, which moves
 # long wires up and leaves the lower layers to pin access in detailed routing.
 export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl
-# Repair after detailed routing, on the extracted wires: clock skew and clock pin slew, then
-# slew, capacitance, setup and hold, and the changed nets routed again.
+# Repair after detailed routing, on the extracted wires: clock skew and clock pin slew, setup by
+# sizing and hold, then the changed nets routed again.
 export POST_DETAIL_ROUTE_TCL = flow/eco.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -2,22 +2,15 @@
 #
 # Placement and global-route estimates left some nets at a third of the capacitance that
 # extraction finds on the routed wires, so the freeze run kept size-1 drivers on 250 fF nets and
-# missed setup by 3.6 ns, slew and capacitance, all of which the earlier stages' repair had
-# passed. Here the routed design is extracted, the repair runs on those parasitics, and only the
-# nets that the repair changed are routed again.
+# missed setup by 3.6 ns, which the earlier stages' repair had passed. Here the routed design is
+# extracted, the repair runs on those parasitics, and only the nets that it changed are routed
+# again.
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
-# Flow-only exceptions for the test-mode repair (sign-off keeps its own constraints):
-# - The ADC input ports reach clk_core registers only through the test clock mux, where the scan
-#   clock of 40 ns times them. Their functional setup against clk_adc_a and clk_adc_b stays.
-#   Without this, the flow's 8 ns bound from the ADC clocks to clk_core kept the hold repair
-#   from delaying these inputs, and shift and capture missed hold by 2.3 ns.
-# - rst_n is released through a synchronizer in functional use and timed at the 40 ns scan clock
-#   through the bypass in the test modes, so its flow-only 8 ns recovery bound is dropped. The
-#   removal repair on the bypass then has room to delay it.
-set_false_path -setup -from [get_ports {adc_a_data[*] adc_a_frame adc_b_data[*] adc_b_frame}] \
-  -to [get_clocks clk_core]
+# rst_n is released through a synchronizer in functional use and through the bypass, timed at the
+# 40 ns scan clock, in the test modes. Its flow-only 8 ns recovery bound is dropped, so that the
+# removal repair on the bypass has room to delay it. Sign-off keeps its own constraints.
 set_false_path -setup -from [get_ports rst_n]
 
 # Extraction with the platform's rules, in a separate OpenROAD run on a copy of the database,
@@ -164,8 +157,12 @@ global_connect
 puts [format "eco: %d clock delay cells, latest sink %.3f ns, floor %.3f ns, %d clock pins buffered for slew" \
   $delayed $latest $floor $isolated]
 
-repair_design -verbose
-repair_timing -setup -setup_margin 0.2 -repair_tns 100 -skip_pin_swap -skip_buffer_removal -verbose
+# setup and hold
+# Nets that the repair adds have no extracted parasitics and are timed with no wire at all, so
+# setup is repaired by sizing alone. A first version that also buffered for slew and fanout left
+# 1 mm nets on new size-1 buffers at 1 ns each. Hold buffers sit next to their loads.
+repair_timing -setup -setup_margin 0.2 -repair_tns 100 -skip_pin_swap -skip_buffer_removal \
+  -skip_buffering -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin 0.1 -verbose
 detailed_placement
 check_placement

@@ -49,6 +49,7 @@ per flow variant (`VARIANT`, default `base`), and saves a database after each st
 | clock tree | `cts_prepare.tcl` | the half-rate mux joined straight to the divider register |
 | clock tree | `cts_post.tcl` | pad buffer, clk_half root and subtree buffers, branches moved to taps of matching arrival, divider on an early tap and moved once more by the error seen with the sign-off constraints, two delay cells in front of each eo_data and eo_valid pad, clk_half source latency, then repair |
 | global route | `global_route.tcl` | Metal2 and Metal3 kept at 35% and 50% of their tracks, Metal4 and Metal5 at 85% |
+| detailed route | `eco.tcl` (from `POST_DETAIL_ROUTE_TCL`) | repair on the routed wires: a copy of the database is extracted in a separate run, early clock pins get a delay cell and slow ones a buffer, setup is repaired by sizing and hold by buffers, and the changed nets are routed again |
 | clock tree | `clock_tree_report.tcl` | skew, largest insertion from the pad and hold-cell share, at the slow and fast corners (`make clock-report`) |
 
 ## Sizing
@@ -82,6 +83,14 @@ repair insert about 1,800 buffers for misses that the sign-off constraints do no
 forwarded outputs are judged with the sign-off constraints, one corner at a time. The stage also
 drops the clk_core paths from spi_cs_n and spi_mosi, which exist only with test_mode free and
 otherwise stop hold repair on their clk_spi paths.
+
+The repair after detailed routing reads the extracted wires with the capacitance 12% higher, as
+sign-off's slow corner does, and keeps 0.2 ns of setup and 0.1 ns of hold margin. Nets that it
+adds have no extracted parasitics, so setup is repaired by sizing alone. It drops one more bound
+in the flow only: rst_n is released through a synchronizer in functional use and through the
+bypass in the test modes, so its setup and recovery bound goes, which lets the removal repair
+delay it. Sign-off times these paths with its own constraints in every mode, with no such
+exception.
 
 ## Checks
 
