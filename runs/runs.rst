@@ -135,3 +135,30 @@ design area that OpenROAD reports (standard cells and SRAMs).
      - 0 router markers
      - 3,022,001 routed
      - RTL freeze run
+   * - clean checkout of the freeze (variant base)
+     - sealed GDS, full sign-off and own checks
+     - -3.59
+     - -86.3
+     - -0.046 (fast corner), -2.34 in the test modes
+     - 0
+     - 0 router markers
+     - 3,022,001 routed
+     - Clean-checkout sign-off pass
+   * - post-route repair trial (variant v3)
+     - routed repair
+     - -2.89 (flow view)
+     - -86.6 (flow view)
+     - +0.02 (flow view)
+     -
+     - 0 router markers
+     -
+     - Post-route repair
+   * - post-route repair (variant v4)
+     - sealed GDS and full sign-off
+     - -0.48
+     - -1.26
+     - -0.017 (fast corner), -2.34 in the test modes
+     - 0
+     - 0 router markers
+     - 3,030,070 routed
+     - Post-route repair

@@ -1,0 +1,117 @@
+Post-route repair
+=================
+
+The RTL freeze run missed setup by 3.59 ns although the global-route stage's
+repair had left -0.33 ns. The worst path, in delay line B's word select, ran
+through size-1 drivers whose nets extraction put at 254 fF, 287 fF and
+214 fF, against 110 fF, 120 fF and 40 fF estimated from the same placement.
+Over all nets extraction at the slow corner gave 1.28 times the placement
+estimate, and about 300 nets more than twice, mostly long detours between the
+SRAM stacks. The flow had no repair after detailed routing, so nothing saw
+those loads before sign-off.
+
+The route stage now ends with ``flow/eco.tcl``. It writes a copy of the routed
+database, extracts it in a separate OpenROAD run with the capacitance 12%
+higher (sign-off's slow corner), and reads the result. It then puts a delay
+cell on every early clock pin and a buffer on every clock pin with high slew,
+repairs setup by sizing and hold by buffers, removes the wires of every
+changed net and of every net on an SRAM or pad pin, and routes them again
+with the same guides, with up to three rounds of antenna repair.
+
+Trials
+------
+
+Both trials started from the freeze run's routed database (``5_2_route.odb``
+of variant ``v2``) and ran the step on its own at 8 threads (variants ``v3``
+and ``v4``). ``v4`` then went through filler cells, the final report, the new
+seal ring and fill, and ``make signoff VARIANT=v4`` in the working tree.
+
+The first trial (``v3``) failed in four ways, each now avoided:
+
+- Extraction inside the routing session dropped the router's patches, and
+  the router then found 181,451 violations in a third of the die. Extraction
+  now runs on a copy in a separate process.
+- The router could not read back its own off-grid stubs at SRAM pins
+  (DRT-1010, non-orthogonal wire). Every net on an SRAM or pad pin is now
+  routed again.
+- With the ADC ports' flow bound to clk_core dropped, hold repair for the test
+  modes put up to 6.5 ns of delay cells on the chain-head inputs, and their
+  setup against the ADC clocks broke by 2.5 ns. The bound stays.
+- Buffers added for slew and fanout were timed with no wire, and one of them
+  drove a 1 mm net at size 1 (1 ns). Setup is now repaired by sizing only.
+
+Its clock step worked: the extracted skew at the slow corner fell from
+0.704 ns to 0.553 ns.
+
+Result
+------
+
+The second trial (``v4``) resized 84 cells, added 231 clock delay cells, 7
+clock pin buffers and 1 hold buffer, and routed 3,324 changed nets and 485
+new ones again with no router violation and no antenna violation (41 minutes).
+Sign-off figures, slow corner unless named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - RTL freeze run (v2) and clean checkout
+     - post-route repair (v4)
+   * - setup, functional
+     - -3.589 ns, 91 endpoints, TNS -86.3 ns
+     - -0.484 ns, 3 endpoints, TNS -1.26 ns
+   * - hold, functional, fast corner
+     - -0.046 ns, 9 endpoints
+     - -0.017 ns, 1 endpoint
+   * - hold, shift and capture
+     - -2.341 ns, 276 endpoints
+     - -2.338 ns, 242 endpoints
+   * - removal, shift and capture
+     - -0.711 ns, 7 endpoints
+     - met
+   * - slew over the limit
+     - 269 pins
+     - 172 pins
+   * - capacitance over 300 fF
+     - 32 pins
+     - 28 pins
+
+The three setup misses left are clock-gating checks at delay line write-buffer
+gates (``write_index`` to ``u_buffer_gate``), whose clock pins sit high in the
+tree. The test-mode hold misses need 1.1 ns more delay at the fast corner on
+the ADC inputs than the flow's 8 ns bound from the ADC clocks to clk_core
+leaves room for. The slew and capacitance misses are the nets that the repair
+could not buffer without wire estimates.
+
+Sign-off on ``v4`` passed DRC with the new fill (Metal2 38.86%, Metal3
+50.85%, no window below 25%), LVS (24 of 24), the clock pins' slew at every
+corner, IR drop (0.62% on VDD, 0.52% on VSS), power (82.77 mW) and every other
+check but slack and electrical. Its first pass still held the open-item rows
+of the freeze run for removal, DRC and the clock pins' slew, and sign-off
+failed those checks only because nothing failed under the rows any more. The
+rows were then removed and sign-off ran again on the same database without
+``--record`` (out folder ``build/signoff/evp_chip-v4b``). ``runs/signoff.csv``
+holds the figures that the first pass recorded with ``--record``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - own check on ``v4``
+     - result
+   * - utilization
+     - 61.9% of the core, fails (56% +-3)
+   * - clock tree, extracted
+     - slow corner: skew 0.560 ns, insertion 3.006 ns, hold buffers 3.82%;
+       fast corner: 0.344 ns, 1.418 ns; all pass
+   * - DC current density
+     - pass, worst 0.86 of the limit on a VSS Metal1 rail
+   * - scan shift, routed netlist
+     - all four chains pass, 226 s
+   * - four-state after reset
+     - pass
+   * - bad inputs
+     - each fails as it must
+
+The step ran on the freeze run's routed database, not in a full build from a
+fresh checkout. A build from scratch runs the same script inside the route
+stage, where the design in memory is the one that ``5_2_route.odb`` holds.
