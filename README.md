@@ -21,11 +21,11 @@ wire demand.
 The design is **not signed off**. The RTL is frozen. `make signoff` has run
 from a fresh checkout of the freeze (commit f1d9547) to the sealed GDS and a
 full sign-off verdict in every mode and corner, and repeated the freeze run's
-figures exactly (`runs/clean_checkout.rst`). The flow has since gained a
+figures exactly (run record Clean-checkout sign-off pass, in runs/). The flow has since gained a
 repair step after detailed routing and denser Metal2 and Metal3 fill. Their
 run (variant `v4`) started from the freeze run's routed database in the
 working tree and went through the sealed GDS and the full sign-off
-(`runs/post_route_repair.rst`). Every miss of that run stands in
+(run record Post-route repair). Every miss of that run stands in
 `signoff/pending` with its figure.
 
 ## Targets and results
@@ -75,7 +75,7 @@ the test modes). The routed standard cells take 1.427 mm2
 utilization a square core needs 2328.48 um (on the 30.24 um grid of site
 width and row height) and the die 3054.24 um with the 362.88 um ring margin.
 That is the outline proposed for the limits. The misses that remained called
-for repair on the routed database, not RTL (see `runs/rtl_freeze.rst`).
+for repair on the routed database, not RTL (run record RTL freeze run).
 
 ## Status
 
@@ -106,8 +106,9 @@ The project needs these tools, installed outside it: the `signoff` command
 Yosys with its built-in slang front end, Verilator 5, Icarus Verilog, KLayout
 with its Python module (`$PYTHON_EXE`), and the IHP SG13G2 kit at
 `$PDK_ROOT/ihp-sg13g2`. The build folder `build/` may be a link to a folder
-on a larger disk. A full `make signoff` from a fresh checkout takes about
-2 hours 45 minutes at 8 threads.
+on a larger disk. A full `make signoff` from a fresh checkout took 2 hours
+45 minutes at 8 threads before the repair step after routing was added, and
+that step took 41 minutes on its own.
 
 The test command, which CI runs through `.ci/run`, is
 
