@@ -90,8 +90,49 @@ check but slack and electrical. Its first pass still held the open-item rows
 of the freeze run for removal, DRC and the clock pins' slew, and sign-off
 failed those checks only because nothing failed under the rows any more. The
 rows were then removed and sign-off ran again on the same database without
-``--record`` (out folder ``build/signoff/evp_chip-v4b``). ``runs/signoff.csv``
-holds the figures that the first pass recorded with ``--record``.
+``--record`` (out folder ``build/signoff/evp_chip-v4b``), with this summary:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 29 s
+   PASS  bench        15 of 15 items passed, 44 s
+   PASS  structure    7 of 7 items passed, 51 s
+   PASS  coverage     3 of 3 items passed, 141 s
+   PASS  crossings    16 of 16 items passed, 148 s
+   PASS  equiv        6 of 6 items passed, 204 s
+   PASS  antenna      1 of 1 items passed, 275 s
+   PASS  placement    3 of 3 items passed, 317 s
+   PASS  grid         11 of 11 items passed, 363 s
+   PASS  gatesim      18 of 18 items passed, 364 s
+   PASS  parasitics   3 of 3 items passed, 364 s
+   OPEN  electrical   10 of 28 items passed, 367 s
+   OPEN  slack        55 of 63 items passed, 370 s
+   PASS  corners      15 of 15 items passed, 376 s
+   PASS  power        6 of 6 items passed, 435 s
+   PASS  mutants      2 of 2 items passed, 524 s
+   PASS  exceptions   3 of 3 items passed, 526 s
+   PASS  clocks       24 of 24 items passed, 526 s
+   PASS  constrained  26 of 26 items passed, 526 s
+   PASS  sdc          32 of 32 items passed, 527 s
+   PASS  macros       15 of 15 items passed, 575 s
+   PASS  ir           2 of 2 items passed, 967 s
+   PASS  routing      6 of 6 items passed, 975 s
+   PASS  rtl          6 of 6 items passed, 1124 s
+   PASS  drc          3 of 3 items passed, 2270 s
+   PASS  lvs          24 of 24 items passed, 2735 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF OPEN evp_chip (not signed off): 28 passed; open: slack, electrical; not applicable: frozen, rebuilt, levels, faults
+
+``runs/signoff.csv`` holds the figures that the first pass recorded with
+``--record``, and the second pass's record check found its own within 2% of
+them.
 
 .. list-table::
    :header-rows: 1

@@ -25,8 +25,9 @@ figures exactly (run record Clean-checkout sign-off pass, in runs/). The flow ha
 repair step after detailed routing and denser Metal2 and Metal3 fill. Their
 run (variant `v4`) started from the freeze run's routed database in the
 working tree and went through the sealed GDS and the full sign-off
-(run record Post-route repair). Every miss of that run stands in
-`signoff/pending` with its figure.
+(run record Post-route repair). Sign-off on it reads `SIGNOFF OPEN`: 28
+checks pass, DRC and LVS among them, and slack and electrical stay open with
+every miss in `signoff/pending` with its figure.
 
 ## Targets and results
 
