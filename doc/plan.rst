@@ -527,6 +527,20 @@ the latest sink, and a buffer next to every register or SRAM clock pin whose
 slew at the slow corner is over 0.17 ns, which is the sign-off limit of 150 ps
 at the typical corner with some margin.
 
+In the test modes the tester drives the ADC inputs with a minimum delay of 0
+against clk_core at its pad, while clk_core reaches the ADC receive registers
+through the test clock muxes and the ADC trees, up to 3.2 ns later at the slow
+corner. The repair after the tree could not delay these inputs, because the
+flow's 8 ns bound from the ADC clocks to clk_core applied to them as well,
+although that path exists only through the test muxes. The repair after
+detailed routing drops the bound for these pins and puts a chain of delay
+cells after each ADC input pad, as many as the pin's hold against clk_core
+needs at the slow and the fast corner, but no more than its functional setup
+slack at the slow corner allows with 0.5 ns to spare. The delay cells are
+slower at the slow corner by a larger factor than the clock tree is, so on the
+scan chain heads the setup bound stops the chain about one cell short of the
+fast corner's need.
+
 Sign-off level
 --------------
 

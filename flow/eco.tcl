@@ -13,10 +13,19 @@ set_propagated_clock [all_clocks]
 # removal repair on the bypass has room to delay it. Sign-off keeps its own constraints.
 set_false_path -setup -from [get_ports rst_n]
 
+# The ADC inputs reach a clk_core register only through the test clock muxes, where the tester
+# times them at the 40 ns scan clock. The flow's 8 ns bound from the ADC clocks to clk_core also
+# held these pins there, and the hold repair that the test modes need (2.3 ns at the slow corner)
+# was refused for it. Their setup paths into clk_core are dropped here: in functional use test_mode
+# keeps the muxes on the ADC clocks, so no such path exists, and sign-off times the test modes.
+set_false_path -setup -from [get_ports {adc_a_data[*] adc_a_frame adc_b_data[*] adc_b_frame}] \
+  -to [get_clocks clk_core]
+
 # Extraction with the platform's rules, in a separate OpenROAD run on a copy of the database,
 # because extract_parasitics drops the router's patches and the router then finds a min-area
-# violation at nearly every via. Sign-off's slow corner takes the capacitance 12% higher, so the
-# repair sees that figure at every corner, and the hold margin covers its 12% lower fast one.
+# violation at nearly every via. Sign-off extracts with the same rules and reads the one result at
+# every corner, so this run does the same. (The first version raised the capacitance by 12% here,
+# which timed the fast corner's hold 12% too kindly: its only hold miss at sign-off was 17 ps.)
 proc eco_extract {label} {
   set base $::env(RESULTS_DIR)/5_2_eco_$label
   write_db $base.odb
@@ -24,7 +33,6 @@ proc eco_extract {label} {
   puts $script "read_db $base.odb"
   puts $script "define_process_corner -ext_model_index 0 X"
   puts $script "extract_parasitics -ext_model_file $::env(RCX_RULES)"
-  puts $script "adjust_rc -cc_factor 1.12 -gndc_factor 1.12"
   puts $script "write_spef $base.spef"
   close $script
   exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) $base.tcl \
@@ -157,13 +165,175 @@ global_connect
 puts [format "eco: %d clock delay cells, latest sink %.3f ns, floor %.3f ns, %d clock pins buffered for slew" \
   $delayed $latest $floor $isolated]
 
-# setup and hold
-# Nets that the repair adds have no extracted parasitics and are timed with no wire at all, so
-# setup is repaired by sizing alone. A first version that also buffered for slew and fanout left
-# 1 mm nets on new size-1 buffers at 1 ns each. Hold buffers sit next to their loads.
+# test-mode hold at the ADC inputs
+# In the test modes the tester drives the ADC pins 0 ns after clk_core's edge at its pad, and
+# clk_core reaches their receive registers through the test clock muxes and the ADC trees, up to
+# 3.2 ns later at the slow corner. Hold repair cannot judge these paths here: a delay cell that it
+# adds splits the pad's extracted net, and the new nets are timed with no wire, so a trial put
+# 6.5 ns on the scan chain heads and broke their functional setup by 2.5 ns. Each ADC pin gets a
+# chain of delay cells after its pad instead, as many as its worst hold slack against clk_core
+# needs at either corner, at the cells' lightly loaded rising delay (0.56 ns slow, 0.24 ns fast,
+# read from sign-off's reports) with 0.15 ns to spare, and a buffer that drives the old net. The
+# count is held to what the pin's functional setup slack allows, less 0.5 ns, at the falling delay
+# of 0.67 ns at the slow corner (a trial that used 0.56 left port B 0.2 ns short), and a pin held
+# back is reported. The counts are taken here, on the extracted wires, before the repairs below change
+# any data net; the clock steps above leave these registers alone, as they have two clocks. The
+# hold repair below leaves these paths alone.
+set adc_ports [get_ports {adc_a_data[*] adc_a_frame adc_b_data[*] adc_b_frame}]
+set cell_delay {slow 0.56 fast 0.24}
+set cell_delay_late 0.67
+set adc_chains {}
+foreach port $adc_ports {
+  set count 0
+  dict for {corner delay} $cell_delay {
+    set path [find_timing_paths -from $port -to [get_clocks clk_core] -path_delay min \
+      -corner $corner -group_path_count 1 -sort_by_slack]
+    if {[llength $path] == 0} {
+      continue
+    }
+    set slack [get_property [lindex $path 0] slack]
+    set count [expr {max($count, int(ceil((0.15 - $slack) / $delay)))}]
+  }
+  set path [find_timing_paths -from $port -path_delay max -corner slow -sort_by_slack \
+    -group_path_count 1]
+  set setup [get_property [lindex $path 0] slack]
+  set allowed [expr {max(0, int(floor(($setup - 0.5) / $cell_delay_late)))}]
+  if {$count > $allowed} {
+    puts [format "eco: %s needs %d hold delay cells, its setup slack %.3f ns allows %d" \
+      [get_name $port] $count $setup $allowed]
+    set count $allowed
+  }
+  if {$count > 0} {
+    lappend adc_chains [get_name $port] $count
+  }
+}
+set_false_path -hold -from $adc_ports -to [get_clocks clk_core]
+
+# setup
+# Setup is repaired first, while every net still has its extracted wires: the buffers that the
+# slew steps below add split nets, and a split net is timed with no wire until it is routed, so a
+# trial that sized after them left gating checks 0.6 ns short behind such nets.
+# For the same reason setup is repaired by sizing alone: a first version that also buffered left
+# 1 mm nets on new size-1 buffers at 1 ns each.
 repair_timing -setup -setup_margin 0.2 -repair_tns 100 -skip_pin_swap -skip_buffer_removal \
   -skip_buffering -skip_gate_cloning -verbose
+
+
+# slew and capacitance
+# Routed wires left 172 pins over the slow corner's slew limit and 28 over its capacitance limit
+# after the first repair run, which sized for setup alone, and slow edges on such nets made the
+# worst setup paths. repair_design buffers and sizes them on the extracted parasitics. Its margins
+# leave room for the wires of the nets that it adds, which are timed with no wire until they are
+# routed. The nets between the pads and the package pins are kept as they are.
+set port_nets {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && ![$net isSpecial] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend port_nets $net
+  }
+}
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+foreach net $port_nets {
+  $net setDoNotTouch 0
+}
+
+# repair_design plans its buffers on wire estimates, and on nets that detour round the SRAM stacks
+# it left 74 pins over the slew limit in a trial, some on size-1 gates that have no larger size. A
+# net still over 2.0 ns at a load (the slow corner's limit is 2.507 ns), over 0.45 ns at an SRAM
+# pin (0.6 ns slow, 0.476 ns typical), or over 240 fF (300 fF) gets a buffer at its driver's pin,
+# which then drives the routed wire: size 8 above 150 fF, else size 4.
+set slow_scene [sta::find_scene slow]
+set weak_nets {}
+foreach net [get_nets *] {
+  set db_net [sta::sta_to_db_net $net]
+  if {[$db_net isSpecial] || [$db_net getSigType] in {POWER GROUND} || [llength [$db_net getBTerms]] > 0} {
+    continue
+  }
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $drivers] != 1 || [llength [get_property [lindex $drivers 0] clocks]] > 0} {
+    continue
+  }
+  set cap [$net capacitance $slow_scene max]
+  set weak [expr {$cap > 0.24e-12}]
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    set on_macro [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+    if {$slew > 2.0 || ([$on_macro isBlock] && $slew > 0.45)} {
+      set weak 1
+      break
+    }
+  }
+  if {$weak} {
+    lappend weak_nets [lindex $drivers 0] $cap
+  }
+}
+set driver_buffers 0
+foreach {driver cap} $weak_nets {
+  set iterm [sta::sta_to_db_pin $driver]
+  set net [$iterm getNet]
+  set master [expr {$cap > 0.15e-12 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+  set name "drive_buffer_$driver_buffers"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  lassign [$iterm getAvgXY] found x y
+  set core [$block getCoreArea]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - 10000)}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - 10000)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set short [odb::dbNet_create $block "${name}_net"]
+  $iterm disconnect
+  $iterm connect $short
+  [$buffer findITerm A] connect $short
+  [$buffer findITerm X] connect $net
+  incr driver_buffers
+}
+global_connect
+utl::report "eco: $driver_buffers weak drivers buffered"
+
+# hold, with buffers next to the loads
 repair_timing -hold -hold_margin 0.1 -verbose
+
+proc delay_input {port_name count} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set pad NULL
+  foreach iterm [[[$block findBTerm $port_name] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isPad]} {
+      set pad [$iterm getInst]
+    }
+  }
+  set p2c [$pad findITerm p2c]
+  set core_net [$p2c getNet]
+  set core [$block getCoreArea]
+  lassign [$p2c getAvgXY] found x y
+  set x [expr {min(max($x, [$core xMin] + 2000), [$core xMax] - 2000)}]
+  set y [expr {min(max($y, [$core yMin] + 2000), [$core yMax] - 2000)}]
+  set tag [string map {[ _ ] {}} $port_name]
+  set net [odb::dbNet_create $block "adc_hold_${tag}_net0"]
+  $p2c disconnect
+  $p2c connect $net
+  for {set i 1} {$i <= $count + 1} {incr i} {
+    set master [expr {$i <= $count ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_4"}]
+    set inst [odb::dbInst_create $block [$db findMaster $master] "adc_hold_${tag}_$i"]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    if {$i <= $count} {
+      set net [odb::dbNet_create $block "adc_hold_${tag}_net$i"]
+    } else {
+      set net $core_net
+    }
+    [$inst findITerm X] connect $net
+  }
+}
+set chain_cells 0
+dict for {port count} $adc_chains {
+  delay_input $port $count
+  incr chain_cells $count
+}
+global_connect
+utl::report "eco: [dict size $adc_chains] ADC inputs delayed by $chain_cells delay cells"
 detailed_placement
 check_placement
 global_route -end_incremental
