@@ -107,6 +107,18 @@ foreach pin $sinks {
 }
 set floor [expr {$latest - $skew_target}]
 
+# A name for a new cell, and its net with "_net" added, that no cell or net has yet, so that the
+# repair can run again on a database that it has already repaired.
+proc eco_name {prefix} {
+  set block [ord::get_db_block]
+  set serial 0
+  while {[$block findInst "${prefix}_$serial"] ne "NULL" || [$block findNet "${prefix}_$serial"] ne "NULL"
+         || [$block findNet "${prefix}_${serial}_net"] ne "NULL"} {
+    incr serial
+  }
+  return "${prefix}_$serial"
+}
+
 proc isolate_clock_pin {pin master name} {
   set block [ord::get_db_block]
   set iterm [sta::sta_to_db_pin $pin]
@@ -131,7 +143,7 @@ foreach pin $sinks {
         || $fall < $latency || $latency >= $floor || $latency < $latest - 1.0} {
       break
     }
-    isolate_clock_pin $pin sg13g2_dlygate4sd1_1 skew_delay_$delayed
+    isolate_clock_pin $pin sg13g2_dlygate4sd1_1 [eco_name skew_delay]
     incr delayed
   }
 }
@@ -157,7 +169,7 @@ foreach pin $clock_pins {
   }
   set slew [get_property $pin slew_max]
   if {!$drives_clock && [string is double -strict $slew] && $slew > 0.17} {
-    isolate_clock_pin $pin sg13g2_buf_4 clock_slew_$isolated
+    isolate_clock_pin $pin sg13g2_buf_4 [eco_name clock_slew]
     incr isolated
   }
 }
@@ -222,27 +234,14 @@ repair_timing -setup -setup_margin 0.2 -repair_tns 100 -skip_pin_swap -skip_buff
 # slew and capacitance
 # Routed wires left 172 pins over the slow corner's slew limit and 28 over its capacitance limit
 # after the first repair run, which sized for setup alone, and slow edges on such nets made the
-# worst setup paths. repair_design buffers and sizes them on the extracted parasitics. Its margins
-# leave room for the wires of the nets that it adds, which are timed with no wire until they are
-# routed. The nets between the pads and the package pins are kept as they are.
-set port_nets {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net ne "NULL" && ![$net isSpecial] && ![$net isDoNotTouch]} {
-    $net setDoNotTouch 1
-    lappend port_nets $net
-  }
-}
-repair_design -slew_margin 20 -cap_margin 20 -verbose
-foreach net $port_nets {
-  $net setDoNotTouch 0
-}
-
-# repair_design plans its buffers on wire estimates, and on nets that detour round the SRAM stacks
-# it left 74 pins over the slew limit in a trial, some on size-1 gates that have no larger size. A
-# net still over 2.0 ns at a load (the slow corner's limit is 2.507 ns), over 0.45 ns at an SRAM
-# pin (0.6 ns slow, 0.476 ns typical), or over 240 fF (300 fF) gets a buffer at its driver's pin,
-# which then drives the routed wire: size 8 above 150 fF, else size 4.
+# worst setup paths. A net over 2.0 ns at a load (the slow corner's limit is 2.507 ns), over
+# 0.45 ns at an SRAM pin (0.6 ns slow, 0.476 ns typical), or over 240 fF (300 fF) gets a stronger
+# driver: a buffer or inverter below size 8 is swapped for its size-8 twin (size 16 above 400 fF),
+# which keeps the net and its extracted wires, and any other driver gets a buffer at its pin,
+# which then drives the routed wire: size 16 above 400 fF, size 8 above 150 fF, else size 4.
+# repair_design is not used: it plans on wire estimates, and in trials it left 74 pins over the
+# slew limit and split a register's fanout onto a size-1 buffer driving 220 fF, which cost the
+# unmixing slot gates 0.6 ns at the next extraction, and 1.1 ns after a second round.
 set slow_scene [sta::find_scene slow]
 set weak_nets {}
 foreach net [get_nets *] {
@@ -269,11 +268,21 @@ foreach net [get_nets *] {
   }
 }
 set driver_buffers 0
+set driver_swaps 0
 foreach {driver cap} $weak_nets {
   set iterm [sta::sta_to_db_pin $driver]
   set net [$iterm getNet]
-  set master [expr {$cap > 0.15e-12 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
-  set name "drive_buffer_$driver_buffers"
+  set inst [$iterm getInst]
+  if {[regexp {^sg13g2_(buf|inv)_(\d+)$} [[$inst getMaster] getName] -> kind size]} {
+    set stronger [expr {$cap > 0.4e-12 ? 16 : 8}]
+    if {$size < $stronger} {
+      $inst swapMaster [[ord::get_db] findMaster "sg13g2_${kind}_$stronger"]
+      incr driver_swaps
+      continue
+    }
+  }
+  set master [expr {$cap > 0.4e-12 ? "sg13g2_buf_16" : $cap > 0.15e-12 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+  set name [eco_name drive_buffer]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   lassign [$iterm getAvgXY] found x y
   set core [$block getCoreArea]
@@ -289,7 +298,7 @@ foreach {driver cap} $weak_nets {
   incr driver_buffers
 }
 global_connect
-utl::report "eco: $driver_buffers weak drivers buffered"
+utl::report "eco: $driver_swaps weak buffers made stronger, $driver_buffers weak drivers buffered"
 
 # hold, with buffers next to the loads
 repair_timing -hold -hold_margin 0.1 -verbose
@@ -310,17 +319,18 @@ proc delay_input {port_name count} {
   set x [expr {min(max($x, [$core xMin] + 2000), [$core xMax] - 2000)}]
   set y [expr {min(max($y, [$core yMin] + 2000), [$core yMax] - 2000)}]
   set tag [string map {[ _ ] {}} $port_name]
-  set net [odb::dbNet_create $block "adc_hold_${tag}_net0"]
+  set net [odb::dbNet_create $block "[eco_name adc_hold_$tag]_net"]
   $p2c disconnect
   $p2c connect $net
   for {set i 1} {$i <= $count + 1} {incr i} {
     set master [expr {$i <= $count ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_4"}]
-    set inst [odb::dbInst_create $block [$db findMaster $master] "adc_hold_${tag}_$i"]
+    set name [eco_name adc_hold_$tag]
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $net
     if {$i <= $count} {
-      set net [odb::dbNet_create $block "adc_hold_${tag}_net$i"]
+      set net [odb::dbNet_create $block "${name}_net"]
     } else {
       set net $core_net
     }

@@ -49,7 +49,7 @@ per flow variant (`VARIANT`, default `base`), and saves a database after each st
 | clock tree | `cts_prepare.tcl` | the half-rate mux joined straight to the divider register |
 | clock tree | `cts_post.tcl` | pad buffer, clk_half root and subtree buffers, branches moved to taps of matching arrival, divider on an early tap and moved once more by the error seen with the sign-off constraints, two delay cells in front of each eo_data and eo_valid pad, clk_half source latency, then repair |
 | global route | `global_route.tcl` | Metal2 and Metal3 kept at 35% and 50% of their tracks, Metal4 and Metal5 at 85% |
-| detailed route | `eco.tcl` (from `POST_DETAIL_ROUTE_TCL`) | repair on the routed wires: a copy of the database is extracted in a separate run, early clock pins get a delay cell and slow ones a buffer, weak drivers are buffered, setup is repaired by sizing and hold by buffers, the ADC inputs get delay chains for test-mode hold, and the changed nets are routed again |
+| detailed route | `eco.tcl` (from `POST_DETAIL_ROUTE_TCL`) | repair on the routed wires: a copy of the database is extracted in a separate run, early clock pins get a delay cell and slow ones a buffer, setup is repaired by sizing, weak drivers are strengthened, hold is repaired by buffers, the ADC inputs get delay chains for test-mode hold, and the changed nets are routed again |
 | clock tree | `clock_tree_report.tcl` | skew, largest insertion from the pad and hold-cell share, at the slow and fast corners (`make clock-report`) |
 
 ## Sizing
@@ -89,11 +89,12 @@ in a separate OpenROAD run and reads the result at both corners, as sign-off doe
 extraction. It keeps 0.2 ns of setup and 0.1 ns of hold margin. Its steps, in order: delay cells on
 early clock pins and buffers on clock pins with slow edges; for each ADC input, the number of delay
 cells that its test-mode hold against clk_core needs, held to its functional setup slack;
-`repair_design` with 20% slew and capacitance margins, the nets between pads and package pins
-left alone; a buffer at the driver of every net still over 2.0 ns at a load, 0.45 ns at an SRAM
-pin or 240 fF; setup repair by sizing; hold repair; the ADC delay chains after their pads; then
-legalization and routing of the changed nets. Nets that it adds have no extracted parasitics, so
-setup is repaired by sizing alone, and the ADC chains are counted before any data net changes.
+setup repair by sizing; a stronger driver for every net over 2.0 ns at a load, 0.45 ns at an
+SRAM pin or 240 fF (a larger buffer or inverter in place, or a buffer at any other driver's pin);
+hold repair; the ADC delay chains after their pads; then legalization and routing of the changed
+nets. Nets that it adds have no extracted parasitics, so setup is repaired by sizing alone and
+before any net is split, and the ADC chains are counted before any data net changes.
+`repair_design` is not used, as it plans on wire estimates (see the post-route repair record).
 It drops two bounds in the flow only. rst_n is released through a synchronizer in functional use
 and through the bypass in the test modes, so its setup and recovery bound goes, which lets the
 removal repair delay it. The ADC inputs reach a clk_core register only through the test clock
