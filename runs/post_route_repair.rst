@@ -12,7 +12,8 @@ those loads before sign-off.
 
 The route stage now ends with ``flow/eco.tcl``. It writes a copy of the routed
 database, extracts it in a separate OpenROAD run with the capacitance 12%
-higher (sign-off's slow corner), and reads the result. It then puts a delay
+higher (taken then for sign-off's slow corner, wrongly: see Second version),
+and reads the result. It then puts a delay
 cell on every early clock pin and a buffer on every clock pin with high slew,
 repairs setup by sizing and hold by buffers, removes the wires of every
 changed net and of every net on an SRAM or pad pin, and routes them again
@@ -156,3 +157,71 @@ them.
 The step ran on the freeze run's routed database, not in a full build from a
 fresh checkout. A build from scratch runs the same script inside the route
 stage, where the design in memory is the one that ``5_2_route.odb`` holds.
+
+Second version
+--------------
+
+The sign-off of ``v4`` left slew and capacitance misses on long nets, three
+clock-gating setup paths behind size-1 gates on such nets, 17 ps of hold at
+the fast corner, and the test modes' hold on the ADC data pins. Reading its
+reports and the repair's own log gave four causes:
+
+- The repair raised the extracted capacitance by 12% at every corner, on the
+  belief that sign-off's slow corner did so. Sign-off's three parasitics
+  files are identical, and the repair's file held exactly 1.12 times
+  sign-off's capacitance on 31,023 nets, so the repair timed fast-corner hold
+  12% too kindly. It now reads the extraction unscaled.
+- Sizing alone cannot help a size-1 NAND3, which has no larger size, on a
+  200 fF net: its output slewed 2.9 ns and took 3.1 ns.
+- Test-mode hold on the ADC pins was refused because the flow's 8 ns bound
+  from the ADC clocks to clk_core also held those pins, although that path
+  exists only through the test clock muxes. Hold repair on the pads' split
+  nets could not be trusted either (``v3``).
+- Repair steps that split a net leave the new nets without extracted wires
+  until they are routed, so any repair after such a step is timed too kindly.
+
+Trials, each on the freeze run's routed database (``5_2_route.odb`` of
+``v2``), in the repair's own extracted view after routing again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - result
+   * - ``v5``
+     - unscaled extraction, ``repair_design`` with 20% margins, ADC setup
+       bound dropped
+     - stopped after its repair step: hold repair inserted 412 buffers with
+       the ADC paths left to it, the pattern that had broken ``v3``
+   * - ``v6``
+     - buffer at the driver of every net still over 2.0 ns, 0.45 ns at an
+       SRAM pin or 240 fF; delay chains after the ADC pads, counted from the
+       extracted hold slack and held to the functional setup slack
+     - slew misses fell to 2 logic pins and 2 SRAM pins; the chains' nets
+       had the names of their cells, so the extracted file could not be
+       read back for them (names are now distinct); setup -0.60 ns
+   * - ``v7``
+     - setup sizing moved ahead of the slew steps; chain count held with the
+       cells' falling delay of 0.67 ns at the slow corner
+     - setup -0.716 ns (flow constraints), unmixing slot gates -0.60 ns
+       behind a size-1 buffer that ``repair_design`` put on a register's
+       fanout; committed as bcd1c4a and run from a clean checkout (run
+       record Clean-checkout sign-off pass with the repair after routing)
+   * - ``v8``
+     - the whole step run a second time on ``v7``
+     - worse, -1.118 ns: ``repair_design`` split the same fanout again onto
+       a size-1 buffer and the slot gates lost another 0.5 ns; stopped as
+       not converging
+   * - ``v9``
+     - no ``repair_design``; weak buffers and inverters swapped for their
+       size-8 or size-16 twins, other weak drivers buffered (7 threads)
+     - setup -0.148 ns, TNS -1.23 ns, hold -0.014 ns; 2 logic nets still over
+       the slew limit (worst 2.93 ns), and one SRAM output pin at 0.07 ns
+       against 0.06 ns; committed as 062a457, not yet through
+       sign-off
+
+Setup figures in this table are the repair's own view with the flow's
+constraints, which also time flow-only paths (the scan input of cc_code[5]
+at -0.12 ns, for one). Sign-off's figures for ``v7``'s flow are in the
+clean-checkout record.

@@ -162,3 +162,30 @@ design area that OpenROAD reports (standard cells and SRAMs).
      - 0 router markers
      - 3,030,070 routed
      - Post-route repair
+   * - second repair version, trials (variants v5 to v8)
+     - routed repair
+     - -0.60 to -1.12 (repair's view)
+     - -11.2 to -20.4 (repair's view)
+     - -0.023 to +0.034 (repair's view)
+     -
+     - 0 router markers
+     -
+     - Post-route repair, section Second version
+   * - clean checkout of bcd1c4a (variant base)
+     - sealed GDS, full sign-off and own checks
+     - -1.33
+     - -20.4
+     - -0.044 (fast corner), -0.044 in the test modes
+     - 0
+     - 0 router markers
+     - 3,035,616 routed
+     - Clean-checkout sign-off pass with the repair after routing
+   * - repair without repair_design (variant v9)
+     - routed repair
+     - -0.148 (repair's view)
+     - -1.23 (repair's view)
+     - -0.014 (repair's view)
+     -
+     - 0 router markers
+     -
+     - Post-route repair, section Second version

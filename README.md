@@ -10,8 +10,8 @@ with 11 SRAM macros in an 85-pad ring.
 
 ![routed chip](runs/routed_layout.png)
 
-The picture shows the routed chip after the repair on the routed wires
-(variant `v4`, 2938.56 um die), drawn from its GDS by `make pictures`:
+The picture shows the routed chip of the clean-checkout run of commit bcd1c4a
+(2938.56 um die), drawn from its GDS by `make pictures`:
 Metal2 red, Metal3 green, Metal4 ochre, Metal5 violet, the TopMetal power grid
 and the pads on top. The two delay-line SRAM stacks stand on the west and east
 edges, the coefficient memory and the feature queue on the south edge and the
@@ -19,43 +19,46 @@ output queue on the north edge. `runs/congestion.png` shows the global route's
 wire demand.
 
 The design is **not signed off**. The RTL is frozen. `make signoff` has run
-from a fresh checkout of the freeze (commit f1d9547) to the sealed GDS and a
-full sign-off verdict in every mode and corner, and repeated the freeze run's
-figures exactly (run record Clean-checkout sign-off pass, in runs/). The flow has since gained a
-repair step after detailed routing and denser Metal2 and Metal3 fill. Their
-run (variant `v4`) started from the freeze run's routed database in the
-working tree and went through the sealed GDS and the full sign-off
-(run record Post-route repair). Sign-off on it reads `SIGNOFF OPEN`: 28
-checks pass, DRC and LVS among them, and slack and electrical stay open with
-every miss in `signoff/pending` with its figure.
+from a fresh checkout of commit bcd1c4a, which holds the second version of the
+repair step after detailed routing, to the sealed GDS and a full sign-off
+verdict in every mode and corner (run record Clean-checkout sign-off pass with
+the repair after routing, in runs/). DRC with seal ring and fill, LVS,
+routing, IR drop and the test modes' ADC hold pass; slack, electrical, clocks
+and antenna stay open, with every miss in `signoff/pending` with its figure.
+The repair step has changed once more since (commit 062a457, no
+`repair_design`), and that version has run only on the freeze run's routed
+database, in the repair's own extracted view (run record Post-route repair,
+section Second version); it has not been through sign-off.
 
 ## Targets and results
 
-Figures are from the post-route repair run (variant `v4`, sign-off out folder
-`build/signoff/evp_chip-v4`) unless the row names another run.
+Figures are from the clean-checkout run of commit bcd1c4a (variant `base`,
+sign-off out folder `build/signoff/evp_chip-base` in that clone) unless the
+row names another run; the post-route repair run (`v4`) is the one before.
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock, slow corner, routed | 8.333 ns, no negative slack | -0.484 ns, TNS -1.26 ns, 3 endpoints, all clock-gating checks of delay-line write-buffer gates (-3.59 ns and 91 endpoints before the repair) | post-route repair |
-| hold, functional mode | no negative slack | -0.017 ns, 1 endpoint at the fast corner | post-route repair |
-| hold, shift and capture | no negative slack | -2.338 ns from the ADC data pins, 242 endpoints at the slow corner | post-route repair |
-| removal, shift and capture | no negative slack | met (-0.711 ns before the repair) | post-route repair |
-| forwarded outputs and irq | no negative slack | met at every corner | post-route repair |
-| electrical | Liberty and SDC limits | 172 pins over the slew limit and 28 over 300 fF at the slow corner, no fanout miss | post-route repair |
-| clock pins' slew | 150 ps at the typical corner | met (158 ps on 4 pins before the repair) | post-route repair |
+| core clock, slow corner, routed | 8.333 ns, no negative slack | -1.332 ns, TNS -20.39 ns, 41 endpoints: unmixing slot gates (-1.33 ns), ADC port B inputs (-0.26 ns), one event output register (-0.05 ns); -0.484 ns and 3 endpoints in `v4` | clean checkout of bcd1c4a |
+| recovery, functional mode | no negative slack | -0.453 ns, 27 event output resets (met in `v4`) | clean checkout of bcd1c4a |
+| hold, functional mode | no negative slack | -0.044 ns at the fast corner, -0.015 ns at the typical one, 2 endpoints | clean checkout of bcd1c4a |
+| hold, shift and capture | no negative slack | -0.044 ns, 2 endpoints, the functional SRAM address path; the ADC data pins are met (-2.338 ns in `v4`) | clean checkout of bcd1c4a |
+| removal, shift and capture | no negative slack | met | clean checkout of bcd1c4a |
+| forwarded outputs and irq | no negative slack | met at every corner | clean checkout of bcd1c4a |
+| electrical | Liberty and SDC limits | 31 pins over the slew limit and 8 over 300 fF at the slow corner, 2 SRAM address pins at the typical and fast corners (172 and 28 in `v4`) | clean checkout of bcd1c4a |
+| clock pins' slew | 150 ps at the typical corner | 160.08 ps on one pin (met in `v4`) | clean checkout of bcd1c4a |
 | MAC_LANES | 2 to 4, nearest 34,000 cells | 2 | testbench on the RTL |
 | cell count | 34,000 planned, at most 68,000 | 64,278 synthesized (size check passes), 82,356 routed at the freeze | RTL freeze |
-| utilization | 56%, square die | 61.9% of the 2212.80 um core after routing; 56% needs a 3054.24 um die | post-route repair |
-| clock tree skew, insertion, hold buffers | 0.6 ns, 3.5 ns, 10% | 0.560 ns, 3.006 ns, 3.82% at the slow corner; 0.344 ns, 1.418 ns at the fast corner (extracted; 0.704 ns slow before the repair) | post-route repair |
+| utilization | 56%, square die | 62.0% of the 2212.80 um core after routing; 56% needs a 3054.24 um die | clean checkout of bcd1c4a |
+| clock tree skew, insertion, hold buffers | 0.6 ns, 3.5 ns, 10% | 0.647 ns (fails), 3.103 ns, 3.77% at the slow corner; 0.424 ns, 1.500 ns at the fast corner (extracted; 0.560 ns slow in `v4`) | clean checkout of bcd1c4a |
 | global route overflow | none | 0 (18.8% usage) | RTL freeze |
-| routing, antenna | no violation | router and sign-off routing check clean, no antenna violation | post-route repair |
-| static IR drop | 3% per rail | 0.62% VDD, 0.52% VSS | post-route repair |
-| DRC with seal ring and fill | clean, no waiver | clean in the main, density, front-end, back-end and well decks (Metal2 38.86% and Metal3 50.85%, from 32.98% and 45.54% before the new fill); 1,056 Pad.fR markers where the kit's bond pad meets its I/O cell are noted and not counted; the kit's extra rule decks are not run | post-route repair |
-| LVS | clean | passes (24 of 24) | post-route repair |
-| DC current density | technology LEF limits | worst 0.86 of the limit (a VSS Metal1 rail), none over | post-route repair |
-| scan | four balanced chains, shift through each | 2631, 2631, 2629, 2631 registers, shift passes on the routed netlist | post-route repair |
-| four-state after reset | no unknown control output | passes on the routed netlist (1,245 samples) | post-route repair |
-| crossings, equivalence, RTL match, gate simulation | pass | pass | post-route repair |
+| routing, antenna | no violation | router and sign-off routing check clean; one net at an antenna ratio of 274.93 against 200 (none in `v4`) | clean checkout of bcd1c4a |
+| static IR drop | 3% per rail | 0.61% VDD, 0.51% VSS | clean checkout of bcd1c4a |
+| DRC with seal ring and fill | clean, no waiver | clean in the main, density, front-end, back-end and well decks (Metal2 38.78%, Metal3 50.85%); 1,056 Pad.fR markers where the kit's bond pad meets its I/O cell are noted and not counted; the kit's extra rule decks are not run | clean checkout of bcd1c4a |
+| LVS | clean | passes (24 of 24) | clean checkout of bcd1c4a |
+| DC current density | technology LEF limits | worst 0.85 of the limit (a VSS Metal1 rail), none over | clean checkout of bcd1c4a |
+| scan | four balanced chains, shift through each | 2631, 2631, 2629, 2631 registers, shift passes on the routed netlist (181 s) | clean checkout of bcd1c4a |
+| four-state after reset | no unknown control output | passes on the routed netlist (1,245 samples) | clean checkout of bcd1c4a |
+| crossings, equivalence, RTL match, gate simulation | pass | pass | clean checkout of bcd1c4a |
 | sustained rate | event_interval x MAC_LANES at most 768 | 384 x 2 = 768 | testbench on the RTL |
 | sort latency | at most 108 + 768 / MAC_LANES cycles | 458 of 492 | testbench on the RTL |
 | coverage | 90% of lines and branches | 99.6% and 99.7% | testbench on the RTL |
@@ -89,16 +92,19 @@ router violation, the repair on the routed wires, LVS, the static IR drop and
 current density, the seal ring and fill, the pad list and bonding table, and
 one `make signoff` from a fresh checkout with a full verdict.
 
-Open: the misses in `signoff/pending`, each with its figure and cause. The
-main ones are three clock-gating setup paths in the delay lines' write
-buffers (-0.48 ns), the test-mode hold on the ADC data pins (-2.34 ns), which
-needs more input delay than the flow's bound from the ADC clocks to clk_core
-leaves, the slew and capacitance misses on long nets, and the utilization of
-about 62%, which the proposed outline resolves. The repair step after
-routing has run on the freeze run's routed database, not yet in a full build
-from a fresh checkout, and the kit's extra DRC decks are left out of sign-off
-as at a release (three of them were clean on the freeze run, three ran for
-over 55 minutes each without finishing).
+Open: the misses in `signoff/pending`, each with its figure and cause. In the
+clean-checkout run of bcd1c4a the main ones are the unmixing slot gates'
+setup (-1.33 ns), which `repair_design` in the repair step caused and the
+later version of the step avoids in its own view; recovery on the event
+output resets (-0.45 ns), from hold buffers that the flow's mixed-corner
+clk_half latency called for; ADC port B's functional setup (-0.26 ns) behind
+its test-mode hold chains; 31 slew and 8 capacitance misses on long nets; the
+clock skew at the slow corner (0.647 ns against 0.6 ns); one clock pin's
+slew; one antenna ratio; and the utilization of about 62%, which the proposed
+outline resolves. The latest repair step (commit 062a457) has not been
+through sign-off, and the kit's extra DRC decks are left out of sign-off as at
+a release (three of them were clean on the freeze run, three ran for over 55
+minutes each without finishing).
 
 ## Using the repository
 
@@ -107,9 +113,9 @@ The project needs these tools, installed outside it: the `signoff` command
 Yosys with its built-in slang front end, Verilator 5, Icarus Verilog, KLayout
 with its Python module (`$PYTHON_EXE`), and the IHP SG13G2 kit at
 `$PDK_ROOT/ihp-sg13g2`. The build folder `build/` may be a link to a folder
-on a larger disk. A full `make signoff` from a fresh checkout took 2 hours
-45 minutes at 8 threads before the repair step after routing was added, and
-that step took 41 minutes on its own.
+on a larger disk. A full `make signoff` from a fresh checkout took about 3
+hours 50 minutes of running at 8 threads with the repair step after routing
+(67 minutes of it), while other runs shared the machine.
 
 The test command, which CI runs through `.ci/run`, is
 
