@@ -19,7 +19,7 @@ in the clone, 10:05 to 10:53), then the project's own checks. Its open items
 were the previous run's, so sign-off failed the checks whose misses had
 changed. The open items were then written for this run (commit 88555b1) and
 sign-off ran a second time on the same database without ``--record`` (out
-folder ``build/signoff/evp_chip-base2``).
+folder ``build/signoff/evp_chip-base2``, 10:55 to 11:45).
 
 The repair step
 ---------------
@@ -54,8 +54,51 @@ First pass: ``SIGNOFF FAIL evp_chip (not signed off): 25 passed; failed:
 antenna, slack, clocks; open: electrical``. The failed checks had misses that
 the previous open items did not name.
 
-Second pass, with the open items of commit 88555b1: see the summary block at
-the end of this record.
+Second pass, with the open items of commit 88555b1 (the open items' texts
+were made more exact afterwards, and the own check's clock skew row added,
+without changing any sign-off item's name): ``SIGNOFF OPEN evp_chip (not
+signed off): 26 passed; open: antenna, slack, clocks, electrical``. Its record
+check passed 20 of 20 items against the first pass's figures, which are in
+``runs/signoff.csv``.
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 29 s
+   PASS  bench        15 of 15 items passed, 53 s
+   PASS  structure    7 of 7 items passed, 57 s
+   PASS  coverage     3 of 3 items passed, 140 s
+   PASS  crossings    16 of 16 items passed, 153 s
+   PASS  equiv        6 of 6 items passed, 207 s
+   OPEN  antenna      0 of 1 items passed, 290 s
+   PASS  placement    3 of 3 items passed, 308 s
+   PASS  gatesim      18 of 18 items passed, 394 s
+   PASS  grid         11 of 11 items passed, 404 s
+   PASS  parasitics   3 of 3 items passed, 480 s
+   OPEN  electrical   13 of 28 items passed, 490 s
+   OPEN  slack        55 of 63 items passed, 494 s
+   PASS  corners      15 of 15 items passed, 495 s
+   PASS  power        6 of 6 items passed, 496 s
+   PASS  mutants      2 of 2 items passed, 597 s
+   OPEN  clocks       21 of 24 items passed, 640 s
+   PASS  constrained  26 of 26 items passed, 640 s
+   PASS  exceptions   3 of 3 items passed, 640 s
+   PASS  sdc          32 of 32 items passed, 641 s
+   PASS  macros       15 of 15 items passed, 643 s
+   PASS  routing      6 of 6 items passed, 938 s
+   PASS  ir           2 of 2 items passed, 1153 s
+   PASS  rtl          6 of 6 items passed, 1208 s
+   PASS  drc          3 of 3 items passed, 2487 s
+   PASS  lvs          24 of 24 items passed, 2974 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF OPEN evp_chip (not signed off): 26 passed; open: antenna, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
+
 
 .. list-table::
    :header-rows: 1

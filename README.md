@@ -22,9 +22,10 @@ The design is **not signed off**. The RTL is frozen. `make signoff` has run
 from a fresh checkout of commit bcd1c4a, which holds the second version of the
 repair step after detailed routing, to the sealed GDS and a full sign-off
 verdict in every mode and corner (run record Clean-checkout sign-off pass with
-the repair after routing, in runs/). DRC with seal ring and fill, LVS,
-routing, IR drop and the test modes' ADC hold pass; slack, electrical, clocks
-and antenna stay open, with every miss in `signoff/pending` with its figure.
+the repair after routing, in runs/). Sign-off reads `SIGNOFF OPEN` with 26
+checks passing, among them DRC with seal ring and fill, LVS, routing and IR
+drop, and the test modes' ADC hold is met; slack, electrical, clocks and
+antenna stay open, with every miss in `signoff/pending` with its figure.
 The repair step has changed once more since (commit 062a457, no
 `repair_design`), and that version has run only on the freeze run's routed
 database, in the repair's own extracted view (run record Post-route repair,
