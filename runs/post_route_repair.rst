@@ -225,3 +225,57 @@ Setup figures in this table are the repair's own view with the flow's
 constraints, which also time flow-only paths (the scan input of cc_code[5]
 at -0.12 ns, for one). Sign-off's figures for ``v7``'s flow are in the
 clean-checkout record.
+
+Sign-off of ``v9``
+------------------
+
+``v9`` then went through filler cells, the final report and the sealed GDS in
+the working tree, and ``signoff run`` ran on it without ``--record`` (out
+folder ``build/signoff/evp_chip-v9``), with the open items written for the
+clean-checkout run of bcd1c4a; three of those rows had nothing failing under
+them here (antenna, recovery, typical-corner hold), so those checks read FAIL
+for that reason alone. Against that clean-checkout run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - clean checkout of bcd1c4a
+     - ``v9``
+   * - setup, functional, slow corner
+     - -1.332 ns, 41 endpoints
+     - -0.643 ns, 18 endpoints: delay line A's select_index to its
+       delayed_value (-0.64 ns, through size-1 NAND gates on 80 to 180 fF,
+       slow but inside the slew limit, so not strengthened), and ADC port B's
+       inputs (-0.22 ns)
+   * - recovery, functional
+     - -0.453 ns, 27 endpoints
+     - met
+   * - hold, every mode
+     - -0.044 ns fast, -0.015 ns typical, 2 endpoints
+     - -0.025 ns at the fast corner, 1 endpoint; typical met
+   * - slew, slow corner
+     - 31 pins; 2 SRAM address pins at typical and fast
+     - 19 pins, worst 3.27 ns; no SRAM pin
+   * - capacitance
+     - 8 pins over 300 fF
+     - none over 300 fF; one SRAM output (B_DOUT[24]) at 83 fF against its
+       64 fF limit
+   * - clock pins' slew, typical corner
+     - 160.08 ps on one pin
+     - 155.74 ps on the same pin
+   * - antenna
+     - one net at 274.93
+     - none
+   * - DRC, routing, IR drop, grid, power, crossings, equivalence
+     - pass
+     - pass
+   * - LVS
+     - pass
+     - pass
+
+Verdict on ``v9``: ``SIGNOFF FAIL evp_chip (not signed off): 25 passed; failed: antenna, slack, record; open: clocks, electrical; not applicable: frozen, rebuilt, levels, faults``. Of the failures, antenna and two slack rows are
+rows with nothing under them, as above, and record differs only because
+setup improved from the recorded -1.332 ns to -0.643 ns. The standard cells
+took 1,439,400 um2 and power was 82.19 mW. ``v9`` is the flow at commit
+062a457; a clean-checkout run of it has not been made.

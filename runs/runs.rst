@@ -181,11 +181,11 @@ design area that OpenROAD reports (standard cells and SRAMs).
      - 3,035,616 routed
      - Clean-checkout sign-off pass with the repair after routing
    * - repair without repair_design (variant v9)
-     - routed repair
-     - -0.148 (repair's view)
-     - -1.23 (repair's view)
-     - -0.014 (repair's view)
-     -
+     - sealed GDS and full sign-off (working tree)
+     - -0.64
+     - -3.18
+     - -0.025 (fast corner), -0.025 in the test modes
+     - 0
      - 0 router markers
-     -
-     - Post-route repair, section Second version
+     - 3,034,152 routed
+     - Post-route repair, sections Second version and Sign-off of v9

@@ -27,9 +27,11 @@ checks passing, among them DRC with seal ring and fill, LVS, routing and IR
 drop, and the test modes' ADC hold is met; slack, electrical, clocks and
 antenna stay open, with every miss in `signoff/pending` with its figure.
 The repair step has changed once more since (commit 062a457, no
-`repair_design`), and that version has run only on the freeze run's routed
-database, in the repair's own extracted view (run record Post-route repair,
-section Second version); it has not been through sign-off.
+`repair_design`). That version ran on the freeze run's routed database in the
+working tree, through the sealed GDS and a full `signoff run` without
+`--record` (run record Post-route repair, section Sign-off of v9): setup
+-0.64 ns, hold -0.025 ns, 19 slew pins, recovery and antenna met. It has not
+yet run from a clean checkout.
 
 ## Targets and results
 
@@ -102,8 +104,8 @@ clk_half latency called for; ADC port B's functional setup (-0.26 ns) behind
 its test-mode hold chains; 31 slew and 8 capacitance misses on long nets; the
 clock skew at the slow corner (0.647 ns against 0.6 ns); one clock pin's
 slew; one antenna ratio; and the utilization of about 62%, which the proposed
-outline resolves. The latest repair step (commit 062a457) has not been
-through sign-off, and the kit's extra DRC decks are left out of sign-off as at
+outline resolves. The latest repair step (commit 062a457) has been
+through sign-off only in the working tree, and the kit's extra DRC decks are left out of sign-off as at
 a release (three of them were clean on the freeze run, three ran for over 55
 minutes each without finishing).
 
