@@ -61,6 +61,12 @@ grt:
 route:
 	$(ORFS) route
 
+# the repair after detailed routing alone, on the database that the route stage kept before it
+.PHONY: eco-rerun
+eco-rerun:
+	test -f $(RESULTS)/5_2_pre_eco.odb
+	$(ORFS) run RUN_SCRIPT=flow/eco_rerun.tcl RUN_LOG_NAME_STEM=5_2_eco_rerun
+
 final:
 	$(ORFS) finish
 

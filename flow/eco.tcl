@@ -5,7 +5,11 @@
 # missed setup by 3.6 ns, which the earlier stages' repair had passed. Here the routed design is
 # extracted, the repair runs on those parasitics, and only the nets that it changed are routed
 # again.
+#
+# The database before the repair is kept as 5_2_pre_eco.odb, so that the repair alone can run
+# again on it (make eco-rerun) without a new detailed route.
 set block [ord::get_db_block]
+write_db $::env(RESULTS_DIR)/5_2_pre_eco.odb
 set_propagated_clock [all_clocks]
 
 # rst_n is released through a synchronizer in functional use and through the bypass, timed at the

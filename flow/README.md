@@ -25,6 +25,7 @@ per flow variant (`VARIANT`, default `base`), and saves a database after each st
 | `make scan-shift` | shift through the four chains of a netlist (`SCAN_SOURCE`, default `6_final.v`), each output checked against its input delayed by the chain's length |
 | `make scan-shift-bad` | the same on a netlist with one scan input tied low, which must fail |
 | `make route`, `final`, `gds` | detailed route with antenna repair, filler cells, `6_final.odb` and `6_final.gds` |
+| `make eco-rerun` | the repair after detailed routing alone, on the `5_2_pre_eco.odb` that the route stage keeps, writing `5_2_route.odb` |
 | `make sealed-gds` | the kit's seal ring and the project's Activ, GatPoly and metal fill added to `6_final.gds`, giving `evp_chip_sealed.gds`, the GDS that sign-off reads |
 | `make sealed-density` | the kit's density rules alone on the sealed GDS, which fail on an unfilled one |
 | `make check-final` | the floorplan and scan checks on `6_final.odb` |
@@ -84,7 +85,8 @@ forwarded outputs are judged with the sign-off constraints, one corner at a time
 drops the clk_core paths from spi_cs_n and spi_mosi, which exist only with test_mode free and
 otherwise stop hold repair on their clk_spi paths.
 
-The repair after detailed routing (`eco.tcl`) extracts the routed wires with the platform's rules
+The repair after detailed routing (`eco.tcl`) keeps the database it starts from as
+`5_2_pre_eco.odb` and extracts the routed wires with the platform's rules
 in a separate OpenROAD run and reads the result at both corners, as sign-off does with its own
 extraction. It keeps 0.2 ns of setup and 0.1 ns of hold margin. Its steps, in order: delay cells on
 early clock pins and buffers on clock pins with slow edges; for each ADC input, the number of delay
