@@ -27,9 +27,15 @@ set_false_path -setup -from [get_ports {adc_a_data[*] adc_a_frame adc_b_data[*] 
 
 # Extraction with the platform's rules, in a separate OpenROAD run on a copy of the database,
 # because extract_parasitics drops the router's patches and the router then finds a min-area
-# violation at nearly every via. Sign-off extracts with the same rules and reads the one result at
-# every corner, so this run does the same. (The first version raised the capacitance by 12% here,
-# which timed the fast corner's hold 12% too kindly: its only hold miss at sign-off was 17 ps.)
+# violation at nearly every via. Sign-off extracts with the same rules and writes the one result
+# for each corner, with the same values but the unit of capacitance set to 1.12 pF at the slow
+# corner, 0.88 pF at the fast one and 1 pF at the typical one (its corners check notes that the
+# rules are nominal only). The repair reads its result the same way, one file for each of its two
+# corners. Read unscaled at both corners, as the second version did, the clean-checkout run of
+# commit 01e7aff showed -0.280 ns of setup and -0.058 ns of hold in the repair's last view, where
+# sign-off found -0.994 ns and -0.064 ns; read this way, that run's final database gives sign-off's
+# figures on both paths. (The first version raised the capacitance by 12% at both corners, which
+# timed the fast corner's hold too kindly.)
 proc eco_extract {label} {
   set base $::env(RESULTS_DIR)/5_2_eco_$label
   write_db $base.odb
@@ -42,7 +48,14 @@ proc eco_extract {label} {
   exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) $base.tcl \
     >& $::env(LOG_DIR)/5_2_eco_extract_$label.log
   file delete $base.odb $base.tcl
-  read_spef $base.spef
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set scaled $base.$corner.spef
+    exec sed "1,40s/^\\*C_UNIT .*/*C_UNIT $scale PF/" $base.spef > $scaled
+    if {[catch {exec grep -m1 -x "\\*C_UNIT $scale PF" $scaled}]} {
+      error "eco: the unit of capacitance in $scaled was not set to $scale PF"
+    }
+    read_spef -corner $corner $scaled
+  }
   puts "eco: timing $label the repair"
   report_worst_slack -max -digits 3
   report_tns -digits 3

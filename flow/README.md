@@ -87,8 +87,8 @@ otherwise stop hold repair on their clk_spi paths.
 
 The repair after detailed routing (`eco.tcl`) keeps the database it starts from as
 `5_2_pre_eco.odb` and extracts the routed wires with the platform's rules
-in a separate OpenROAD run and reads the result at both corners, as sign-off does with its own
-extraction. It keeps 0.2 ns of setup and 0.1 ns of hold margin. Its steps, in order: delay cells on
+in a separate OpenROAD run. It reads the result at the slow corner with the unit of capacitance
+set to 1.12 pF and at the fast corner with 0.88 pF, as sign-off reads its own extraction. It keeps 0.2 ns of setup and 0.1 ns of hold margin. Its steps, in order: delay cells on
 early clock pins and buffers on clock pins with slow edges; for each ADC input, the number of delay
 cells that its test-mode hold against clk_core needs, held to its functional setup slack;
 setup repair by sizing; a stronger driver for every net over 2.0 ns at a load, 0.45 ns at an
