@@ -189,3 +189,12 @@ design area that OpenROAD reports (standard cells and SRAMs).
      - 0 router markers
      - 3,034,152 routed
      - Post-route repair, sections Second version and Sign-off of v9
+   * - clean checkout of 01e7aff (variant base)
+     - sealed GDS, full sign-off and own checks
+     - -0.99
+     - -3.88
+     - -0.064 (fast corner), -0.064 in the test modes
+     - 0
+     - 0 router markers
+     - 1,439,900 standard cells (sign-off)
+     - Clean-checkout run of the repair without repair_design

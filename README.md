@@ -19,45 +19,48 @@ output queue on the north edge. `runs/congestion.png` shows the global route's
 wire demand.
 
 The design is **not signed off**. The RTL is frozen. `make signoff` has run
-from a fresh checkout of commit bcd1c4a, which holds the second version of the
-repair step after detailed routing, to the sealed GDS and a full sign-off
-verdict in every mode and corner (run record Clean-checkout sign-off pass with
-the repair after routing, in runs/). Sign-off reads `SIGNOFF OPEN` with 26
+twice from a fresh checkout to the sealed GDS and a full sign-off verdict in
+every mode and corner. The latest, of commit 01e7aff (the repair after
+detailed routing without `repair_design`), reads `SIGNOFF FAIL` with 25
 checks passing, among them DRC with seal ring and fill, LVS, routing and IR
-drop, and the test modes' ADC hold is met; slack, electrical, clocks and
-antenna stay open, with every miss in `signoff/pending` with its figure.
-The repair step has changed once more since (commit 062a457, no
-`repair_design`). That version ran on the freeze run's routed database in the
-working tree, through the sealed GDS and a full `signoff run` without
-`--record` (run record Post-route repair, section Sign-off of v9): setup
--0.64 ns, hold -0.025 ns, 19 slew pins, recovery and antenna met. It has not
-yet run from a clean checkout.
+drop (run record Clean-checkout run of the repair without repair_design, in
+runs/). Slack failed only on a stale open item from the run before (recovery,
+now met); slack, electrical, clocks and antenna stay open, and the open items
+in `signoff/pending` now name this run's misses with their figures. The worst
+is setup at -0.994 ns. That run showed why the repair's own view (-0.280 ns)
+was kinder than sign-off: sign-off reads its extraction with the
+capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one, and
+the repair read it unscaled. The repair now scales the same way (commit
+452d379), which reproduces sign-off's figures on that run's database; it has
+not yet run in the flow.
 
 ## Targets and results
 
 Figures are from the clean-checkout run of commit bcd1c4a (variant `base`,
 sign-off out folder `build/signoff/evp_chip-base` in that clone) unless the
 row names another run; the post-route repair run (`v4`) is the one before.
+The clean-checkout run of commit 01e7aff is named "clean checkout of
+01e7aff" where its figures stand.
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock, slow corner, routed | 8.333 ns, no negative slack | -1.332 ns, TNS -20.39 ns, 41 endpoints: unmixing slot gates (-1.33 ns), ADC port B inputs (-0.26 ns), one event output register (-0.05 ns); -0.484 ns and 3 endpoints in `v4` | clean checkout of bcd1c4a |
-| recovery, functional mode | no negative slack | -0.453 ns, 27 event output resets (met in `v4`) | clean checkout of bcd1c4a |
-| hold, functional mode | no negative slack | -0.044 ns at the fast corner, -0.015 ns at the typical one, 2 endpoints | clean checkout of bcd1c4a |
-| hold, shift and capture | no negative slack | -0.044 ns, 2 endpoints, the functional SRAM address path; the ADC data pins are met (-2.338 ns in `v4`) | clean checkout of bcd1c4a |
+| core clock, slow corner, routed | 8.333 ns, no negative slack | -0.994 ns, TNS -3.875 ns, 20 endpoints: delay line A's word select through size-1 NAND gates on long single-load nets; -1.332 ns and 41 endpoints in the clean checkout of bcd1c4a | clean checkout of 01e7aff |
+| recovery, functional mode | no negative slack | met (-0.453 ns in the clean checkout of bcd1c4a) | clean checkout of 01e7aff |
+| hold, functional mode | no negative slack | -0.064 ns at the fast corner, -0.034 ns at the typical one, 2 endpoints (delay line B's FIFO SRAM address) | clean checkout of 01e7aff |
+| hold, shift and capture | no negative slack | -0.064 ns, 2 endpoints, the functional SRAM address path; the ADC data pins are met | clean checkout of 01e7aff |
 | removal, shift and capture | no negative slack | met | clean checkout of bcd1c4a |
 | forwarded outputs and irq | no negative slack | met at every corner | clean checkout of bcd1c4a |
-| electrical | Liberty and SDC limits | 31 pins over the slew limit and 8 over 300 fF at the slow corner, 2 SRAM address pins at the typical and fast corners (172 and 28 in `v4`) | clean checkout of bcd1c4a |
-| clock pins' slew | 150 ps at the typical corner | 160.08 ps on one pin (met in `v4`) | clean checkout of bcd1c4a |
+| electrical | Liberty and SDC limits | 20 pins over the slew limit (worst 2.943 ns) and 3 over their capacitance limit at the slow corner (worst 327.1 fF against 300 fF), one of them an SRAM output (B_DOUT[24], 83.85 fF against 64 fF), which is also over at the typical and fast corners | clean checkout of 01e7aff |
+| clock pins' slew | 150 ps at the typical corner | 166.27 ps on one pin | clean checkout of 01e7aff |
 | MAC_LANES | 2 to 4, nearest 34,000 cells | 2 | testbench on the RTL |
 | cell count | 34,000 planned, at most 68,000 | 64,278 synthesized (size check passes), 82,356 routed at the freeze | RTL freeze |
 | utilization | 56%, square die | 62.0% of the 2212.80 um core after routing; 56% needs a 3054.24 um die | clean checkout of bcd1c4a |
 | clock tree skew, insertion, hold buffers | 0.6 ns, 3.5 ns, 10% | 0.647 ns (fails), 3.103 ns, 3.77% at the slow corner; 0.424 ns, 1.500 ns at the fast corner (extracted; 0.560 ns slow in `v4`) | clean checkout of bcd1c4a |
 | global route overflow | none | 0 (18.8% usage) | RTL freeze |
-| routing, antenna | no violation | router and sign-off routing check clean; one net at an antenna ratio of 274.93 against 200 (none in `v4`) | clean checkout of bcd1c4a |
-| static IR drop | 3% per rail | 0.61% VDD, 0.51% VSS | clean checkout of bcd1c4a |
-| DRC with seal ring and fill | clean, no waiver | clean in the main, density, front-end, back-end and well decks (Metal2 38.78%, Metal3 50.85%); 1,056 Pad.fR markers where the kit's bond pad meets its I/O cell are noted and not counted; the kit's extra rule decks are not run | clean checkout of bcd1c4a |
-| LVS | clean | passes (24 of 24) | clean checkout of bcd1c4a |
+| routing, antenna | no violation | router and sign-off routing check clean; 3 nets over the antenna ratio, worst 427.43 against 200 | clean checkout of 01e7aff |
+| static IR drop | 3% per rail | 0.61% VDD, 0.51% VSS | clean checkout of 01e7aff |
+| DRC with seal ring and fill | clean, no waiver | clean in the main, density, front-end, back-end and well decks (Metal2 38.78%, Metal3 50.85%); 1,056 Pad.fR markers where the kit's bond pad meets its I/O cell are noted and not counted; the kit's extra rule decks are not run | clean checkout of bcd1c4a and of 01e7aff |
+| LVS | clean | passes (24 of 24) | clean checkout of 01e7aff |
 | DC current density | technology LEF limits | worst 0.85 of the limit (a VSS Metal1 rail), none over | clean checkout of bcd1c4a |
 | scan | four balanced chains, shift through each | 2631, 2631, 2629, 2631 registers, shift passes on the routed netlist (181 s) | clean checkout of bcd1c4a |
 | four-state after reset | no unknown control output | passes on the routed netlist (1,245 samples) | clean checkout of bcd1c4a |
@@ -93,21 +96,21 @@ stitched scan chains with their shift simulation, the four-state reset
 simulation, the clock tree with its own report, detailed routing with no
 router violation, the repair on the routed wires, LVS, the static IR drop and
 current density, the seal ring and fill, the pad list and bonding table, and
-one `make signoff` from a fresh checkout with a full verdict.
+two runs of `make signoff` from a fresh checkout with a full verdict.
 
 Open: the misses in `signoff/pending`, each with its figure and cause. In the
-clean-checkout run of bcd1c4a the main ones are the unmixing slot gates'
-setup (-1.33 ns), which `repair_design` in the repair step caused and the
-later version of the step avoids in its own view; recovery on the event
-output resets (-0.45 ns), from hold buffers that the flow's mixed-corner
-clk_half latency called for; ADC port B's functional setup (-0.26 ns) behind
-its test-mode hold chains; 31 slew and 8 capacitance misses on long nets; the
-clock skew at the slow corner (0.647 ns against 0.6 ns); one clock pin's
-slew; one antenna ratio; and the utilization of about 62%, which the proposed
-outline resolves. The latest repair step (commit 062a457) has been
-through sign-off only in the working tree, and the kit's extra DRC decks are left out of sign-off as at
-a release (three of them were clean on the freeze run, three ran for over 55
-minutes each without finishing).
+clean-checkout run of 01e7aff they are delay line A's word-select setup
+(-0.994 ns, size-1 NAND gates on long single-load nets, which the repair's
+unscaled view did not show as weak enough); 0.064 ns of hold on one SRAM
+address path; 20 slew and 3 capacitance misses at the slow corner, one of
+them an SRAM output pin over its 64 fF limit; one clock pin's slew (166.27 ps); three
+antenna ratios after three rounds of antenna repair; the clock skew and
+utilization rows of the project's own checks; and the utilization of about
+62%, which the proposed outline resolves. The repair with sign-off's
+capacitance scaling (commit 452d379) has not yet run in the flow. The kit's
+extra DRC decks are left out of sign-off as at a release (three of them were
+clean on the freeze run, three ran for over 55 minutes each without
+finishing).
 
 ## Using the repository
 
