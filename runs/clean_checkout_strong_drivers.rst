@@ -177,9 +177,9 @@ Own checks
        keep-outs, macro orientation, scan flops (10,525, none plain), four
        chains of 2631, 2631, 2629 and 2631, scan enables, layers and grid
        pass
-   * - clock tree, DC current density, scan shift, four-state, bad inputs
+   * - clock tree, extracted
+     - slow corner: skew 0.640 ns fails (0.6), insertion 3.096 ns and hold
+       buffers 3.77% (3,315 cells) pass; fast corner: 0.389 ns, 1.465 ns,
+       3.77%, all pass
+   * - DC current density, scan shift, four-state, bad inputs
      - still running when this record was written; not recorded here
-
-The own clock skew row in the open items is still the previous
-clean-checkout run's (0.647 ns), since this run's clock report had not
-finished when the open items were written.

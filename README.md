@@ -104,8 +104,8 @@ clean-checkout run of 01e7aff they are delay line A's word-select setup
 unscaled view did not show as weak enough); 0.064 ns of hold on one SRAM
 address path; 20 slew and 3 capacitance misses at the slow corner, one of
 them an SRAM output pin over its 64 fF limit; one clock pin's slew (166.27 ps); three
-antenna ratios after three rounds of antenna repair; the clock skew and
-utilization rows of the project's own checks; and the utilization of about
+antenna ratios after three rounds of antenna repair; the clock skew at the slow corner (0.640 ns against 0.6 ns) and the
+utilization row of the project's own checks; and the utilization of about
 62%, which the proposed outline resolves. The repair with sign-off's
 capacitance scaling (commit 452d379) has not yet run in the flow. The kit's
 extra DRC decks are left out of sign-off as at a release (three of them were
