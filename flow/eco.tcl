@@ -4,356 +4,40 @@
 # extraction finds on the routed wires, so the freeze run kept size-1 drivers on 250 fF nets and
 # missed setup by 3.6 ns, which the earlier stages' repair had passed. Here the routed design is
 # extracted, the repair runs on those parasitics, and only the nets that it changed are routed
-# again.
+# again. A second round then repeats the local repairs on the extraction of the first round's
+# result, since nets that the first round split were timed with no wire until they were routed.
 #
 # The database before the repair is kept as 5_2_pre_eco.odb, so that the repair alone can run
-# again on it (make eco-rerun) without a new detailed route.
+# again on it (make eco-rerun).
 set block [ord::get_db_block]
 write_db $::env(RESULTS_DIR)/5_2_pre_eco.odb
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] eco_procs.tcl]
+eco_constraints
 
-# rst_n is released through a synchronizer in functional use and through the bypass, timed at the
-# 40 ns scan clock, in the test modes. Its flow-only 8 ns recovery bound is dropped, so that the
-# removal repair on the bypass has room to delay it. Sign-off keeps its own constraints.
-set_false_path -setup -from [get_ports rst_n]
-
-# The ADC inputs reach a clk_core register only through the test clock muxes, where the tester
-# times them at the 40 ns scan clock. The flow's 8 ns bound from the ADC clocks to clk_core also
-# held these pins there, and the hold repair that the test modes need (2.3 ns at the slow corner)
-# was refused for it. Their setup paths into clk_core are dropped here: in functional use test_mode
-# keeps the muxes on the ADC clocks, so no such path exists, and sign-off times the test modes.
-set_false_path -setup -from [get_ports {adc_a_data[*] adc_a_frame adc_b_data[*] adc_b_frame}] \
-  -to [get_clocks clk_core]
-
-# Extraction with the platform's rules, in a separate OpenROAD run on a copy of the database,
-# because extract_parasitics drops the router's patches and the router then finds a min-area
-# violation at nearly every via. Sign-off extracts with the same rules and writes the one result
-# for each corner, with the same values but the unit of capacitance set to 1.12 pF at the slow
-# corner, 0.88 pF at the fast one and 1 pF at the typical one (its corners check notes that the
-# rules are nominal only). The repair reads its result the same way, one file for each of its two
-# corners. Read unscaled at both corners, as the second version did, the clean-checkout run of
-# commit 01e7aff showed -0.280 ns of setup and -0.058 ns of hold in the repair's last view, where
-# sign-off found -0.994 ns and -0.064 ns; read this way, that run's final database gives sign-off's
-# figures on both paths. (The first version raised the capacitance by 12% at both corners, which
-# timed the fast corner's hold too kindly.)
-proc eco_extract {label} {
-  set base $::env(RESULTS_DIR)/5_2_eco_$label
-  write_db $base.odb
-  set script [open $base.tcl w]
-  puts $script "read_db $base.odb"
-  puts $script "define_process_corner -ext_model_index 0 X"
-  puts $script "extract_parasitics -ext_model_file $::env(RCX_RULES)"
-  puts $script "write_spef $base.spef"
-  close $script
-  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) $base.tcl \
-    >& $::env(LOG_DIR)/5_2_eco_extract_$label.log
-  file delete $base.odb $base.tcl
-  foreach {corner scale} {slow 1.12 fast 0.88} {
-    set scaled $base.$corner.spef
-    exec sed "1,40s/^\\*C_UNIT .*/*C_UNIT $scale PF/" $base.spef > $scaled
-    if {[catch {exec grep -m1 -x "\\*C_UNIT $scale PF" $scaled}]} {
-      error "eco: the unit of capacitance in $scaled was not set to $scale PF"
-    }
-    read_spef -corner $corner $scaled
-  }
-  puts "eco: timing $label the repair"
-  report_worst_slack -max -digits 3
-  report_tns -digits 3
-  report_worst_slack -min -digits 3
-  report_check_types -max_slew -max_capacitance -violators
-}
-
-# Each net's connections, with the master and place of every cell on it. A net whose record
-# changes loses its wires and is routed again.
-proc net_records {block} {
-  set records [dict create]
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins [list [$iterm getName] [[$inst getMaster] getName] {*}[$inst getLocation] \
-        [$inst getOrient]]
-    }
-    foreach bterm [$net getBTerms] {
-      lappend pins [$bterm getName]
-    }
-    dict set records [$net getName] [lsort $pins]
-  }
-  return $records
-}
-
+# first round
 eco_extract before
-set before [net_records $block]
-
+set before [net_records]
 if {![grt::have_routes]} {
   global_route
 }
 global_route -start_incremental
+utl::report "eco: [eco_clock_slew] clock pins buffered for slew"
+eco_clock_skew 0.57
+set adc_chains [eco_adc_counts]
+set_false_path -hold -from [adc_ports] -to [get_clocks clk_core]
 
-# clock skew
-# After extraction the tree spread 0.70 ns at the slow corner, against 0.58 ns estimated. Every
-# register or SRAM clock pin more than 0.57 ns ahead of the latest sink gets a delay cell (about
-# 0.2 ns), and one more while it stays early. Sinks over 1 ns early are the clock divider's,
-# clocked early on purpose, and stay as they are.
-set skew_target 0.57
-set sinks {}
-foreach pin [all_registers -clock_pins -clock [get_clocks {clk_core clk_half}]] {
-  set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
-  if {[llength $clocks] == 1 && [lindex $clocks 0] in {clk_core clk_half}} {
-    lappend sinks $pin
-  }
-}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend sinks {*}[get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "is_clock==1"]
-  }
-}
-set latest 0.0
-foreach pin $sinks {
-  set latency [get_property $pin arrival_max_rise]
-  set fall [get_property $pin arrival_max_fall]
-  if {[string is double -strict $latency] && [string is double -strict $fall] && $latency < 1e20} {
-    if {$fall < $latency} {
-      set latency [expr {$latency - [get_property [lindex [get_property $pin clocks] 0] period] / 2.0}]
-    }
-    set latest [expr {max($latest, $latency)}]
-  }
-}
-set floor [expr {$latest - $skew_target}]
-
-# A name for a new cell, and its net with "_net" added, that no cell or net has yet, so that the
-# repair can run again on a database that it has already repaired.
-proc eco_name {prefix} {
-  set block [ord::get_db_block]
-  set serial 0
-  while {[$block findInst "${prefix}_$serial"] ne "NULL" || [$block findNet "${prefix}_$serial"] ne "NULL"
-         || [$block findNet "${prefix}_${serial}_net"] ne "NULL"} {
-    incr serial
-  }
-  return "${prefix}_$serial"
-}
-
-proc isolate_clock_pin {pin master name} {
-  set block [ord::get_db_block]
-  set iterm [sta::sta_to_db_pin $pin]
-  set sink [$iterm getInst]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  $buffer setLocation {*}[$sink getLocation]
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block "${name}_net"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [$iterm getNet]
-  $iterm disconnect
-  $iterm connect $net
-  [$buffer findITerm X] connect $net
-}
-
-set delayed 0
-foreach pin $sinks {
-  for {set step 0} {$step < 3} {incr step} {
-    set latency [get_property $pin arrival_max_rise]
-    set fall [get_property $pin arrival_max_fall]
-    if {![string is double -strict $latency] || ![string is double -strict $fall]
-        || $fall < $latency || $latency >= $floor || $latency < $latest - 1.0} {
-      break
-    }
-    isolate_clock_pin $pin sg13g2_dlygate4sd1_1 [eco_name skew_delay]
-    incr delayed
-  }
-}
-
-# clock pin slew
-# Sign-off allows 150 ps at the typical corner, about 0.21 ns here at the slow one. The freeze run
-# had four pins at the end of long tree wires over it, so a register or SRAM clock pin over
-# 0.17 ns gets its own buffer next to it. Clock gates and the divider are left out, since a
-# buffer there would move a whole branch.
-set isolated 0
-set clock_pins [all_registers -clock_pins]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend clock_pins {*}[get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "is_clock==1"]
-  }
-}
-foreach pin $clock_pins {
-  set drives_clock 0
-  foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
-    if {[llength [get_property $output clocks]] > 0} {
-      set drives_clock 1
-    }
-  }
-  set slew [get_property $pin slew_max]
-  if {!$drives_clock && [string is double -strict $slew] && $slew > 0.17} {
-    isolate_clock_pin $pin sg13g2_buf_4 [eco_name clock_slew]
-    incr isolated
-  }
-}
-global_connect
-puts [format "eco: %d clock delay cells, latest sink %.3f ns, floor %.3f ns, %d clock pins buffered for slew" \
-  $delayed $latest $floor $isolated]
-
-# test-mode hold at the ADC inputs
-# In the test modes the tester drives the ADC pins 0 ns after clk_core's edge at its pad, and
-# clk_core reaches their receive registers through the test clock muxes and the ADC trees, up to
-# 3.2 ns later at the slow corner. Hold repair cannot judge these paths here: a delay cell that it
-# adds splits the pad's extracted net, and the new nets are timed with no wire, so a trial put
-# 6.5 ns on the scan chain heads and broke their functional setup by 2.5 ns. Each ADC pin gets a
-# chain of delay cells after its pad instead, as many as its worst hold slack against clk_core
-# needs at either corner, at the cells' lightly loaded rising delay (0.56 ns slow, 0.24 ns fast,
-# read from sign-off's reports) with 0.15 ns to spare, and a buffer that drives the old net. The
-# count is held to what the pin's functional setup slack allows, less 0.5 ns, at the falling delay
-# of 0.67 ns at the slow corner (a trial that used 0.56 left port B 0.2 ns short), and a pin held
-# back is reported. The counts are taken here, on the extracted wires, before the repairs below change
-# any data net; the clock steps above leave these registers alone, as they have two clocks. The
-# hold repair below leaves these paths alone.
-set adc_ports [get_ports {adc_a_data[*] adc_a_frame adc_b_data[*] adc_b_frame}]
-set cell_delay {slow 0.56 fast 0.24}
-set cell_delay_late 0.67
-set adc_chains {}
-foreach port $adc_ports {
-  set count 0
-  dict for {corner delay} $cell_delay {
-    set path [find_timing_paths -from $port -to [get_clocks clk_core] -path_delay min \
-      -corner $corner -group_path_count 1 -sort_by_slack]
-    if {[llength $path] == 0} {
-      continue
-    }
-    set slack [get_property [lindex $path 0] slack]
-    set count [expr {max($count, int(ceil((0.15 - $slack) / $delay)))}]
-  }
-  set path [find_timing_paths -from $port -path_delay max -corner slow -sort_by_slack \
-    -group_path_count 1]
-  set setup [get_property [lindex $path 0] slack]
-  set allowed [expr {max(0, int(floor(($setup - 0.5) / $cell_delay_late)))}]
-  if {$count > $allowed} {
-    puts [format "eco: %s needs %d hold delay cells, its setup slack %.3f ns allows %d" \
-      [get_name $port] $count $setup $allowed]
-    set count $allowed
-  }
-  if {$count > 0} {
-    lappend adc_chains [get_name $port] $count
-  }
-}
-set_false_path -hold -from $adc_ports -to [get_clocks clk_core]
-
-# setup
 # Setup is repaired first, while every net still has its extracted wires: the buffers that the
-# slew steps below add split nets, and a split net is timed with no wire until it is routed, so a
-# trial that sized after them left gating checks 0.6 ns short behind such nets.
-# For the same reason setup is repaired by sizing alone: a first version that also buffered left
-# 1 mm nets on new size-1 buffers at 1 ns each.
+# slew steps add split nets, and a split net is timed with no wire until it is routed, so a trial
+# that sized after them left gating checks 0.6 ns short behind such nets. For the same reason
+# setup is repaired by sizing alone: a first version that also buffered left 1 mm nets on new
+# size-1 buffers at 1 ns each.
 repair_timing -setup -setup_margin 0.2 -repair_tns 100 -skip_pin_swap -skip_buffer_removal \
   -skip_buffering -skip_gate_cloning -verbose
-
-
-# slew and capacitance
-# Routed wires left 172 pins over the slow corner's slew limit and 28 over its capacitance limit
-# after the first repair run, which sized for setup alone, and slow edges on such nets made the
-# worst setup paths. A net over 2.0 ns at a load (the slow corner's limit is 2.507 ns), over
-# 0.45 ns at an SRAM pin (0.6 ns slow, 0.476 ns typical), or over 240 fF (300 fF) gets a stronger
-# driver: a buffer or inverter below size 8 is swapped for its size-8 twin (size 16 above 400 fF),
-# which keeps the net and its extracted wires, and any other driver gets a buffer at its pin,
-# which then drives the routed wire: size 16 above 400 fF, size 8 above 150 fF, else size 4.
-# repair_design is not used: it plans on wire estimates, and in trials it left 74 pins over the
-# slew limit and split a register's fanout onto a size-1 buffer driving 220 fF, which cost the
-# unmixing slot gates 0.6 ns at the next extraction, and 1.1 ns after a second round.
-set slow_scene [sta::find_scene slow]
-set weak_nets {}
-foreach net [get_nets *] {
-  set db_net [sta::sta_to_db_net $net]
-  if {[$db_net isSpecial] || [$db_net getSigType] in {POWER GROUND} || [llength [$db_net getBTerms]] > 0} {
-    continue
-  }
-  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
-  if {[llength $drivers] != 1 || [llength [get_property [lindex $drivers 0] clocks]] > 0} {
-    continue
-  }
-  set cap [$net capacitance $slow_scene max]
-  set weak [expr {$cap > 0.24e-12}]
-  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-    set slew [get_property $pin slew_max]
-    set on_macro [[[sta::sta_to_db_pin $pin] getInst] getMaster]
-    if {$slew > 2.0 || ([$on_macro isBlock] && $slew > 0.45)} {
-      set weak 1
-      break
-    }
-  }
-  if {$weak} {
-    lappend weak_nets [lindex $drivers 0] $cap
-  }
-}
-set driver_buffers 0
-set driver_swaps 0
-foreach {driver cap} $weak_nets {
-  set iterm [sta::sta_to_db_pin $driver]
-  set net [$iterm getNet]
-  set inst [$iterm getInst]
-  if {[regexp {^sg13g2_(buf|inv)_(\d+)$} [[$inst getMaster] getName] -> kind size]} {
-    set stronger [expr {$cap > 0.4e-12 ? 16 : 8}]
-    if {$size < $stronger} {
-      $inst swapMaster [[ord::get_db] findMaster "sg13g2_${kind}_$stronger"]
-      incr driver_swaps
-      continue
-    }
-  }
-  set master [expr {$cap > 0.4e-12 ? "sg13g2_buf_16" : $cap > 0.15e-12 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
-  set name [eco_name drive_buffer]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  lassign [$iterm getAvgXY] found x y
-  set core [$block getCoreArea]
-  set x [expr {min(max($x, [$core xMin]), [$core xMax] - 10000)}]
-  set y [expr {min(max($y, [$core yMin]), [$core yMax] - 10000)}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set short [odb::dbNet_create $block "${name}_net"]
-  $iterm disconnect
-  $iterm connect $short
-  [$buffer findITerm A] connect $short
-  [$buffer findITerm X] connect $net
-  incr driver_buffers
-}
-global_connect
-utl::report "eco: $driver_swaps weak buffers made stronger, $driver_buffers weak drivers buffered"
+eco_weak_drivers
 
 # hold, with buffers next to the loads
 repair_timing -hold -hold_margin 0.1 -verbose
 
-proc delay_input {port_name count} {
-  set block [ord::get_db_block]
-  set db [ord::get_db]
-  set pad NULL
-  foreach iterm [[[$block findBTerm $port_name] getNet] getITerms] {
-    if {[[[$iterm getInst] getMaster] isPad]} {
-      set pad [$iterm getInst]
-    }
-  }
-  set p2c [$pad findITerm p2c]
-  set core_net [$p2c getNet]
-  set core [$block getCoreArea]
-  lassign [$p2c getAvgXY] found x y
-  set x [expr {min(max($x, [$core xMin] + 2000), [$core xMax] - 2000)}]
-  set y [expr {min(max($y, [$core yMin] + 2000), [$core yMax] - 2000)}]
-  set tag [string map {[ _ ] {}} $port_name]
-  set net [odb::dbNet_create $block "[eco_name adc_hold_$tag]_net"]
-  $p2c disconnect
-  $p2c connect $net
-  for {set i 1} {$i <= $count + 1} {incr i} {
-    set master [expr {$i <= $count ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_4"}]
-    set name [eco_name adc_hold_$tag]
-    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $net
-    if {$i <= $count} {
-      set net [odb::dbNet_create $block "${name}_net"]
-    } else {
-      set net $core_net
-    }
-    [$inst findITerm X] connect $net
-  }
-}
 set chain_cells 0
 dict for {port count} $adc_chains {
   delay_input $port $count
@@ -361,45 +45,20 @@ dict for {port count} $adc_chains {
 }
 global_connect
 utl::report "eco: [dict size $adc_chains] ADC inputs delayed by $chain_cells delay cells"
-detailed_placement
-check_placement
-global_route -end_incremental
+eco_route $before first 0
 
-# The router cannot read back its own off-grid stubs at SRAM and pad pins (DRT-1010, a
-# non-orthogonal wire), so every net on a macro or pad loses its wires too.
-set after [net_records $block]
-set rewired 0
-set new_nets 0
-dict for {name pins} $after {
-  set net [$block findNet $name]
-  set on_macro 0
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$master isBlock] || [$master isPad]} {
-      set on_macro 1
-      break
-    }
-  }
-  if {![dict exists $before $name]} {
-    incr new_nets
-  } elseif {[dict get $before $name] eq $pins && !$on_macro} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rewired
-  }
-}
-utl::report "eco: $rewired nets lose their wires, $new_nets nets are new"
-
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
-set antenna_iterations 0
-while {[check_antennas] && $antenna_iterations < 3} {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr antenna_iterations
-}
+# second round, on the extraction of the first round's wires: the same local repairs, and no more
+# hold margin than the flow's own
+eco_extract first
+set before [net_records]
+global_route -start_incremental
+utl::report "eco: [eco_clock_slew] clock pins buffered for slew"
+eco_clock_skew 0.57
+utl::report "eco: [eco_trim_adc_chains] ADC delay cells taken out"
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_pin_swap -skip_buffer_removal \
+  -skip_buffering -skip_gate_cloning -verbose
+eco_weak_drivers
+repair_timing -hold -hold_margin 0.05 -verbose
+eco_route $before second 5
 
 eco_extract after
