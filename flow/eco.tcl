@@ -21,7 +21,7 @@ if {![grt::have_routes]} {
   global_route
 }
 global_route -start_incremental
-utl::report "eco: [eco_clock_slew] clock pins buffered for slew"
+utl::report "eco: [eco_clock_slew] for slew"
 eco_clock_skew 0.57
 set adc_chains [eco_adc_counts]
 set_false_path -hold -from [adc_ports] -to [get_clocks clk_core]
@@ -52,7 +52,7 @@ eco_route $before first 0
 eco_extract first
 set before [net_records]
 global_route -start_incremental
-utl::report "eco: [eco_clock_slew] clock pins buffered for slew"
+utl::report "eco: [eco_clock_slew] for slew"
 eco_clock_skew 0.57
 utl::report "eco: [eco_trim_adc_chains] ADC delay cells taken out"
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_pin_swap -skip_buffer_removal \

@@ -122,12 +122,16 @@ proc macro_clock_pins {} {
 # Sign-off allows 150 ps at the typical corner, about 0.21 ns here at the slow one. The freeze run
 # had four pins at the end of long tree wires over it, so a register or SRAM clock pin over
 # 0.16 ns gets its own buffer next to it (0.17 ns until the clean-checkout run of commit 01e7aff,
-# whose view read capacitance 12% low and left one pin at 166 ps typical). Clock gates and the divider are left out, since a
-# buffer there would move a whole branch. This runs before the skew step, which then counts the
-# buffers' delay in the latest arrival (the clean-checkout run of the second version buffered late
-# pins after the skew step had set its floor, and the spread came to 0.647 ns).
+# whose view read capacitance 12% low and left one pin at 166 ps typical). Clock gates and the
+# divider are left out, since a buffer there would move a whole branch. An SRAM clock pin gets a
+# size-16 buffer: with size 4, delay line A's SRAM clock pin went from 3.006 ns to the latest
+# sink at 3.129 ns in a trial of the repair from the kept database of that run, and the skew step
+# then found 1,085 pins early. A pin whose net is already driven by such a buffer has the buffer
+# made size 16 instead of a second buffer in line. This runs before the skew step, which then
+# counts the buffers' delay in the latest arrival.
 proc eco_clock_slew {} {
   set isolated 0
+  set strengthened 0
   foreach pin [concat [all_registers -clock_pins] [macro_clock_pins]] {
     set drives_clock 0
     foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
@@ -136,13 +140,29 @@ proc eco_clock_slew {} {
       }
     }
     set slew [get_property $pin slew_max]
-    if {!$drives_clock && [string is double -strict $slew] && $slew > 0.16} {
-      isolate_clock_pin $pin sg13g2_buf_4 [eco_name clock_slew]
-      incr isolated
+    if {$drives_clock || ![string is double -strict $slew] || $slew <= 0.16} {
+      continue
     }
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver NULL
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver ne "NULL" && [string match clock_slew_* [$driver getName]]} {
+      if {[[$driver getMaster] getName] ne "sg13g2_buf_16"} {
+        $driver swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+        incr strengthened
+      }
+      continue
+    }
+    set master [expr {[[[$iterm getInst] getMaster] isBlock] ? "sg13g2_buf_16" : "sg13g2_buf_4"}]
+    isolate_clock_pin $pin $master [eco_name clock_slew]
+    incr isolated
   }
   global_connect
-  return $isolated
+  return "$isolated clock pins buffered and $strengthened of their buffers made stronger"
 }
 
 # clock skew
@@ -180,14 +200,31 @@ proc eco_clock_skew {target} {
       lappend early $pin
     }
   }
-  # A spread that needs hundreds of delay cells is a tree fault, not a tail: left as it is and
+  # A spread that needs over a thousand delay cells is a tree fault, not a tail: left as it is and
   # reported, since so many cells would take setup from every path that the early pins launch.
-  if {[llength $early] > 600} {
+  if {[llength $early] > 1000} {
     utl::report [format "eco: %d clock pins are over %.2f ns ahead of the latest sink (%.3f ns); no delay cells added" [llength $early] $target $latest]
     return
   }
-  set delayed 0
+  # A delay cell takes about 0.2 ns from every path that the register or SRAM launches, so a pin
+  # gets only as many as its worst launched setup slack, less 0.2 ns, allows at 0.2 ns each. The
+  # kept database of the clean-checkout run of commit 01e7aff had delay line A's delayed_index, the
+  # start of its worst setup path, among the earliest sinks.
+  set allowed [dict create]
   foreach pin $early {
+    set slack 1e30
+    foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+      set pin_slack [get_property $output slack_max]
+      if {[string is double -strict $pin_slack]} {
+        set slack [expr {min($slack, $pin_slack)}]
+      }
+    }
+    dict set allowed [get_full_name $pin] [expr {min(3, max(0, int(floor(($slack - 0.2) / 0.2))))}]
+  }
+  set delayed 0
+  set held 0
+  foreach pin $early {
+    set steps [dict get $allowed [get_full_name $pin]]
     for {set step 0} {$step < 3} {incr step} {
       set latency [get_property $pin arrival_max_rise]
       set fall [get_property $pin arrival_max_fall]
@@ -195,13 +232,17 @@ proc eco_clock_skew {target} {
           || $fall < $latency || $latency >= $floor || $latency < $latest - 1.0} {
         break
       }
+      if {$step >= $steps} {
+        incr held
+        break
+      }
       isolate_clock_pin $pin sg13g2_dlygate4sd1_1 [eco_name skew_delay]
       incr delayed
     }
   }
   global_connect
-  utl::report [format "eco: %d clock delay cells, latest sink %.3f ns, floor %.3f ns" \
-    $delayed $latest $floor]
+  utl::report [format "eco: %d clock delay cells, latest sink %.3f ns, floor %.3f ns, %d early pins held by their setup slack" \
+    $delayed $latest $floor $held]
 }
 
 # test-mode hold at the ADC inputs

@@ -181,5 +181,25 @@ Own checks
      - slow corner: skew 0.640 ns fails (0.6), insertion 3.096 ns and hold
        buffers 3.77% (3,315 cells) pass; fast corner: 0.389 ns, 1.465 ns,
        3.77%, all pass
-   * - DC current density, scan shift, four-state, bad inputs
-     - still running when this record was written; not recorded here
+   * - DC current density (sign-off's ir folder)
+     - passes: none over the technology LEF's limits; worst 0.927 of the
+       limit on a VSS Metal1 rail (0.2318 mA against 0.25 mA), 0.641 on
+       VDD Metal1; pad connections at most 0.073
+   * - scan shift (6_final)
+     - passes: each of the four chains repeats its ADC input at eo_data
+       after its length, 2,887 shift cycles at 40 ns (251 s)
+   * - four-state (6_final)
+     - passes: 1,245 samples at clk_core edges, none with an unknown
+       control output; five cc_strobe pulses for five drop clock edges
+   * - bad inputs
+     - each check fails on its bad input as it must: floorplan (five
+       cases), clock tree (an early clock pin), current density (a segment
+       over the limit, an unknown layer), scan shift (one chain cut) and
+       four-state (irq reset cut)
+
+The target had run the floorplan check and the clock tree report (both
+failing, as listed) and was in the current density check when the session
+that ran it ended, which stopped it. The checks from current density on (scan
+shift, four-state and the bad inputs) were run in the same clone on the same
+build folder at the start of the next session, with the same make targets
+and arguments, from 18:37 to 19:06. Nothing was rebuilt for them.

@@ -54,16 +54,16 @@ The clean-checkout run of commit 01e7aff is named "clean checkout of
 | clock pins' slew | 150 ps at the typical corner | 166.27 ps on one pin | clean checkout of 01e7aff |
 | MAC_LANES | 2 to 4, nearest 34,000 cells | 2 | testbench on the RTL |
 | cell count | 34,000 planned, at most 68,000 | 64,278 synthesized (size check passes), 82,356 routed at the freeze | RTL freeze |
-| utilization | 56%, square die | 62.0% of the 2212.80 um core after routing; 56% needs a 3054.24 um die | clean checkout of bcd1c4a |
-| clock tree skew, insertion, hold buffers | 0.6 ns, 3.5 ns, 10% | 0.647 ns (fails), 3.103 ns, 3.77% at the slow corner; 0.424 ns, 1.500 ns at the fast corner (extracted; 0.560 ns slow in `v4`) | clean checkout of bcd1c4a |
+| utilization | 56%, square die | 62.0% of the 2212.80 um core after routing; 56% needs a 3054.24 um die | clean checkout of 01e7aff |
+| clock tree skew, insertion, hold buffers | 0.6 ns, 3.5 ns, 10% | 0.640 ns (fails), 3.096 ns, 3.77% at the slow corner; 0.389 ns, 1.465 ns at the fast corner (extracted; 0.560 ns slow in `v4`) | clean checkout of 01e7aff |
 | global route overflow | none | 0 (18.8% usage) | RTL freeze |
 | routing, antenna | no violation | router and sign-off routing check clean; 3 nets over the antenna ratio, worst 427.43 against 200 | clean checkout of 01e7aff |
 | static IR drop | 3% per rail | 0.61% VDD, 0.51% VSS | clean checkout of 01e7aff |
 | DRC with seal ring and fill | clean, no waiver | clean in the main, density, front-end, back-end and well decks (Metal2 38.78%, Metal3 50.85%); 1,056 Pad.fR markers where the kit's bond pad meets its I/O cell are noted and not counted; the kit's extra rule decks are not run | clean checkout of bcd1c4a and of 01e7aff |
 | LVS | clean | passes (24 of 24) | clean checkout of 01e7aff |
-| DC current density | technology LEF limits | worst 0.85 of the limit (a VSS Metal1 rail), none over | clean checkout of bcd1c4a |
-| scan | four balanced chains, shift through each | 2631, 2631, 2629, 2631 registers, shift passes on the routed netlist (181 s) | clean checkout of bcd1c4a |
-| four-state after reset | no unknown control output | passes on the routed netlist (1,245 samples) | clean checkout of bcd1c4a |
+| DC current density | technology LEF limits | worst 0.927 of the limit (a VSS Metal1 rail), none over | clean checkout of 01e7aff |
+| scan | four balanced chains, shift through each | 2631, 2631, 2629, 2631 registers, shift passes on the routed netlist (251 s) | clean checkout of 01e7aff |
+| four-state after reset | no unknown control output | passes on the routed netlist (1,245 samples) | clean checkout of 01e7aff |
 | crossings, equivalence, RTL match, gate simulation | pass | pass | clean checkout of bcd1c4a |
 | sustained rate | event_interval x MAC_LANES at most 768 | 384 x 2 = 768 | testbench on the RTL |
 | sort latency | at most 108 + 768 / MAC_LANES cycles | 458 of 492 | testbench on the RTL |

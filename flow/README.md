@@ -85,17 +85,23 @@ forwarded outputs are judged with the sign-off constraints, one corner at a time
 drops the clk_core paths from spi_cs_n and spi_mosi, which exist only with test_mode free and
 otherwise stop hold repair on their clk_spi paths.
 
-The repair after detailed routing (`eco.tcl`) keeps the database it starts from as
-`5_2_pre_eco.odb` and extracts the routed wires with the platform's rules
-in a separate OpenROAD run. It reads the result at the slow corner with the unit of capacitance
-set to 1.12 pF and at the fast corner with 0.88 pF, as sign-off reads its own extraction. It keeps 0.2 ns of setup and 0.1 ns of hold margin. Its steps, in order: delay cells on
-early clock pins and buffers on clock pins with slow edges; for each ADC input, the number of delay
-cells that its test-mode hold against clk_core needs, held to its functional setup slack;
-setup repair by sizing; a stronger driver for every net over 2.0 ns at a load, 0.45 ns at an
-SRAM pin or 240 fF (a larger buffer or inverter in place, or a buffer at any other driver's pin);
-hold repair; the ADC delay chains after their pads; then legalization and routing of the changed
-nets. Nets that it adds have no extracted parasitics, so setup is repaired by sizing alone and
-before any net is split, and the ADC chains are counted before any data net changes.
+The repair after detailed routing (`eco.tcl`, with its procedures in `eco_procs.tcl`) keeps the
+database it starts from as `5_2_pre_eco.odb` and extracts the routed wires with the platform's
+rules in a separate OpenROAD run. It reads the result at the slow corner with the unit of
+capacitance set to 1.12 pF and at the fast corner with 0.88 pF, as sign-off reads its own
+extraction. It runs in two rounds. The first: buffers on clock pins with slow edges (over 0.16 ns
+at the slow corner), then delay cells on clock pins more than 0.57 ns ahead of the latest sink;
+for each ADC input, the number of delay cells that its test-mode hold against clk_core needs,
+held to its functional setup slack; setup repair by sizing with 0.2 ns of margin; a stronger
+driver for every net over 2.0 ns at a load, 0.45 ns at an SRAM pin or 240 fF, every SRAM output
+net over 50 fF and every net on a setup path under 0.1 ns whose load sees over 0.8 ns (a larger
+buffer or inverter in place, or a buffer at any other driver's pin); hold repair with 0.1 ns of
+margin; the ADC delay chains after their pads; then legalization and routing of the changed nets.
+The second round extracts the result again and repeats the clock, setup (0.1 ns), driver and
+hold (0.05 ns) steps on it, takes delay cells out of an ADC chain whose pin misses functional
+setup, and routes its changes, followed by up to five rounds of antenna repair with a 20% ratio
+margin. Nets that a round adds have no extracted parasitics, so setup is repaired by sizing
+alone and before any net is split, and the ADC chains are counted before any data net changes.
 `repair_design` is not used, as it plans on wire estimates (see the post-route repair record).
 It drops two bounds in the flow only. rst_n is released through a synchronizer in functional use
 and through the bypass in the test modes, so its setup and recovery bound goes, which lets the
