@@ -90,7 +90,8 @@ database it starts from as `5_2_pre_eco.odb` and extracts the routed wires with 
 rules in a separate OpenROAD run. It reads the result at the slow corner with the unit of
 capacitance set to 1.12 pF and at the fast corner with 0.88 pF, as sign-off reads its own
 extraction. It runs in two rounds. The first: buffers on clock pins with slow edges (over 0.16 ns
-at the slow corner), then delay cells on clock pins more than 0.57 ns ahead of the latest sink;
+at the slow corner; size 16 at an SRAM), then delay cells on clock pins more than 0.57 ns ahead of
+the latest sink, each pin taking only as many as its launched setup slack allows;
 for each ADC input, the number of delay cells that its test-mode hold against clk_core needs,
 held to its functional setup slack; setup repair by sizing with 0.2 ns of margin; a stronger
 driver for every net over 2.0 ns at a load, 0.45 ns at an SRAM pin or 240 fF, every SRAM output
