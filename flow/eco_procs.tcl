@@ -92,12 +92,25 @@ proc eco_name {prefix} {
   return "${prefix}_$serial"
 }
 
+# A buffer or delay cell in front of one clock pin, placed at the pin, so that detailed placement
+# puts it on the nearest free site. The first versions placed it at the cell's origin, which for an
+# SRAM lies 190 to 580 um from its clock pin. In the clean-checkout run of commit fd00bbc the first
+# round put a delay cell at the coefficient SRAM's origin, 580 um of wire from its clock pin; the
+# second round's view read 0.73 ns of slew on that pin and the latest sink at 3.457 ns (0.36 ns
+# later than before the first round), so its skew step found 8,604 pins early and added nothing.
 proc isolate_clock_pin {pin master name} {
   set block [ord::get_db_block]
   set iterm [sta::sta_to_db_pin $pin]
   set sink [$iterm getInst]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  $buffer setLocation {*}[$sink getLocation]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [$sink getLocation] x y
+  }
+  set core [$block getCoreArea]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - 10000)}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - 10000)}]
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block "${name}_net"]
   $net setSigType CLOCK
