@@ -93,11 +93,12 @@ proc eco_name {prefix} {
 }
 
 # A buffer or delay cell in front of one clock pin, placed at the pin, so that detailed placement
-# puts it on the nearest free site. The first versions placed it at the cell's origin, which for an
-# SRAM lies 190 to 580 um from its clock pin. In the clean-checkout run of commit fd00bbc the first
-# round put a delay cell at the coefficient SRAM's origin, 580 um of wire from its clock pin; the
-# second round's view read 0.73 ns of slew on that pin and the latest sink at 3.457 ns (0.36 ns
-# later than before the first round), so its skew step found 8,604 pins early and added nothing.
+# puts it on the nearest free site. The first versions placed it at the cell's origin, which for
+# an SRAM lies 387 to 589 um (along x and y) from its clock pin. In the clean-checkout run of
+# commit fd00bbc the first round put a delay cell at the coefficient SRAM's origin, 578 um from its
+# clock pin; the second round's view read 0.73 ns of slew on that pin and the latest sink at
+# 3.457 ns (0.36 ns later than before the first round), so its skew step found 8,604 pins early
+# and added nothing.
 proc isolate_clock_pin {pin master name} {
   set block [ord::get_db_block]
   set iterm [sta::sta_to_db_pin $pin]
@@ -403,8 +404,11 @@ proc eco_trim_adc_chains {} {
 # (the sign-off of the repair's second version kept delay line A's word select 0.64 ns short
 # behind size-1 NAND gates on 80 to 180 fF, inside the slew limit). A buffer or inverter below
 # size 8 is swapped for its size-8 twin (size 16 above 400 fF), which keeps the net and its
-# extracted wires, and any other driver gets a buffer at its pin, which then drives the routed
-# wire: size 16 above 400 fF, size 8 above 150 fF, else size 4. repair_design is not used: it plans
+# extracted wires; one already that strong is left as it is, since a buffer next to it only adds
+# its own delay (the worst setup path of the clean-checkout run of commit fd00bbc ran through a
+# size-16 buffer followed by two repair buffers in line, of size 16 and 8, with 0.10 and 0.19 ns
+# of delay). Any other driver gets a buffer at its pin, which then drives the routed wire: size 16
+# above 400 fF, size 8 above 150 fF, else size 4. repair_design is not used: it plans
 # on wire estimates, and in trials it left 74 pins over the slew limit and split a register's
 # fanout onto a size-1 buffer driving 220 fF, which cost the unmixing slot gates 0.6 ns at the
 # next extraction, and 1.1 ns after a second round.
@@ -452,6 +456,7 @@ proc eco_weak_drivers {} {
   }
   set driver_buffers 0
   set driver_swaps 0
+  set driver_strong 0
   foreach {driver cap} $weak_nets {
     set iterm [sta::sta_to_db_pin $driver]
     set net [$iterm getNet]
@@ -461,8 +466,10 @@ proc eco_weak_drivers {} {
       if {$size < $stronger} {
         $inst swapMaster [[ord::get_db] findMaster "sg13g2_${kind}_$stronger"]
         incr driver_swaps
-        continue
+      } else {
+        incr driver_strong
       }
+      continue
     }
     set master [expr {$cap > 0.4e-12 ? "sg13g2_buf_16" : $cap > 0.15e-12 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
     set name [eco_name drive_buffer]
@@ -482,7 +489,8 @@ proc eco_weak_drivers {} {
   }
   global_connect
   utl::report "eco: [dict size $critical] driver pins on setup paths under 0.1 ns,\
- $driver_swaps weak buffers made stronger, $driver_buffers weak drivers buffered"
+ $driver_swaps weak buffers made stronger, $driver_strong left as strong enough,\
+ $driver_buffers weak drivers buffered"
 }
 
 # The changed nets lose their wires and are routed again, with antenna repair. The router cannot
