@@ -198,3 +198,12 @@ design area that OpenROAD reports (standard cells and SRAMs).
      - 0 router markers
      - 1,439,900 standard cells (sign-off)
      - Clean-checkout run of the repair without repair_design
+   * - clean checkout of fd00bbc, two-round repair (variant base)
+     - sealed GDS, full sign-off and own checks
+     - -0.096
+     - -1.172
+     - met in functional mode; -0.016 (fast corner) in the test modes
+     - 0
+     - 0 router markers
+     - 1,457,550 standard cells (sign-off)
+     - Clean-checkout run of the two-round repair

@@ -10,7 +10,7 @@ with 11 SRAM macros in an 85-pad ring.
 
 ![routed chip](runs/routed_layout.png)
 
-The picture shows the routed chip of the clean-checkout run of commit bcd1c4a
+The picture shows the routed chip of the clean-checkout run of commit fd00bbc
 (2938.56 um die), drawn from its GDS by `make pictures`:
 Metal2 red, Metal3 green, Metal4 ochre, Metal5 violet, the TopMetal power grid
 and the pads on top. The two delay-line SRAM stacks stand on the west and east
@@ -19,52 +19,49 @@ output queue on the north edge. `runs/congestion.png` shows the global route's
 wire demand.
 
 The design is **not signed off**. The RTL is frozen. `make signoff` has run
-twice from a fresh checkout to the sealed GDS and a full sign-off verdict in
-every mode and corner. The latest, of commit 01e7aff (the repair after
-detailed routing without `repair_design`), reads `SIGNOFF FAIL` with 25
-checks passing, among them DRC with seal ring and fill, LVS, routing and IR
-drop (run record Clean-checkout run of the repair without repair_design, in
-runs/). Slack failed only on a stale open item from the run before (recovery,
-now met); slack, electrical, clocks and antenna stay open, and the open items
-in `signoff/pending` now name this run's misses with their figures. The worst
-is setup at -0.994 ns. That run showed why the repair's own view (-0.280 ns)
-was kinder than sign-off: sign-off reads its extraction with the
-capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one, and
-the repair read it unscaled. The repair now scales the same way (commit
-452d379), which reproduces sign-off's figures on that run's database; it has
-not yet run in the flow.
+four times from a fresh checkout to the sealed GDS and a full sign-off
+verdict in every mode and corner. The latest, of commit fd00bbc (the repair
+after detailed routing in two rounds), reads `SIGNOFF FAIL` with 25 checks
+passing, among them DRC with seal ring and fill, LVS, routing and IR drop,
+and failed only where the open items still named the run before's misses
+(run record Clean-checkout run of the two-round repair, in runs/). With the
+open items written for its misses, a second pass of slack, antenna,
+electrical and clocks reads antenna, electrical and clocks as passing and
+slack as open on three items: setup at -0.096 ns (22 endpoints, a pulse
+lane's carry chain) and 0.016 ns of test-mode hold on one ADC input at the
+fast corner. Functional hold, slew, capacitance, clock pin slew and antenna
+are met. The project's own checks miss the clock skew (0.747 ns against
+0.6 ns) and the utilization (62.4%, which the proposed outline resolves).
 
 ## Targets and results
 
-Figures are from the clean-checkout run of commit bcd1c4a (variant `base`,
-sign-off out folder `build/signoff/evp_chip-base` in that clone) unless the
-row names another run; the post-route repair run (`v4`) is the one before.
-The clean-checkout run of commit 01e7aff is named "clean checkout of
-01e7aff" where its figures stand.
+Figures are from the clean-checkout run of commit fd00bbc (variant `base`,
+sign-off out folder `build/signoff/evp_chip-base` in that clone, "clean
+checkout of fd00bbc") unless the row names another run.
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock, slow corner, routed | 8.333 ns, no negative slack | -0.994 ns, TNS -3.875 ns, 20 endpoints: delay line A's word select through size-1 NAND gates on long single-load nets; -1.332 ns and 41 endpoints in the clean checkout of bcd1c4a | clean checkout of 01e7aff |
-| recovery, functional mode | no negative slack | met (-0.453 ns in the clean checkout of bcd1c4a) | clean checkout of 01e7aff |
-| hold, functional mode | no negative slack | -0.064 ns at the fast corner, -0.034 ns at the typical one, 2 endpoints (delay line B's FIFO SRAM address) | clean checkout of 01e7aff |
-| hold, shift and capture | no negative slack | -0.064 ns, 2 endpoints, the functional SRAM address path; the ADC data pins are met | clean checkout of 01e7aff |
-| removal, shift and capture | no negative slack | met | clean checkout of bcd1c4a |
-| forwarded outputs and irq | no negative slack | met at every corner | clean checkout of bcd1c4a |
-| electrical | Liberty and SDC limits | 20 pins over the slew limit (worst 2.943 ns) and 3 over their capacitance limit at the slow corner (worst 327.1 fF against 300 fF), one of them an SRAM output (B_DOUT[24], 83.85 fF against 64 fF), which is also over at the typical and fast corners | clean checkout of 01e7aff |
-| clock pins' slew | 150 ps at the typical corner | 166.27 ps on one pin | clean checkout of 01e7aff |
+| core clock, slow corner, routed | 8.333 ns, no negative slack | -0.096 ns, TNS -1.172 ns, 22 endpoints: the port B pulse lane's area sums through a carry chain of about 50 cells; -0.994 ns in the clean checkout of 01e7aff | clean checkout of fd00bbc |
+| recovery, functional mode | no negative slack | met | clean checkout of fd00bbc |
+| hold, functional mode | no negative slack | met at every corner | clean checkout of fd00bbc |
+| hold, shift and capture | no negative slack | -0.016 ns at the fast corner, 1 endpoint: adc_a_data[1], whose delay chain its functional setup slack holds one cell short | clean checkout of fd00bbc |
+| removal, shift and capture | no negative slack | met | clean checkout of fd00bbc |
+| forwarded outputs and irq | no negative slack | met at every corner | clean checkout of fd00bbc |
+| electrical | Liberty and SDC limits | met (slew, capacitance, fanout) | clean checkout of fd00bbc |
+| clock pins' slew | 150 ps at the typical corner | met | clean checkout of fd00bbc |
 | MAC_LANES | 2 to 4, nearest 34,000 cells | 2 | testbench on the RTL |
 | cell count | 34,000 planned, at most 68,000 | 64,278 synthesized (size check passes), 82,356 routed at the freeze | RTL freeze |
-| utilization | 56%, square die | 62.0% of the 2212.80 um core after routing; 56% needs a 3054.24 um die | clean checkout of 01e7aff |
-| clock tree skew, insertion, hold buffers | 0.6 ns, 3.5 ns, 10% | 0.640 ns (fails), 3.096 ns, 3.77% at the slow corner; 0.389 ns, 1.465 ns at the fast corner (extracted; 0.560 ns slow in `v4`) | clean checkout of 01e7aff |
-| global route overflow | none | 0 (18.8% usage) | RTL freeze |
-| routing, antenna | no violation | router and sign-off routing check clean; 3 nets over the antenna ratio, worst 427.43 against 200 | clean checkout of 01e7aff |
-| static IR drop | 3% per rail | 0.61% VDD, 0.51% VSS | clean checkout of 01e7aff |
-| DRC with seal ring and fill | clean, no waiver | clean in the main, density, front-end, back-end and well decks (Metal2 38.78%, Metal3 50.85%); 1,056 Pad.fR markers where the kit's bond pad meets its I/O cell are noted and not counted; the kit's extra rule decks are not run | clean checkout of bcd1c4a and of 01e7aff |
-| LVS | clean | passes (24 of 24) | clean checkout of 01e7aff |
-| DC current density | technology LEF limits | worst 0.927 of the limit (a VSS Metal1 rail), none over | clean checkout of 01e7aff |
-| scan | four balanced chains, shift through each | 2631, 2631, 2629, 2631 registers, shift passes on the routed netlist (251 s) | clean checkout of 01e7aff |
-| four-state after reset | no unknown control output | passes on the routed netlist (1,245 samples) | clean checkout of 01e7aff |
-| crossings, equivalence, RTL match, gate simulation | pass | pass | clean checkout of bcd1c4a |
+| utilization | 56%, square die | 62.4% of the 2212.80 um core after routing; 56% needs a 3054.24 um die | clean checkout of fd00bbc |
+| clock tree skew, insertion, hold buffers | 0.6 ns, 3.5 ns, 10% | 0.747 ns (fails), 3.176 ns, 4.46% at the slow corner; 0.481 ns, 1.546 ns at the fast corner (extracted; 0.640 ns slow in the clean checkout of 01e7aff) | clean checkout of fd00bbc |
+| global route overflow | none | 0 (18.76% usage) | clean checkout of fd00bbc |
+| routing, antenna | no violation | router and sign-off routing check clean; no net over the antenna ratio | clean checkout of fd00bbc |
+| static IR drop | 3% per rail | 0.65% VDD, 0.55% VSS | clean checkout of fd00bbc |
+| DRC with seal ring and fill | clean, no waiver | clean in the main, density, front-end, back-end and well decks (Activ 37.03%, Metal1 36.94%, Metal2 38.68%, Metal3 50.77%); 1,056 Pad.fR markers where the kit's bond pad meets its I/O cell are noted and not counted; the kit's extra rule decks are not run | clean checkout of fd00bbc |
+| LVS | clean | passes (24 of 24) | clean checkout of fd00bbc |
+| DC current density | technology LEF limits | worst 0.875 of the limit (a VSS Metal1 rail), none over | clean checkout of fd00bbc |
+| scan | four balanced chains, shift through each | 2631, 2631, 2629, 2631 registers, shift passes on the routed netlist | clean checkout of fd00bbc |
+| four-state after reset | no unknown control output | passes on the routed netlist (1,245 samples) | clean checkout of fd00bbc |
+| crossings, equivalence, RTL match, gate simulation | pass | pass | clean checkout of fd00bbc |
 | sustained rate | event_interval x MAC_LANES at most 768 | 384 x 2 = 768 | testbench on the RTL |
 | sort latency | at most 108 + 768 / MAC_LANES cycles | 458 of 492 | testbench on the RTL |
 | coverage | 90% of lines and branches | 99.6% and 99.7% | testbench on the RTL |
@@ -96,21 +93,19 @@ stitched scan chains with their shift simulation, the four-state reset
 simulation, the clock tree with its own report, detailed routing with no
 router violation, the repair on the routed wires, LVS, the static IR drop and
 current density, the seal ring and fill, the pad list and bonding table, and
-two runs of `make signoff` from a fresh checkout with a full verdict.
+four runs of `make signoff` from a fresh checkout with a full verdict.
 
 Open: the misses in `signoff/pending`, each with its figure and cause. In the
-clean-checkout run of 01e7aff they are delay line A's word-select setup
-(-0.994 ns, size-1 NAND gates on long single-load nets, which the repair's
-unscaled view did not show as weak enough); 0.064 ns of hold on one SRAM
-address path; 20 slew and 3 capacitance misses at the slow corner, one of
-them an SRAM output pin over its 64 fF limit; one clock pin's slew (166.27 ps); three
-antenna ratios after three rounds of antenna repair; the clock skew at the slow corner (0.640 ns against 0.6 ns) and the
-utilization row of the project's own checks; and the utilization of about
-62%, which the proposed outline resolves. The repair with sign-off's
-capacitance scaling (commit 452d379) has not yet run in the flow. The kit's
-extra DRC decks are left out of sign-off as at a release (three of them were
-clean on the freeze run, three ran for over 55 minutes each without
-finishing).
+clean-checkout run of fd00bbc they are setup at -0.096 ns on a pulse lane's
+carry chain, which the repair after routing only sizes; 0.016 ns of test-mode
+hold at the fast corner on adc_a_data[1], whose delay chain its functional
+setup slack holds one cell short; the clock skew at the slow corner
+(0.747 ns against 0.6 ns), whose latest sinks are two SRAM clock pins behind
+a slew buffer and a delay cell that the repair placed at the SRAMs' origins,
+578 um from the pins (commit 4ea258c places them at the pins); and the
+utilization of 62.4%, which the proposed outline resolves. The kit's extra
+DRC decks are left out of sign-off as at a release (three of them were clean
+on the freeze run, three ran for over 55 minutes each without finishing).
 
 ## Using the repository
 
@@ -119,9 +114,10 @@ The project needs these tools, installed outside it: the `signoff` command
 Yosys with its built-in slang front end, Verilator 5, Icarus Verilog, KLayout
 with its Python module (`$PYTHON_EXE`), and the IHP SG13G2 kit at
 `$PDK_ROOT/ihp-sg13g2`. The build folder `build/` may be a link to a folder
-on a larger disk. A full `make signoff` from a fresh checkout took about 3
-hours 50 minutes of running at 8 threads with the repair step after routing
-(67 minutes of it), while other runs shared the machine.
+on a larger disk. A full `make signoff` from a fresh checkout took 2
+hours 43 minutes at 12 threads (clean-checkout run of fd00bbc): 1 hour 52
+minutes to the GDS, 46 of them in the repair after routing, 32 minutes of
+sign-off and 15 of the project's own checks.
 
 The test command, which CI runs through `.ci/run`, is
 
