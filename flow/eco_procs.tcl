@@ -488,6 +488,10 @@ proc eco_weak_drivers {} {
     incr driver_buffers
   }
   global_connect
+  # The new buffers go to legal sites before hold repair: in a trial of commit dbca5d8 the second
+  # round's hold repair stopped the run with DRT-0073 (no access point) on the input of a new
+  # buffer that still stood where it had been put, at its driver's pin.
+  detailed_placement
   utl::report "eco: [dict size $critical] driver pins on setup paths under 0.1 ns,\
  $driver_swaps weak buffers made stronger, $driver_strong left as strong enough,\
  $driver_buffers weak drivers buffered"
