@@ -74,7 +74,9 @@ these figures: setup at -0.096 ns and test-mode hold at -0.016 ns (below).
 DRC (with seal ring and fill), LVS, routing, IR drop (0.65% VDD, 0.55% VSS),
 grid, crossings, equivalence, gate simulation, coverage and mutants pass.
 Power is 84.87 mW and the standard cells take 1,457,550 um2.
-``runs/signoff.csv`` holds this run's figures.
+``runs/signoff.csv`` held this run's figures until the sign-off of variant
+v13 (record Repair with clock cells at their pins and strong drivers left
+alone) wrote its own.
 
 .. code-block:: text
 
@@ -203,9 +205,14 @@ read 0.73 ns of slew on the coefficient SRAM's clock pin, and the latest sink
 In sign-off's extraction, delay line A's third FIFO SRAM and the coefficient
 SRAM are the latest sinks. Commit 4ea258c places these cells at the clock
 pin instead; on the same database the four cells then legalize 13 to 15 um
-from their pins. That the late sinks came from these long wires is inferred
-from the positions and the slews above; the repair was not run again on this
-commit's database with only that change.
+from their pins. That the late sinks came from these long wires was inferred
+from the positions and the slews above. The repair of commit 16ac378 (record
+Repair with clock cells at their pins and strong drivers left alone) bore it
+out for the coefficient SRAM only: with its delay cell at the pin it is no
+longer among the latest sinks, but delay line A's third FIFO SRAM stays the
+latest at 3.186 ns with its size-16 slew buffer at the pin, so there the
+buffer's own delay, not the wire, makes it late (3.006 ns before the
+repair).
 
 Repair with the clock cells at their pins
 -----------------------------------------

@@ -207,3 +207,12 @@ design area that OpenROAD reports (standard cells and SRAMs).
      - 0 router markers
      - 1,457,550 standard cells (sign-off)
      - Clean-checkout run of the two-round repair
+   * - repair of 16ac378 on the clean checkout's pre-repair database (variant v13)
+     - sealed GDS, full sign-off and own checks
+     - +0.101 (met)
+     - 0
+     - met in functional mode; -0.021 (fast corner) in the test modes
+     - 0
+     - 0 router markers
+     - 1,453,160 standard cells (sign-off)
+     - Repair with clock cells at their pins and strong drivers left alone

@@ -24,38 +24,43 @@ verdict in every mode and corner. The latest, of commit fd00bbc (the repair
 after detailed routing in two rounds), reads `SIGNOFF FAIL` with 25 checks
 passing, among them DRC with seal ring and fill, LVS, routing and IR drop,
 and failed only where the open items still named the run before's misses
-(run record Clean-checkout run of the two-round repair, in runs/). With the
-open items written for its misses, a second pass of slack, antenna,
-electrical and clocks reads antenna, electrical and clocks as passing and
-slack as open on three items: setup at -0.096 ns (22 endpoints, a pulse
-lane's carry chain) and 0.016 ns of test-mode hold on one ADC input at the
-fast corner. Functional hold, slew, capacitance, clock pin slew and antenna
-are met. The project's own checks miss the clock skew (0.747 ns against
-0.6 ns) and the utilization (62.4%, which the proposed outline resolves).
+(run record Clean-checkout run of the two-round repair, in runs/); its own
+misses were setup at -0.096 ns and 0.016 ns of test-mode hold. The repair of
+the present commit, run on that checkout's pre-repair database (variant
+`v13`, run record Repair with clock cells at their pins and strong drivers
+left alone), meets setup (+0.101 ns), functional hold, slew, capacitance,
+clock pin slew and antenna at sign-off. Its slack misses only 0.021 ns of
+test-mode hold on one ADC input at the fast corner. Its first DRC and LVS
+read a GDS merged with a technology file that pointed at another build
+folder; the record gives the result on the GDS merged again. The project's
+own checks miss the clock skew (0.750 ns against 0.6 ns) and the utilization
+(62.3%, which the proposed outline resolves).
 
 ## Targets and results
 
 Figures are from the clean-checkout run of commit fd00bbc (variant `base`,
 sign-off out folder `build/signoff/evp_chip-base` in that clone, "clean
-checkout of fd00bbc") unless the row names another run.
+checkout of fd00bbc") unless the row names another run. "v13" is the repair
+of commit 16ac378 on that run's pre-repair database, with its full sign-off
+(out folder `build/signoff/evp_chip-v13`).
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock, slow corner, routed | 8.333 ns, no negative slack | -0.096 ns, TNS -1.172 ns, 22 endpoints: the port B pulse lane's area sums through a carry chain of about 50 cells; -0.994 ns in the clean checkout of 01e7aff | clean checkout of fd00bbc |
+| core clock, slow corner, routed | 8.333 ns, no negative slack | met, +0.101 ns; -0.096 ns (22 endpoints, a pulse lane's carry chain) in the clean checkout of fd00bbc | v13 |
 | recovery, functional mode | no negative slack | met | clean checkout of fd00bbc |
-| hold, functional mode | no negative slack | met at every corner | clean checkout of fd00bbc |
-| hold, shift and capture | no negative slack | -0.016 ns at the fast corner, 1 endpoint: adc_a_data[1], whose delay chain its functional setup slack holds one cell short | clean checkout of fd00bbc |
+| hold, functional mode | no negative slack | met at every corner | v13 and clean checkout of fd00bbc |
+| hold, shift and capture | no negative slack | -0.021 ns at the fast corner, 1 endpoint: adc_b_data[0] into the ADC B reset synchronizer's scan input, behind a clock slew buffer; -0.016 ns on adc_a_data[1] in the clean checkout of fd00bbc | v13 |
 | removal, shift and capture | no negative slack | met | clean checkout of fd00bbc |
 | forwarded outputs and irq | no negative slack | met at every corner | clean checkout of fd00bbc |
-| electrical | Liberty and SDC limits | met (slew, capacitance, fanout) | clean checkout of fd00bbc |
-| clock pins' slew | 150 ps at the typical corner | met | clean checkout of fd00bbc |
+| electrical | Liberty and SDC limits | met (slew, capacitance, fanout) | v13 and clean checkout of fd00bbc |
+| clock pins' slew | 150 ps at the typical corner | met | v13 and clean checkout of fd00bbc |
 | MAC_LANES | 2 to 4, nearest 34,000 cells | 2 | testbench on the RTL |
 | cell count | 34,000 planned, at most 68,000 | 64,278 synthesized (size check passes), 82,356 routed at the freeze | RTL freeze |
-| utilization | 56%, square die | 62.4% of the 2212.80 um core after routing; 56% needs a 3054.24 um die | clean checkout of fd00bbc |
-| clock tree skew, insertion, hold buffers | 0.6 ns, 3.5 ns, 10% | 0.747 ns (fails), 3.176 ns, 4.46% at the slow corner; 0.481 ns, 1.546 ns at the fast corner (extracted; 0.640 ns slow in the clean checkout of 01e7aff) | clean checkout of fd00bbc |
+| utilization | 56%, square die | 62.3% of the 2212.80 um core after routing (62.4% in the clean checkout of fd00bbc); 56% needs a 3054.24 um die | v13 |
+| clock tree skew, insertion, hold buffers | 0.6 ns, 3.5 ns, 10% | 0.750 ns (fails), 3.186 ns, 4.42% at the slow corner; 0.480 ns, 1.548 ns at the fast corner (extracted; 0.747 ns slow in the clean checkout of fd00bbc) | v13 |
 | global route overflow | none | 0 (18.76% usage) | clean checkout of fd00bbc |
-| routing, antenna | no violation | router and sign-off routing check clean; no net over the antenna ratio | clean checkout of fd00bbc |
-| static IR drop | 3% per rail | 0.65% VDD, 0.55% VSS | clean checkout of fd00bbc |
+| routing, antenna | no violation | router and sign-off routing check clean; no net over the antenna ratio | v13 and clean checkout of fd00bbc |
+| static IR drop | 3% per rail | 0.66% VDD, 0.54% VSS (0.65% and 0.55% in the clean checkout of fd00bbc) | v13 |
 | DRC with seal ring and fill | clean, no waiver | clean in the main, density, front-end, back-end and well decks (Activ 37.03%, Metal1 36.94%, Metal2 38.68%, Metal3 50.77%); 1,056 Pad.fR markers where the kit's bond pad meets its I/O cell are noted and not counted; the kit's extra rule decks are not run | clean checkout of fd00bbc |
 | LVS | clean | passes (24 of 24) | clean checkout of fd00bbc |
 | DC current density | technology LEF limits | worst 0.875 of the limit (a VSS Metal1 rail), none over | clean checkout of fd00bbc |
@@ -95,15 +100,14 @@ router violation, the repair on the routed wires, LVS, the static IR drop and
 current density, the seal ring and fill, the pad list and bonding table, and
 four runs of `make signoff` from a fresh checkout with a full verdict.
 
-Open: the misses in `signoff/pending`, each with its figure and cause. In the
-clean-checkout run of fd00bbc they are setup at -0.096 ns on a pulse lane's
-carry chain, which the repair after routing only sizes; 0.016 ns of test-mode
-hold at the fast corner on adc_a_data[1], whose delay chain its functional
-setup slack holds one cell short; the clock skew at the slow corner
-(0.747 ns against 0.6 ns), whose latest sinks are two SRAM clock pins behind
-a slew buffer and a delay cell that the repair placed at the SRAMs' origins,
-578 um from the pins (commit 4ea258c places them at the pins); and the
-utilization of 62.4%, which the proposed outline resolves. The kit's extra
+Open: the misses in `signoff/pending`, each with its figure and cause, now
+those of variant `v13`: 0.021 ns of test-mode hold at the fast corner on
+adc_b_data[0], whose first register's clock the repair's slew buffer
+delays; the clock skew at the slow corner (0.750 ns against 0.6 ns), between
+the charge output's clk_half registers, which the repair's skew step leaves
+early for their setup slack, and delay line A's third FIFO SRAM behind its
+slew buffer; and the utilization of 62.3%, which the proposed outline
+resolves. No clean checkout of the present commit has run. The kit's extra
 DRC decks are left out of sign-off as at a release (three of them were clean
 on the freeze run, three ran for over 55 minutes each without finishing).
 
