@@ -128,3 +128,18 @@ set to this variant's LEF, the merge ran again with no such warning, the seal
 ring and fill were added again, and ``signoff run --only drc,lvs`` ran on
 that GDS (out folder ``build/signoff/evp_chip-v13-gds``); its result is in
 the section DRC and LVS on the corrected GDS.
+
+Second pass of slack
+--------------------
+
+With the open items written for this run's misses, ``signoff run --only
+slack`` ran again on the same database at 3 threads (out folder
+``build/signoff/evp_chip-v13-pass2``):
+
+.. code-block:: text
+
+   OPEN  slack        61 of 63 items passed, 231 s
+   SIGNOFF PARTIAL evp_chip (not signed off): 0 passed; open: slack; not run: every other group
+
+Slack is open on its two listed items, the test-mode hold of adc_b_data[0]
+in shift and capture at the fast corner; nothing else in slack fails.
