@@ -143,3 +143,39 @@ slack`` ran again on the same database at 3 threads (out folder
 
 Slack is open on its two listed items, the test-mode hold of adc_b_data[0]
 in shift and capture at the fast corner; nothing else in slack fails.
+
+Own checks
+----------
+
+``make signoff`` ran the project's own checks on this variant's
+``6_final.odb`` and sign-off's parasitics and ir folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - floorplan and scan
+     - utilization 62.3% of the 4,893,165 um2 core fails (56% +-3); pads,
+       keep-outs, macro orientation, scan flops (10,525, none plain), four
+       chains of 2631, 2631, 2629 and 2631, scan enables, layers and grid
+       pass
+   * - clock tree, extracted
+     - slow corner: skew 0.750 ns fails (0.6), from the charge output's
+       clk_half registers at 2.436 ns to delay line A's third FIFO SRAM
+       clock pin at 3.186 ns; insertion 3.186 ns and hold buffers 4.42%
+       (3,996 cells) pass; fast corner: 0.480 ns and 1.548 ns pass
+   * - DC current density
+     - passes: none over the technology LEF's limits; worst 0.900 of the
+       limit on a VSS Metal1 rail (0.2251 mA against 0.25 mA), 0.635 on
+       VDD Metal1
+   * - scan shift
+     - passes: each chain repeats its ADC input at eo_data after its
+       length (140 s of simulation)
+   * - four-state
+     - passes: 1,245 samples at clk_core edges, none with an unknown
+       control output
+   * - bad inputs
+     - the floorplan, clock tree and current density checks fail on their
+       bad inputs as they must; the scan shift and four-state bad inputs
+       were still running when this record was written
