@@ -25,7 +25,7 @@ per flow variant (`VARIANT`, default `base`), and saves a database after each st
 | `make scan-shift` | shift through the four chains of a netlist (`SCAN_SOURCE`, default `6_final.v`), each output checked against its input delayed by the chain's length |
 | `make scan-shift-bad` | the same on a netlist with one scan input tied low, which must fail |
 | `make route`, `final`, `gds` | detailed route with antenna repair, filler cells, `6_final.odb` and `6_final.gds` |
-| `make eco-rerun` | the repair after detailed routing alone, on the `5_2_pre_eco.odb` that the route stage keeps, writing `5_2_route.odb` |
+| `make eco-rerun` | the repair after detailed routing alone, on the `5_2_pre_eco.odb` that the route stage keeps, writing `5_2_route.odb`; a variant whose earlier stages are copied from another build folder needs its own `objects/klayout.lyt`, since a copied one names the other variant's technology LEF and the GDS merge then drops every via |
 | `make sealed-gds` | the kit's seal ring and the project's Activ, GatPoly and metal fill added to `6_final.gds`, giving `evp_chip_sealed.gds`, the GDS that sign-off reads |
 | `make sealed-density` | the kit's density rules alone on the sealed GDS, which fail on an unfilled one |
 | `make check-final` | the floorplan and scan checks on `6_final.odb` |
