@@ -176,6 +176,7 @@ Own checks
      - passes: 1,245 samples at clk_core edges, none with an unknown
        control output
    * - bad inputs
-     - the floorplan, clock tree and current density checks fail on their
-       bad inputs as they must; the scan shift and four-state bad inputs
-       were still running when this record was written
+     - each check fails on its bad input as it must: floorplan (five
+       cases), clock tree (an early clock pin), current density (a segment
+       over the limit, an unknown layer), scan shift (one chain cut) and
+       four-state (irq reset cut)
