@@ -180,3 +180,19 @@ Own checks
        cases), clock tree (an early clock pin), current density (a segment
        over the limit, an unknown layer), scan shift (one chain cut) and
        four-state (irq reset cut)
+
+DRC and LVS on the corrected GDS
+--------------------------------
+
+``signoff run --only drc,lvs`` at 4 threads, from 01:23 on the GDS merged
+again:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1512 s
+
+DRC is clean with seal ring and fill (1,056 Pad.fR markers where the kit's
+bond pad meets its I/O cell are not counted; the kit's extra rule decks are
+not run). LVS had not finished when this record was committed; its result on
+this GDS is not known here, and the LVS row of the targets stands on the
+clean-checkout run of fd00bbc.
