@@ -21,7 +21,7 @@ while {[gets $stream line] >= 0} {
   }
 }
 close $stream
-foreach key {CORE_UTIL_TARGET MACRO_HALO MAX_ROUTING_LAYER} {
+foreach key {CORE_UTIL_TARGET PLACED_UTIL_TARGET MACRO_HALO MAX_ROUTING_LAYER} {
   if {![dict exists $settings $key]} {
     verdict settings 0 "$key missing from $settings_file"
     exit 1
@@ -59,7 +59,8 @@ foreach inst [concat $macros $cells] {
   set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $used / $core_area}]
-set target [dict get $settings CORE_UTIL_TARGET]
+# the routed target on the final database, the placed one before the tree and repair
+set target [dict get $settings [expr {[string match *6_final* $odb_file] ? "CORE_UTIL_TARGET" : "PLACED_UTIL_TARGET"}]]
 verdict utilization [expr {abs($utilization - $target) <= 3.0}] \
   [format "%.1f%% of %.0f um2 (target %s +-3)" $utilization $core_area $target]
 

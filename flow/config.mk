@@ -39,10 +39,12 @@ export SYNTH_INSBUF = 0
 export DONT_BUFFER_PORTS = 1
 
 # floorplan
-# The synthesis stage writes the die and core size from the netlist's area.
+# The outline is the one fixed at RTL freeze: routed cells and SRAMs at 56% of a square core. The
+# synthesis stage still writes its own estimate from the netlist's area to size.mk, which is not read.
 export POST_SYNTH_TCL = flow/size.tcl
 export SIZE_FILE = $(WORK_HOME)/objects/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)/size.mk
--include $(SIZE_FILE)
+export DIE_AREA = 0 0 3054.24 3054.24
+export CORE_AREA = 362.88 362.88 2691.36 2691.36
 export FOOTPRINT_TCL = flow/pad_ring.tcl
 export POST_FLOORPLAN_TCL = flow/post_floorplan.tcl
 export MAKE_TRACKS = flow/tracks.tcl
@@ -52,6 +54,9 @@ export PDN_TCL = flow/pdn.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export CORE_UTIL_TARGET = 56
+# The clock tree, hold buffers, repair after routing and antenna diodes add about 4 points (0.225 mm2
+# from placement to the repaired route in v13), so the placed design is held to 52%.
+export PLACED_UTIL_TARGET = 52
 export RING_MARGIN = 362.88
 export MACRO_HALO = 10
 export EDGE_STRIP = 40

@@ -50,11 +50,40 @@ proc eco_extract {label} {
     }
     read_spef -corner $corner $scaled
   }
+
+  # The timing graph must exist before a pin's arrival is read, or OpenROAD crashes.
+  find_timing_paths -path_delay max -group_path_count 1
+  utl::report "eco: [eco_half_latency]"
   puts "eco: timing $label the repair"
   report_worst_slack -max -digits 3
   report_tns -digits 3
   report_worst_slack -min -digits 3
   report_check_types -max_slew -max_capacitance -violators
+}
+
+# clk_half source latency
+# The flow times clk_half from the mux output, with the divider's latency up to there set as
+# source latency at the clock tree stage, on placement estimates. On the extracted wires of v13
+# the divider path was 0.185 ns faster than that (1.582 ns against 1.767 ns), so the repair saw
+# the clk_half registers late by as much and left the charge output's registers 0.09 ns under the
+# skew floor. The latency is taken again from the divider path on each extraction.
+proc eco_half_latency {} {
+  set mux [get_cells -hierarchical *u_clocks.u_half_mux.u_cell]
+  set input [get_pins -of_objects $mux -filter "lib_pin_name == A0"]
+  set output [get_pins -of_objects $mux -filter "lib_pin_name == X"]
+  set latency {}
+  foreach which {max min} {
+    set arrival [get_property $input arrival_${which}_rise]
+    set arcs [lmap edge [get_timing_edges -from $input -to $output] {get_property $edge delay_${which}_rise}]
+    if {![string is double -strict $arrival] || [llength $arcs] == 0} {
+      error "eco: no divider arrival at [get_full_name $input]"
+    }
+    set arc [expr {$which eq "max" ? [tcl::mathfunc::max {*}$arcs] : [tcl::mathfunc::min {*}$arcs]}]
+    dict set latency $which [expr {$arrival + $arc}]
+  }
+  set_clock_latency -source -late [dict get $latency max] [get_clocks clk_half]
+  set_clock_latency -source -early [dict get $latency min] [get_clocks clk_half]
+  return [format "clk_half source latency %.3f ns early, %.3f ns late" [dict get $latency min] [dict get $latency max]]
 }
 
 # Each net's connections, with the master and place of every cell on it. A net whose record
@@ -143,6 +172,11 @@ proc macro_clock_pins {} {
 # then found 1,085 pins early. A pin whose net is already driven by such a buffer has the buffer
 # made size 16 instead of a second buffer in line. This runs before the skew step, which then
 # counts the buffers' delay in the latest arrival.
+# An SRAM clock pin is buffered only over 0.18 ns (137 ps at typical, by the ratio of 1.31 between
+# the slow and typical slew of the divider's clock pin in sign-off's reports of v13). Its buffer
+# sits at the end of the long wire that made the slew, so it adds its own delay to the wire's: in
+# v13, delay line A's third FIFO SRAM went from 3.006 ns at 0.170 ns of slew to 3.186 ns, the latest
+# sink of the chip by 0.13 ns.
 proc eco_clock_slew {} {
   set isolated 0
   set strengthened 0
@@ -153,11 +187,12 @@ proc eco_clock_slew {} {
         set drives_clock 1
       }
     }
+    set iterm [sta::sta_to_db_pin $pin]
+    set on_macro [[[$iterm getInst] getMaster] isBlock]
     set slew [get_property $pin slew_max]
-    if {$drives_clock || ![string is double -strict $slew] || $slew <= 0.16} {
+    if {$drives_clock || ![string is double -strict $slew] || $slew <= ($on_macro ? 0.18 : 0.16)} {
       continue
     }
-    set iterm [sta::sta_to_db_pin $pin]
     set driver NULL
     foreach other [[$iterm getNet] getITerms] {
       if {[$other isOutputSignal]} {
@@ -171,7 +206,7 @@ proc eco_clock_slew {} {
       }
       continue
     }
-    set master [expr {[[[$iterm getInst] getMaster] isBlock] ? "sg13g2_buf_16" : "sg13g2_buf_4"}]
+    set master [expr {$on_macro ? "sg13g2_buf_16" : "sg13g2_buf_4"}]
     isolate_clock_pin $pin $master [eco_name clock_slew]
     incr isolated
   }
@@ -392,6 +427,54 @@ proc eco_trim_adc_chains {} {
     incr removed $taken
   }
   return $removed
+}
+
+# Cells added at the pad end of a pin's chain, in front of its first cell.
+proc lengthen_chain {port_name count} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set p2c [adc_pad_output $port_name]
+  set next [$p2c getNet]
+  set core [$block getCoreArea]
+  lassign [$p2c getAvgXY] found x y
+  set x [expr {min(max($x, [$core xMin] + 2000), [$core xMax] - 2000)}]
+  set y [expr {min(max($y, [$core yMin] + 2000), [$core yMax] - 2000)}]
+  set tag [string map {[ _ ] {}} $port_name]
+  set net [odb::dbNet_create $block "[eco_name adc_hold_$tag]_net"]
+  $p2c disconnect
+  $p2c connect $net
+  for {set i 1} {$i <= $count} {incr i} {
+    set name [eco_name adc_hold_$tag]
+    set inst [odb::dbInst_create $block [$db findMaster sg13g2_dlygate4sd3_1] $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    if {$i < $count} {
+      set net [odb::dbNet_create $block "${name}_net"]
+    } else {
+      set net $next
+    }
+    [$inst findITerm X] connect $net
+  }
+}
+
+# The first round counts the chains before its other steps, and what they do after it can take up
+# the margin: in v13, adc_b_data[0] ended 0.021 ns short of hold in the test modes behind a clock
+# slew buffer whose new net the count had timed with no wire, and a driver buffer added later on
+# its data net. The second round counts again on the extraction of the first round's result and
+# lengthens a chain that still falls short, held to the setup slack as before.
+proc eco_extend_adc_chains {} {
+  unset_path_exceptions -hold -from [adc_ports] -to [get_clocks clk_core]
+  set counts [eco_adc_counts]
+  set_false_path -hold -from [adc_ports] -to [get_clocks clk_core]
+  set added 0
+  dict for {port count} $counts {
+    lengthen_chain $port $count
+    utl::report "eco: $port chain lengthened by $count delay cells"
+    incr added $count
+  }
+  global_connect
+  return $added
 }
 
 # slew, capacitance and weak drivers on setup paths
