@@ -400,7 +400,11 @@ The clock tree, hold buffers, timing repair and antenna diodes take the
 routed standard cells to 82,356 cells and 1.427 mm2, 61.8% of that core with
 the SRAMs. At RTL freeze the outline is therefore derived from the routed
 area instead: a square core of 2328.48 um at 56% (on the 30.24 um grid) and a
-die of 3054.24 um, which is the outline proposed for the limits.
+die of 3054.24 um, which is the outline proposed for the limits. The flow
+uses this outline from then on, and the netlist's own estimate is written for
+comparison only. With it, the placed design fills about 52% of the core and
+the routed one about 56%. The floorplan check holds the placed design to 52%
+and the final database to 56%, each within 3 points.
 
 The ring margin holds the 70 um seal ring offset, the 70 um bond pad, the
 180 um pad and 42.88 um for the core power ring (two 8 um rails, 3 um apart,
@@ -411,7 +415,7 @@ tracks (0.48 um in x and 0.42 um in y on Metal1 to Metal5) land on the cells'
 pins. Each edge holds 21 or 22 pads of 80 um between the corners, spread
 evenly with at least 25 um of IO filler between every two, so no supply pad
 abuts another. The core, not the pad ring, sets the die: a 22-pad edge needs
-1.76 mm of pads against the 2.21 mm core side. Each signal port's terminal
+1.76 mm of pads against the 2.33 mm core side. Each signal port's terminal
 lies on its pad cell's pad pin on Metal5, and the bond pad joins that pin
 through the pin's own stack, so no signal net reaches above Metal5.
 
@@ -523,9 +527,14 @@ wires spreads it further (0.58 ns estimated, 0.70 ns extracted on the RTL
 freeze run). The repair after detailed routing therefore measures the tree on
 an extracted copy of the routed database and puts a delay cell of about
 0.2 ns on every register or SRAM clock pin that is more than 0.57 ns ahead of
-the latest sink, and a buffer next to every register or SRAM clock pin whose
-slew at the slow corner is over 0.17 ns, which is the sign-off limit of 150 ps
-at the typical corner with some margin.
+the latest sink, and a buffer next to every register clock pin whose slew at
+the slow corner is over 0.16 ns and every SRAM clock pin over 0.18 ns. The
+sign-off limit is 150 ps at the typical corner, about 0.197 ns at the slow
+one. An SRAM pin is given less margin because its buffer sits at the end of
+the long wire that caused the slew and adds about 0.18 ns to the latest
+arrival of the chip. The repair also takes clk_half's source latency again
+from the divider path on each extraction, since the figure set at the clock
+tree stage rests on placement estimates (0.185 ns late in the repair of v13).
 
 In the test modes the tester drives the ADC inputs with a minimum delay of 0
 against clk_core at its pad, while clk_core reaches the ADC receive registers
@@ -539,7 +548,9 @@ needs at the slow and the fast corner, but no more than its functional setup
 slack at the slow corner allows with 0.5 ns to spare. The delay cells are
 slower at the slow corner by a larger factor than the clock tree is, so on the
 scan chain heads the setup bound stops the chain about one cell short of the
-fast corner's need.
+fast corner's need. The chains are counted before the repair's other steps,
+which can take up the margin, so the second round counts them again on the
+extracted result of the first and lengthens a chain that still falls short.
 
 Sign-off level
 --------------

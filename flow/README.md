@@ -40,7 +40,7 @@ per flow variant (`VARIANT`, default `base`), and saves a database after each st
 
 | stage | project file | what it does |
 |---|---|---|
-| synthesis | `config.mk`, `size.tcl` | slang front end, flat, ABC area script, ABC buffers removed later, pads barred from mapping; the netlist's area sets the core |
+| synthesis | `config.mk`, `size.tcl` | slang front end, flat, ABC area script, ABC buffers removed later, pads barred from mapping; the netlist's own estimate of the core written for comparison |
 | floorplan | `pad_ring.tcl`, `pad_order.tcl`, `tracks.tcl`, `fastroute.tcl` | pads in the planned order, corners, IO fillers, bond pads and port terminals |
 | floorplan | `post_floorplan.tcl` | every flop replaced by its scan twin, scan enables joined to `scan_en` |
 | macro placement | `macros.tcl` | the 11 SRAMs placed by query and fixed, 10 um keep-outs |
@@ -55,11 +55,13 @@ per flow variant (`VARIANT`, default `base`), and saves a database after each st
 
 ## Sizing
 
-The core is square and holds the standard cells and the SRAMs at 56% utilization. `size.tcl`
-counts each flop at its scan twin's size, each load of a tie cell as one tie cell, and leaves out
-ABC's buffers, which the floorplan stage removes. The die adds a ring margin of 362.88 um a side,
-which is a multiple of both the site width and the row height. Synthesis writes the result to
-`size.mk`, which `config.mk` reads as `DIE_AREA` and `CORE_AREA`.
+The outline is the one fixed at RTL freeze: a core of 2328.48 um square in a die of 3054.24 um,
+set in `config.mk`, which holds the routed standard cells and SRAMs at about 56%. The die adds a
+ring margin of 362.88 um a side, which is a multiple of both the site width and the row height.
+`size.tcl` still writes the netlist's own estimate to `size.mk` (each flop at its scan twin's size,
+each load of a tie cell as one tie cell, ABC's buffers left out), and nothing reads it. The
+floorplan check holds the placed design to 52% (`PLACED_UTIL_TARGET`) and the final database to
+56% (`CORE_UTIL_TARGET`), each within 3 points.
 
 ## Constraints
 
@@ -89,8 +91,9 @@ The repair after detailed routing (`eco.tcl`, with its procedures in `eco_procs.
 database it starts from as `5_2_pre_eco.odb` and extracts the routed wires with the platform's
 rules in a separate OpenROAD run. It reads the result at the slow corner with the unit of
 capacitance set to 1.12 pF and at the fast corner with 0.88 pF, as sign-off reads its own
-extraction. It runs in two rounds. The first: buffers on clock pins with slow edges (over 0.16 ns
-at the slow corner; size 16 at an SRAM), then delay cells on clock pins more than 0.57 ns ahead of
+extraction, and takes clk_half's source latency again from the divider path on each extraction.
+It runs in two rounds. The first: buffers on clock pins with slow edges (over 0.16 ns at the slow
+corner; over 0.18 ns and size 16 at an SRAM), then delay cells on clock pins more than 0.57 ns ahead of
 the latest sink, each pin taking only as many as its launched setup slack allows;
 for each ADC input, the number of delay cells that its test-mode hold against clk_core needs,
 held to its functional setup slack; setup repair by sizing with 0.2 ns of margin; a stronger
@@ -100,7 +103,8 @@ buffer or inverter in place, or a buffer at any other driver's pin); hold repair
 margin; the ADC delay chains after their pads; then legalization and routing of the changed nets.
 The second round extracts the result again and repeats the clock, setup (0.1 ns), driver and
 hold (0.05 ns) steps on it, takes delay cells out of an ADC chain whose pin misses functional
-setup, and routes its changes, followed by up to five rounds of antenna repair with a 20% ratio
+setup, counts the chains again and lengthens one that still falls short of test-mode hold, and
+routes its changes, followed by up to five rounds of antenna repair with a 20% ratio
 margin. Nets that a round adds have no extracted parasitics, so setup is repaired by sizing
 alone and before any net is split, and the ADC chains are counted before any data net changes.
 `repair_design` is not used, as it plans on wire estimates (see the post-route repair record).
