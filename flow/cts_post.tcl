@@ -187,6 +187,39 @@ foreach name [lsearch -all -inline $half_muxes clone*] {
 }
 estimate_parasitics -placement
 
+# divider and mux by the clk_core pad
+# On the 3054.24 um die the tree builder left the mux at the centre of the clk_half registers, 930
+# um of wire from the size-1 divider, which took 1.60 ns with the mux against 0.87 ns on the smaller
+# die. With the mux beside the divider this fell to 0.99 ns, but the divider's clock pin still sat
+# 614 um up the trunk at about 1.0 ns, and the clk_half registers came 0.22 ns behind the band.
+# The divider and mux go beside the pad buffer at the start of the trunk, the divider at size 2,
+# its data loads behind a buffer of their own, and the strong root buffer below drives the long
+# wire to the registers. Detailed placement at the end of the stage legalizes them.
+set divider_inst [[[$original findITerm A0] getNet] getFirstOutput]
+if {$divider_inst eq "NULL"} {
+  error "no driver on [$original getName]/A0"
+}
+set divider_inst [$divider_inst getInst]
+replace_cell [get_cells [$divider_inst getName]] sg13g2_sdfrbpq_2
+set site_x [ord::microns_to_dbu [expr {$pad_x + 10}]]
+set site_y [ord::microns_to_dbu [expr {$pad_y + 10}]]
+$divider_inst setLocation $site_x $site_y
+$original setLocation [expr {$site_x + [[$divider_inst getMaster] getWidth]}] $site_y
+estimate_parasitics -placement
+set divider_q [[$original findITerm A0] getNet]
+set data_loads {}
+foreach iterm [$divider_q getITerms] {
+  if {[$iterm getIoType] eq "INPUT" && [$iterm getInst] ne $original} {
+    lappend data_loads [sta_pin $iterm]
+  }
+}
+insert_buffer -net [$divider_q getName] -load_pins $data_loads -buffer_cell sg13g2_buf_4 \
+  -location [list [expr {$pad_x + 10}] [expr {$pad_y + 14}]] -buffer_name divider_data_buffer \
+  -net_name divider_data
+puts [format "[$divider_inst getName] and [$original getName] placed at (%.1f, %.1f), %d data loads behind a buffer" \
+  [expr {$pad_x + 10}] [expr {$pad_y + 10}] [llength $data_loads]]
+estimate_parasitics -placement
+
 # clk_half registers sit by the south and the north pads, and the tree builder made one subtree
 # for each. A strong buffer at the mux drives a second one at the subtrees' centre, which drives
 # both roots over about equal wires.

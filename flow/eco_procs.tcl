@@ -313,23 +313,39 @@ proc adc_ports {} {
   return [get_ports {adc_a_data[*] adc_a_frame adc_b_data[*] adc_b_frame}]
 }
 
-proc eco_adc_counts {} {
+# The cells that a pin's worst test-mode hold path against clk_core needs at either corner, and the
+# endpoint of the path that needs most.
+proc adc_hold_need {port} {
   set cell_delay {slow 0.56 fast 0.24}
-  set cell_delay_late 0.67
+  set count 0
+  set endpoint ""
+  dict for {corner delay} $cell_delay {
+    set path [find_timing_paths -from $port -to [get_clocks clk_core] -path_delay min \
+      -corner $corner -group_path_count 1 -sort_by_slack]
+    if {[llength $path] == 0} {
+      continue
+    }
+    set slack [get_property [lindex $path 0] slack]
+    set need [expr {int(ceil((0.15 - $slack) / $delay))}]
+    if {$need > $count || $endpoint eq ""} {
+      set count [expr {max($count, $need)}]
+      set endpoint [get_property [lindex $path 0] endpoint]
+    }
+  }
+  return [list $count $endpoint]
+}
+
+# setup-bound cell count at the slow corner's falling delay, with 0.5 ns to spare
+proc cells_allowed {setup_slack} {
+  expr {max(0, int(floor(($setup_slack - 0.5) / 0.67)))}
+}
+
+proc eco_adc_counts {} {
   set chains {}
   foreach port [adc_ports] {
-    set count 0
-    dict for {corner delay} $cell_delay {
-      set path [find_timing_paths -from $port -to [get_clocks clk_core] -path_delay min \
-        -corner $corner -group_path_count 1 -sort_by_slack]
-      if {[llength $path] == 0} {
-        continue
-      }
-      set slack [get_property [lindex $path 0] slack]
-      set count [expr {max($count, int(ceil((0.15 - $slack) / $delay)))}]
-    }
+    set count [lindex [adc_hold_need $port] 0]
     set setup [adc_setup_slack $port]
-    set allowed [expr {max(0, int(floor(($setup - 0.5) / $cell_delay_late)))}]
+    set allowed [cells_allowed $setup]
     if {$count > $allowed} {
       utl::report [format "eco: %s needs %d hold delay cells, its setup slack %.3f ns allows %d" \
         [get_name $port] $count $setup $allowed]
@@ -458,20 +474,73 @@ proc lengthen_chain {port_name count} {
   }
 }
 
+# Delay cells in front of one load pin only, each placed at the pin.
+proc delay_load_pin {pin count} {
+  set block [ord::get_db_block]
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  set core [$block getCoreArea]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - 10000)}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - 10000)}]
+  for {set i 0} {$i < $count} {incr i} {
+    set name [eco_name pin_hold]
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] $name]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "${name}_net"]
+    [$cell findITerm A] connect [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    [$cell findITerm X] connect $net
+  }
+}
+
 # The first round counts the chains before its other steps, and what they do after it can take up
 # the margin: in v13, adc_b_data[0] ended 0.021 ns short of hold in the test modes behind a clock
 # slew buffer whose new net the count had timed with no wire, and a driver buffer added later on
 # its data net. The second round counts again on the extraction of the first round's result and
-# lengthens a chain that still falls short, held to the setup slack as before.
+# lengthens a chain that still falls short, held to the pin's setup slack as before. Where that
+# slack refuses the cells, they go in front of the failing path's endpoint alone, held to that
+# endpoint's own setup slack. On the four scan inputs that endpoint is the chain head's scan data
+# pin, which functional paths do not use. In the second round of v14 (on v13's kept database),
+# adc_a_data[0], adc_a_data[1] and adc_b_data[0] each needed one more cell, and their setup slack
+# of 1.06, 0.87 and 0.58 ns allowed none at the pad.
 proc eco_extend_adc_chains {} {
   unset_path_exceptions -hold -from [adc_ports] -to [get_clocks clk_core]
-  set counts [eco_adc_counts]
+  set plan {}
+  foreach port [adc_ports] {
+    lassign [adc_hold_need $port] need endpoint
+    if {$need <= 0} {
+      continue
+    }
+    set setup [adc_setup_slack $port]
+    set at_pad [expr {min($need, [cells_allowed $setup])}]
+    set at_endpoint 0
+    if {$need > $at_pad} {
+      set endpoint_slack [get_property $endpoint slack_max]
+      if {[string is double -strict $endpoint_slack]} {
+        set at_endpoint [expr {min($need - $at_pad, [cells_allowed $endpoint_slack])}]
+      }
+    }
+    lappend plan [list [get_name $port] $need $at_pad $endpoint $at_endpoint]
+  }
   set_false_path -hold -from [adc_ports] -to [get_clocks clk_core]
+
   set added 0
-  dict for {port count} $counts {
-    lengthen_chain $port $count
-    utl::report "eco: $port chain lengthened by $count delay cells"
-    incr added $count
+  foreach entry $plan {
+    lassign $entry port need at_pad endpoint at_endpoint
+    if {$at_pad > 0} {
+      lengthen_chain $port $at_pad
+    }
+    if {$at_endpoint > 0} {
+      delay_load_pin $endpoint $at_endpoint
+    }
+    utl::report [format "eco: %s needs %d more hold delay cells, %d added at the pad, %d at %s" \
+      $port $need $at_pad $at_endpoint [get_full_name $endpoint]]
+    incr added [expr {$at_pad + $at_endpoint}]
   }
   global_connect
   return $added
