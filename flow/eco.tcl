@@ -53,12 +53,13 @@ eco_extract first
 set before [net_records]
 global_route -start_incremental
 utl::report "eco: [eco_clock_slew] for slew"
-eco_clock_skew 0.57
+set latest [eco_clock_skew 0.57]
 utl::report "eco: [eco_trim_adc_chains] ADC delay cells taken out"
 utl::report "eco: [eco_extend_adc_chains] ADC delay cells added"
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_pin_swap -skip_buffer_removal \
   -skip_buffering -skip_gate_cloning -verbose
 eco_weak_drivers
+utl::report "eco: [eco_setup_skew $latest]"
 repair_timing -hold -hold_margin 0.05 -verbose
 eco_route $before second 5
 

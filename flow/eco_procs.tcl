@@ -253,7 +253,7 @@ proc eco_clock_skew {target} {
   # reported, since so many cells would take setup from every path that the early pins launch.
   if {[llength $early] > 1000} {
     utl::report [format "eco: %d clock pins are over %.2f ns ahead of the latest sink (%.3f ns); no delay cells added" [llength $early] $target $latest]
-    return
+    return $latest
   }
   # A delay cell takes about 0.2 ns from every path that the register or SRAM launches, so a pin
   # gets only as many as its worst launched setup slack, less 0.2 ns, allows at 0.2 ns each. The
@@ -292,6 +292,71 @@ proc eco_clock_skew {target} {
   global_connect
   utl::report [format "eco: %d clock delay cells, latest sink %.3f ns, floor %.3f ns, %d early pins held by their setup slack" \
     $delayed $latest $floor $held]
+  return $latest
+}
+
+# useful skew on the last setup misses
+# Sizing alone left one multiply lane register of the clean checkout of commit db0280b 0.146 ns
+# short of setup. A register whose data pin still misses setup after the second round's sizing
+# gets a delay cell on its clock pin (about 0.2 ns), when its launched paths have 0.3 ns of setup
+# slack, its data pins 0.15 ns of hold slack, and the pin stays at least 0.05 ns ahead of the latest
+# sink, so that the skew does not grow. Hold repair follows.
+proc eco_setup_skew {latest} {
+  set delayed 0
+  set refused 0
+  set chosen {}
+  # Reading a pin's slack below starts a new search, which frees the paths found here, so only
+  # their endpoints and slack are kept.
+  set misses [lmap path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+      -sort_by_slack -slack_max 0.0] {list [get_property $path endpoint] [get_property $path slack]}]
+  foreach miss $misses {
+    lassign $miss endpoint setup
+    set cell [get_cells -of_objects $endpoint]
+    set clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock==1"]
+    if {[llength $clock_pin] != 1 || [[[[sta::sta_to_db_pin $clock_pin] getInst] getMaster] isBlock]} {
+      incr refused
+      continue
+    }
+    set arrival [get_property $clock_pin arrival_max_rise]
+    set fall [get_property $clock_pin arrival_max_fall]
+    if {![string is double -strict $fall] || $fall < $arrival} {
+      incr refused
+      continue
+    }
+    set launched 1e30
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+      set slack [get_property $output slack_max]
+      if {[string is double -strict $slack]} {
+        set launched [expr {min($launched, $slack)}]
+      }
+    }
+    set hold 1e30
+    foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[get_property $input is_clock]} {
+        continue
+      }
+      set slack [get_property $input slack_min]
+      if {[string is double -strict $slack]} {
+        set hold [expr {min($hold, $slack)}]
+      }
+    }
+    if {![string is double -strict $arrival] || $arrival + 0.25 > $latest || $launched < 0.3 || $hold < 0.15} {
+      utl::report [format "eco: %s setup %.3f ns, no clock delay (clock %.3f ns, launched setup %.3f ns, hold %.3f ns)" \
+        [get_full_name $endpoint] $setup $arrival $launched $hold]
+      incr refused
+      continue
+    }
+    lappend chosen [list [get_full_name $clock_pin] [get_full_name $endpoint] $setup $arrival]
+  }
+
+  foreach entry $chosen {
+    lassign $entry clock_pin endpoint slack arrival
+    isolate_clock_pin [get_pins $clock_pin] sg13g2_dlygate4sd1_1 [eco_name setup_skew]
+    utl::report [format "eco: %s setup %.3f ns, clock delayed from %.3f ns" $endpoint $slack $arrival]
+    incr delayed
+  }
+  global_connect
+  return "$delayed registers' clocks delayed for setup, $refused refused"
 }
 
 # test-mode hold at the ADC inputs
