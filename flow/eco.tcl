@@ -17,6 +17,7 @@ eco_constraints
 # first round
 eco_extract before
 set before [net_records]
+utl::report "eco: [eco_half_test_clock]"
 if {![grt::have_routes]} {
   global_route
 }

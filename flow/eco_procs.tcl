@@ -86,6 +86,36 @@ proc eco_half_latency {} {
   return [format "clk_half source latency %.3f ns early, %.3f ns late" [dict get $latency min] [dict get $latency max]]
 }
 
+# test clock of the half-rate mux
+# In the test modes clk_half is clk_core through the mux's test input, which the tree builder joins
+# to a leaf of the clk_core tree. Behind that leaf and the whole clk_half tree, the irq register of
+# the clean checkout of commit db0280b reached 3.678 ns in shift and capture at the slow corner,
+# 1.223 ns after the mean of the port registers, where sign-off allows 1.2 ns (3% of the 40 ns scan
+# clock). The test input goes to the trunk that clocks the divider, beside the mux, so that the
+# clk_half registers sit about as far into the tree in the test modes as in functional use. The
+# flow times clk_half from the mux output and does not see this path; sign-off times it.
+proc eco_half_test_clock {} {
+  set block [ord::get_db_block]
+  set mux [$block findInst [get_full_name [get_cells -hierarchical *u_clocks.u_half_mux.u_cell]]]
+  set divider [[[$mux findITerm A0] getNet] getFirstOutput]
+  if {$divider eq "NULL"} {
+    error "eco: no divider on [$mux getName]/A0"
+  }
+  set divider [$divider getInst]
+  set trunk [[$divider findITerm CLK] getNet]
+  set test_input [$mux findITerm A1]
+  set old [$test_input getNet]
+  if {$old eq $trunk} {
+    return "half mux test clock already on [$trunk getName]"
+  }
+  # The clock tree stage marks the mux dont_touch, so the mark is lifted for the change.
+  $mux setDoNotTouch 0
+  $test_input disconnect
+  $test_input connect $trunk
+  $mux setDoNotTouch 1
+  return "half mux test clock moved from [$old getName] to [$trunk getName]"
+}
+
 # Each net's connections, with the master and place of every cell on it. A net whose record
 # changes loses its wires and is routed again.
 proc net_records {} {
