@@ -47,7 +47,11 @@ PAD_SPACING = 11.2
 # other shapes and to macros and pads, and whether each polygon of free area gets its own grid.
 # the first tile keeps the open areas below the 75% window limit, and the narrow ones after it
 # take the routing gaps, where a tile needs only 1 um plus the space on both sides.
-# metal3 to metal5 keep a sparse first tile because their routing already sits near 45%.
+# metal3 and metal5 keep a sparse first tile because their routing already sits near 45%.
+# on the 3054.24 um die metal1 reached 21.5% and metal4 24.6% in some 800 um windows, against the
+# 25% minimum, because filler cells covered a third of the core and kept metal1 whole, and metal4
+# carries less routing there. metal1 fills between the filler cells' rails, in a grid for each
+# free area, and metal4 fills like metal2 and metal3.
 GAP_TILES = [(1.0, 5.0, 0.5), (5.0, 1.0, 0.5), (1.0, 2.0, 0.5), (2.0, 1.0, 0.5), (1.0, 1.0, 0.5)]
 
 # metal2 and metal3 fall short of the 25% window minimum over the standard cells, where the free
@@ -58,14 +62,17 @@ NARROW_TILES = [tile for width in (2.0, 1.6, 1.3, 1.0)
                 for tile in ((width, 5.0, NARROW_SPACE), (5.0, width, NARROW_SPACE))]
 NARROW_TILES += [(1.0, 2.0, NARROW_SPACE), (2.0, 1.0, NARROW_SPACE), (1.0, 1.0, NARROW_SPACE)]
 METAL_FILL = {
-    "Metal1": ([(5.0, 5.0, 0.6), (2.0, 5.0, 0.6), (5.0, 2.0, 0.6)], 0.6, 2.0, False),
+    "Metal1": ([(5.0, 5.0, 0.6), (2.0, 5.0, 0.6), (5.0, 2.0, 0.6), (2.0, 2.0, 0.6)], 0.6, 2.0, True),
     "Metal2": ([(5.0, 2.0, 0.6), (2.0, 2.0, 0.5)] + NARROW_TILES, 0.42, 2.0, True),
     "Metal3": ([(2.0, 5.0, 1.2)] + NARROW_TILES, 0.42, 2.0, True),
-    "Metal4": ([(5.0, 2.0, 1.2)] + GAP_TILES, 0.5, 2.0, False),
+    "Metal4": ([(5.0, 2.0, 0.6)] + NARROW_TILES, 0.42, 2.0, True),
     "Metal5": ([(2.0, 5.0, 1.2)] + GAP_TILES, 0.5, 2.0, False),
     "TopMetal1": ([(10.0, 5.0, 3.0)], 4.9, 4.9, False),
     "TopMetal2": ([(5.0, 10.0, 3.0)], 4.9, 4.9, False),
 }
+
+# standard-cell fillers, whose metal1 is only the supply rails
+FILLER_PREFIX = "sg13g2_fill_"
 
 # fill to TRANS, MFil.d
 TRANS_CLEARANCE = 1.0
@@ -302,10 +309,18 @@ def main():
                 half = um(WIDE_WIRE / 2, layout)
                 keep += shapes.sized(-half).sized(half).sized(um(WIDE_CLEARANCE, layout))
 
-        # cells that draw on this layer keep it whole, since only their outline is read
+        # cells that draw on this layer keep it whole, since only their outline is read, except
+        # filler cells, whose only metal is the supply rails
         drawn = [i for i in outlines if i not in blocks and index is not None
                  and not layout.cell(i).bbox(index).empty()]
+        fillers = [i for i in drawn if layout.cell(i).name.startswith(FILLER_PREFIX)]
+        drawn = [i for i in drawn if i not in fillers]
         keep += union(outlines, drawn).sized(um(clearance, layout))
+        if fillers and index is not None:
+            rails = top.begin_shapes_rec(index)
+            rails.unselect_all_cells()
+            rails.select_cells(fillers)
+            keep += db.Region(rails).sized(um(clearance, layout))
         allowed = inside - keep
         if local:
             # each gap grid starts at a corner of its free area, so the area is pulled in by just
