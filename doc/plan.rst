@@ -513,7 +513,13 @@ The tree builder makes the clk_core tree, and the project's clock tree stage
 then adds a strong buffer at the clk_core pad, a root buffer and two subtree
 buffers for clk_half, moves branches that miss the median arrival by more
 than 80 ps to taps of matching arrival within 250 um, and moves the divider to
-the tap that puts the clk_half registers at the median. A tree buffer left
+the tap that puts the clk_half registers at the median. The divider (at size
+2) and the half-rate mux are placed beside the pad buffer at the start of the
+trunk, with the divider's data loads behind a buffer of their own, so that
+the strong clk_half root buffer, not the divider, drives the long wire to the
+registers. The mux's test input, which the tree builder joins to a leaf of
+the core tree, is moved by the repair after routing to the trunk beside it,
+so that clk_half is not a whole tree late in the test modes. A tree buffer left
 with more than eight sinks gets a copy for each further eight. The repair
 after the tree sees scan_en and test_mode free, and the tester's minimum input
 delay of 0 against clk_core on the ADC and SPI inputs, so that the scan paths

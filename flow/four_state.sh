@@ -51,7 +51,8 @@ if [[ -n ${FOUR_STATE_SED:-} ]]; then
     exit 1
   fi
 fi
-sed -i 's/^\( *\)sg13g2_sdfrbpq_1 /\1four_state_scan_flop /' "$OUT/evp_chip_sim.v"
+# the clock tree stage makes the clk_half divider size 2, which has the same function
+sed -i 's/^\( *\)sg13g2_sdfrbpq_[12] /\1four_state_scan_flop /' "$OUT/evp_chip_sim.v"
 
 # compile and run
 # iverilog reports the kit's ifnone paths as unsupported, which matters only with -gspecify, so

@@ -216,3 +216,30 @@ design area that OpenROAD reports (standard cells and SRAMs).
      - 0 router markers
      - 1,453,160 standard cells (sign-off)
      - Repair with clock cells at their pins and strong drivers left alone
+   * - clean checkout of 048634e, outline fixed at 3054.24 um
+     - global route (stopped)
+     -
+     -
+     -
+     -
+     -
+     - 52.1% utilization placed
+     - Fixed outline and the clk_half divider at the pad
+   * - clock tree trials on that placement (variant c15)
+     - clock tree
+     -
+     -
+     -
+     -
+     -
+     -
+     - Fixed outline and the clk_half divider at the pad
+   * - clean checkout of db0280b
+     - sealed GDS, full sign-off and own checks
+     - -0.146
+     - -0.146
+     - met in every mode (+0.056, fast corner)
+     - 0
+     - 0 router markers; 3 density windows in sign-off's DRC
+     - 1,432,520 standard cells (sign-off), 55.8% utilization
+     - Clean-checkout run with the fixed outline

@@ -48,9 +48,9 @@ per flow variant (`VARIANT`, default `base`), and saves a database after each st
 | placement | `scan_stitch.tcl` (from `post_global_place.tcl`) | four scan chains stitched by location after global placement, lock-up latches between clock trees, `scan_chains.tsv` written to the results |
 | placement | `supply.tcl` | supply pins of new cells joined after each step |
 | clock tree | `cts_prepare.tcl` | the half-rate mux joined straight to the divider register |
-| clock tree | `cts_post.tcl` | pad buffer, clk_half root and subtree buffers, branches moved to taps of matching arrival, divider on an early tap and moved once more by the error seen with the sign-off constraints, two delay cells in front of each eo_data and eo_valid pad, clk_half source latency, then repair |
+| clock tree | `cts_post.tcl` | pad buffer, clk_half divider (size 2) and mux beside the pad buffer with the divider's data loads behind a buffer, clk_half root and subtree buffers, branches moved to taps of matching arrival, divider on an early tap and moved once more by the error seen with the sign-off constraints, two delay cells in front of each eo_data and eo_valid pad, clk_half source latency, then repair |
 | global route | `global_route.tcl` | Metal2 and Metal3 kept at 35% and 50% of their tracks, Metal4 and Metal5 at 85% |
-| detailed route | `eco.tcl` (from `POST_DETAIL_ROUTE_TCL`) | repair on the routed wires: a copy of the database is extracted in a separate run, early clock pins get a delay cell and slow ones a buffer (each placed at its pin), setup is repaired by sizing, weak drivers are strengthened (a buffer or inverter already strong enough is left as it is), hold is repaired by buffers, the ADC inputs get delay chains for test-mode hold, and the changed nets are routed again |
+| detailed route | `eco.tcl` (from `POST_DETAIL_ROUTE_TCL`) | repair on the routed wires: a copy of the database is extracted in a separate run, the half mux's test clock input is moved to the trunk, early clock pins get a delay cell and slow ones a buffer (each placed at its pin), setup is repaired by sizing, weak drivers are strengthened (a buffer or inverter already strong enough is left as it is), hold is repaired by buffers, the ADC inputs get delay chains for test-mode hold, and the changed nets are routed again |
 | clock tree | `clock_tree_report.tcl` | skew, largest insertion from the pad and hold-cell share, at the slow and fast corners (`make clock-report`) |
 
 ## Sizing
@@ -92,6 +92,9 @@ database it starts from as `5_2_pre_eco.odb` and extracts the routed wires with 
 rules in a separate OpenROAD run. It reads the result at the slow corner with the unit of
 capacitance set to 1.12 pF and at the fast corner with 0.88 pF, as sign-off reads its own
 extraction, and takes clk_half's source latency again from the divider path on each extraction.
+Before the first round it moves the half-rate mux's test clock input from the core tree leaf that
+the tree builder chose to the trunk beside it, so that clk_half is not a whole tree late in the
+test modes.
 It runs in two rounds. The first: buffers on clock pins with slow edges (over 0.16 ns at the slow
 corner; over 0.18 ns and size 16 at an SRAM), then delay cells on clock pins more than 0.57 ns ahead of
 the latest sink, each pin taking only as many as its launched setup slack allows;
@@ -103,8 +106,10 @@ buffer or inverter in place, or a buffer at any other driver's pin); hold repair
 margin; the ADC delay chains after their pads; then legalization and routing of the changed nets.
 The second round extracts the result again and repeats the clock, setup (0.1 ns), driver and
 hold (0.05 ns) steps on it, takes delay cells out of an ADC chain whose pin misses functional
-setup, counts the chains again and lengthens one that still falls short of test-mode hold, and
-routes its changes, followed by up to five rounds of antenna repair with a 20% ratio
+setup, counts the chains again and lengthens one that still falls short of test-mode hold (or,
+where the pin's setup slack refuses, delays the failing endpoint alone), gives a delay cell to the
+clock of a register that still misses setup after sizing, where its hold, launched setup and the
+latest sink allow, and routes its changes, followed by up to five rounds of antenna repair with a 20% ratio
 margin. Nets that a round adds have no extracted parasitics, so setup is repaired by sizing
 alone and before any net is split, and the ADC chains are counted before any data net changes.
 `repair_design` is not used, as it plans on wire estimates (see the post-route repair record).
