@@ -67,6 +67,12 @@ eco-rerun:
 	test -f $(RESULTS)/5_2_pre_eco.odb
 	$(ORFS) run RUN_SCRIPT=flow/eco_rerun.tcl RUN_LOG_NAME_STEM=5_2_eco_rerun
 
+# the repair's last step alone, on the routed and repaired 5_2_route.odb
+.PHONY: eco-last-rerun
+eco-last-rerun:
+	test -f $(RESULTS)/5_2_route.odb
+	$(ORFS) run RUN_SCRIPT=flow/eco_last_rerun.tcl RUN_LOG_NAME_STEM=5_2_eco_last_rerun
+
 final:
 	$(ORFS) finish
 

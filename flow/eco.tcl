@@ -65,3 +65,4 @@ repair_timing -hold -hold_margin 0.05 -verbose
 eco_route $before second 5
 
 eco_extract after
+source [file join [file dirname [info script]] eco_last.tcl]

@@ -249,7 +249,8 @@ proc eco_clock_slew {} {
 # register or SRAM clock pin more than the target ahead of the latest sink gets a delay cell
 # (about 0.2 ns), and one more while it stays early. Sinks over 1 ns early are the clock
 # divider's, clocked early on purpose, and stay as they are.
-proc eco_clock_skew {target} {
+# register and SRAM clock pins of clk_core and clk_half alone
+proc skew_sinks {} {
   set sinks {}
   foreach pin [all_registers -clock_pins -clock [get_clocks {clk_core clk_half}]] {
     set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
@@ -258,6 +259,10 @@ proc eco_clock_skew {target} {
     }
   }
   lappend sinks {*}[macro_clock_pins]
+  return $sinks
+}
+
+proc latest_sink {sinks} {
   set latest 0.0
   foreach pin $sinks {
     set latency [get_property $pin arrival_max_rise]
@@ -269,6 +274,12 @@ proc eco_clock_skew {target} {
       set latest [expr {max($latest, $latency)}]
     }
   }
+  return $latest
+}
+
+proc eco_clock_skew {target} {
+  set sinks [skew_sinks]
+  set latest [latest_sink $sinks]
   set floor [expr {$latest - $target}]
   set early {}
   foreach pin $sinks {

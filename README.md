@@ -86,7 +86,9 @@ the test modes). The routed standard cells take 1.427 mm2
 (82,356 cells) and the SRAMs 1.595 mm2, 61.8% of the present core. At 56%
 utilization a square core needs 2328.48 um (on the 30.24 um grid of site
 width and row height) and the die 3054.24 um with the 362.88 um ring margin.
-That is the outline proposed for the limits. The misses that remained called
+That is the outline proposed for the limits, and the flow has used it since
+commit 048634e (55.8% utilization after routing in the clean checkout of
+db0280b). The misses that remained called
 for repair on the routed database, not RTL (run record RTL freeze run).
 
 ## Status
@@ -119,9 +121,9 @@ Yosys with its built-in slang front end, Verilator 5, Icarus Verilog, KLayout
 with its Python module (`$PYTHON_EXE`), and the IHP SG13G2 kit at
 `$PDK_ROOT/ihp-sg13g2`. The build folder `build/` may be a link to a folder
 on a larger disk. A full `make signoff` from a fresh checkout took 2
-hours 43 minutes at 12 threads (clean-checkout run of fd00bbc): 1 hour 52
-minutes to the GDS, 46 of them in the repair after routing, 32 minutes of
-sign-off and 15 of the project's own checks.
+hours 38 minutes at 12 threads (clean-checkout run of db0280b): 1 hour 28
+minutes to the GDS, 33 of them in the repair after routing, 48 minutes of
+sign-off (LVS the longest check) and 18 of the project's own checks.
 
 The test command, which CI runs through `.ci/run`, is
 
