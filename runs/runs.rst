@@ -243,3 +243,12 @@ design area that OpenROAD reports (standard cells and SRAMs).
      - 0 router markers; 3 density windows in sign-off's DRC
      - 1,432,520 standard cells (sign-off), 55.8% utilization
      - Clean-checkout run with the fixed outline
+   * - repair of e5943af on the clean checkout's pre-repair database (variant e17)
+     - sealed GDS, full sign-off and own checks
+     - -0.033
+     - -0.033
+     - met in every mode (+0.032, fast corner)
+     - 0
+     - 0 router markers, DRC clean
+     - 1,437,600 standard cells (sign-off), 55.9% utilization
+     - Repair with the test clock at the trunk and fill between the rails

@@ -10,63 +10,62 @@ with 11 SRAM macros in an 85-pad ring.
 
 ![routed chip](runs/routed_layout.png)
 
-The picture shows the routed chip of the clean-checkout run of commit fd00bbc
-(2938.56 um die), drawn from its GDS by `make pictures`:
+The picture shows the routed chip of variant `e17` (the repair of commit
+e5943af on the clean checkout of db0280b, 3054.24 um die), drawn from its GDS
+by `make pictures`:
 Metal2 red, Metal3 green, Metal4 ochre, Metal5 violet, the TopMetal power grid
 and the pads on top. The two delay-line SRAM stacks stand on the west and east
 edges, the coefficient memory and the feature queue on the south edge and the
 output queue on the north edge. `runs/congestion.png` shows the global route's
 wire demand.
 
-The design is **not signed off**. The RTL is frozen. `make signoff` has run
-four times from a fresh checkout to the sealed GDS and a full sign-off
-verdict in every mode and corner. The latest, of commit fd00bbc (the repair
-after detailed routing in two rounds), reads `SIGNOFF FAIL` with 25 checks
-passing, among them DRC with seal ring and fill, LVS, routing and IR drop,
-and failed only where the open items still named the run before's misses
-(run record Clean-checkout run of the two-round repair, in runs/); its own
-misses were setup at -0.096 ns and 0.016 ns of test-mode hold. The repair of
-the present commit, run on that checkout's pre-repair database (variant
-`v13`, run record Repair with clock cells at their pins and strong drivers
-left alone), meets setup (+0.101 ns), functional hold, slew, capacitance,
-clock pin slew and antenna at sign-off. Its slack misses only 0.021 ns of
-test-mode hold on one ADC input at the fast corner. Its first DRC and LVS
-read a GDS merged with a technology file that pointed at another build
-folder; the record gives the result on the GDS merged again. The project's
-own checks miss the clock skew (0.750 ns against 0.6 ns) and the utilization
-(62.3%, which the proposed outline resolves).
+The design is **not signed off**. The RTL is frozen, and the outline
+proposed at RTL freeze (core 2328.48 um, die 3054.24 um) is in the flow.
+`make signoff` has run five times from a fresh checkout to the sealed GDS and
+a full sign-off verdict in every mode and corner. The latest, of commit
+db0280b (run record Clean-checkout run with the fixed outline, in runs/),
+reads `SIGNOFF FAIL` with 26 checks passing, among them LVS, routing, IR
+drop and hold in every mode, and meets utilization (55.8%) and the clock tree
+targets. It missed setup by 0.146 ns on one endpoint, the test-mode port skew
+by 0.023 ns and the metal density in three windows. The repair and fill of
+the present commits, run on that checkout's pre-repair database (variant
+`e17`, run record Repair with the test clock at the trunk and fill between the
+rails), pass every sign-off check but slack, which misses setup by 0.033 ns
+on that endpoint; the project's clock tree check misses skew by 0.001 ns
+(0.601 ns).
 
 ## Targets and results
 
-Figures are from the clean-checkout run of commit fd00bbc (variant `base`,
+Figures are from the clean-checkout run of commit db0280b (variant `base`,
 sign-off out folder `build/signoff/evp_chip-base` in that clone, "clean
-checkout of fd00bbc") unless the row names another run. "v13" is the repair
-of commit 16ac378 on that run's pre-repair database, with its full sign-off
-(out folder `build/signoff/evp_chip-v13`).
+checkout") unless the row names another run. "e17" is the repair of commit
+e5943af on that run's pre-repair database, with the fill of commit 6030a53
+and its full sign-off (out folder `build/signoff/evp_chip-e17`).
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock, slow corner, routed | 8.333 ns, no negative slack | met, +0.101 ns; -0.096 ns (22 endpoints, a pulse lane's carry chain) in the clean checkout of fd00bbc | v13 |
-| recovery, functional mode | no negative slack | met | clean checkout of fd00bbc |
-| hold, functional mode | no negative slack | met at every corner | v13 and clean checkout of fd00bbc |
-| hold, shift and capture | no negative slack | -0.021 ns at the fast corner, 1 endpoint: adc_b_data[0] into the ADC B reset synchronizer's scan input, behind a clock slew buffer; -0.016 ns on adc_a_data[1] in the clean checkout of fd00bbc | v13 |
-| removal, shift and capture | no negative slack | met | clean checkout of fd00bbc |
-| forwarded outputs and irq | no negative slack | met at every corner | clean checkout of fd00bbc |
-| electrical | Liberty and SDC limits | met (slew, capacitance, fanout) | v13 and clean checkout of fd00bbc |
-| clock pins' slew | 150 ps at the typical corner | met | v13 and clean checkout of fd00bbc |
+| core clock, slow corner, routed | 8.333 ns, no negative slack | -0.033 ns, 1 endpoint (a multiply lane's partial product register); -0.146 ns on the same endpoint in the clean checkout | e17 |
+| recovery, functional mode | no negative slack | met | e17 and clean checkout |
+| hold, functional mode | no negative slack | met at every corner, +0.032 ns (+0.056 ns in the clean checkout) | e17 and clean checkout |
+| hold, shift and capture | no negative slack | met at every corner, +0.032 ns (+0.056 ns in the clean checkout) | e17 and clean checkout |
+| removal, shift and capture | no negative slack | met | e17 and clean checkout |
+| forwarded outputs and irq | no negative slack | met at every corner | e17 and clean checkout |
+| port registers' clock spread | sign-off's clocks check | met; 1.223 ns against 1.2 ns in shift and capture in the clean checkout | e17 |
+| electrical | Liberty and SDC limits | met (slew, capacitance, fanout) | e17 and clean checkout |
+| clock pins' slew | 150 ps at the typical corner | met, at most 113.7 ps | e17 |
 | MAC_LANES | 2 to 4, nearest 34,000 cells | 2 | testbench on the RTL |
-| cell count | 34,000 planned, at most 68,000 | 64,278 synthesized (size check passes), 82,356 routed at the freeze | RTL freeze |
-| utilization | 56%, square die | 62.3% of the 2212.80 um core after routing (62.4% in the clean checkout of fd00bbc); 56% needs a 3054.24 um die | v13 |
-| clock tree skew, insertion, hold buffers | 0.6 ns, 3.5 ns, 10% | 0.750 ns (fails), 3.186 ns, 4.42% at the slow corner; 0.480 ns, 1.548 ns at the fast corner (extracted; 0.747 ns slow in the clean checkout of fd00bbc) | v13 |
-| global route overflow | none | 0 (18.76% usage) | clean checkout of fd00bbc |
-| routing, antenna | no violation | router and sign-off routing check clean; no net over the antenna ratio | v13 and clean checkout of fd00bbc |
-| static IR drop | 3% per rail | 0.66% VDD, 0.54% VSS (0.65% and 0.55% in the clean checkout of fd00bbc) | v13 |
-| DRC with seal ring and fill | clean, no waiver | clean in the main, density, front-end, back-end and well decks (Activ 37.03%, Metal1 36.94%, Metal2 38.68%, Metal3 50.77%); 1,056 Pad.fR markers where the kit's bond pad meets its I/O cell are noted and not counted; the kit's extra rule decks are not run | clean checkout of fd00bbc |
-| LVS | clean | passes (24 of 24) | clean checkout of fd00bbc |
-| DC current density | technology LEF limits | worst 0.875 of the limit (a VSS Metal1 rail), none over | clean checkout of fd00bbc |
-| scan | four balanced chains, shift through each | 2631, 2631, 2629, 2631 registers, shift passes on the routed netlist | clean checkout of fd00bbc |
-| four-state after reset | no unknown control output | passes on the routed netlist (1,245 samples) | clean checkout of fd00bbc |
-| crossings, equivalence, RTL match, gate simulation | pass | pass | clean checkout of fd00bbc |
+| cell count | 34,000 planned, at most 68,000 | 64,278 synthesized (size check passes), 82,635 placed after routing | clean checkout |
+| utilization | 56%, square die | 55.8% of the 2328.48 um core after routing (55.9% in e17) | clean checkout |
+| clock tree skew, insertion, hold buffers | 0.6 ns, 3.5 ns, 10% | 0.593 ns, 2.966 ns, 3.14% at the slow corner; 0.347 ns, 1.412 ns at the fast corner (extracted); e17 misses skew with 0.601 ns | clean checkout |
+| global route overflow | none | 0 (16.13% usage) | clean checkout |
+| routing, antenna | no violation | router and sign-off routing check clean; no net over the antenna ratio | e17 and clean checkout |
+| static IR drop | 3% per rail | 0.615% VDD, 0.520% VSS (0.644% and 0.540% in e17) | clean checkout |
+| DRC with seal ring and fill | clean, no waiver | clean in the main, density, front-end, back-end and well decks; 1,056 Pad.fR markers where the kit's bond pad meets its I/O cell are noted and not counted; the kit's extra rule decks are not run; the clean checkout missed three density windows (Metal1 21.5% and 23.6%, Metal4 24.6%) before the fill of 6030a53 | e17 |
+| LVS | clean | passes (24 of 24) | e17 and clean checkout |
+| DC current density | technology LEF limits | worst 0.678 of the limit (a VDD Metal1 rail), none over | clean checkout |
+| scan | four balanced chains, shift through each | 2631, 2631, 2629, 2631 registers, shift passes on the routed netlist | clean checkout |
+| four-state after reset | no unknown control output | passes on the clean checkout's routed netlist (1,245 samples) with the script of fa97c7e; in the clean checkout itself the script failed to compile on the size-2 divider | clean checkout, rerun from the working tree |
+| crossings, equivalence, RTL match, gate simulation | pass | pass | e17 and clean checkout |
 | sustained rate | event_interval x MAC_LANES at most 768 | 384 x 2 = 768 | testbench on the RTL |
 | sort latency | at most 108 + 768 / MAC_LANES cycles | 458 of 492 | testbench on the RTL |
 | coverage | 90% of lines and branches | 99.6% and 99.7% | testbench on the RTL |
@@ -98,20 +97,20 @@ SRAMs, the reference model and the testbench (nine runs, 99.6% of lines and
 99.7% of branches, 29 of 30 mutants and 18 of 20 in control logic), four
 stitched scan chains with their shift simulation, the four-state reset
 simulation, the clock tree with its own report, detailed routing with no
-router violation, the repair on the routed wires, LVS, the static IR drop and
-current density, the seal ring and fill, the pad list and bonding table, and
-four runs of `make signoff` from a fresh checkout with a full verdict.
+router violation, the repair on the routed wires, test-mode hold, LVS, the
+static IR drop and current density, the seal ring and fill, the outline at
+56% utilization, the pad list and bonding table, and five runs of
+`make signoff` from a fresh checkout with a full verdict.
 
-Open: the misses in `signoff/pending`, each with its figure and cause, now
-those of variant `v13`: 0.021 ns of test-mode hold at the fast corner on
-adc_b_data[0], whose first register's clock the repair's slew buffer
-delays; the clock skew at the slow corner (0.750 ns against 0.6 ns), between
-the charge output's clk_half registers, which the repair's skew step leaves
-early for their setup slack, and delay line A's third FIFO SRAM behind its
-slew buffer; and the utilization of 62.3%, which the proposed outline
-resolves. No clean checkout of the present commit has run. The kit's extra
-DRC decks are left out of sign-off as at a release (three of them were clean
-on the freeze run, three ran for over 55 minutes each without finishing).
+Open: the misses in `signoff/pending`, each with its figure and cause. In
+variant `e17` these are 0.033 ns of setup on one multiply lane register,
+which the repair's last step (commit 51b0ed4) meets with a clock delay cell
+in its own view, and the clock tree skew of 0.601 ns at the slow corner,
+between delay line B's second FIFO SRAM clock pin (3.009 ns, 0.11 ns after
+the next sink) and about a thousand registers at 2.408 ns. No clean checkout
+of the present commit has run. The kit's extra DRC decks are left out of
+sign-off as at a release (three of them were clean on the freeze run, three
+ran for over 55 minutes each without finishing).
 
 ## Using the repository
 
