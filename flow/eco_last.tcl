@@ -1,19 +1,25 @@
-# last setup misses
+# last setup misses and late SRAM clock pins
 # The second round's sizing and clock delays are judged before its nets are routed, and routing
 # them can leave an endpoint short again: variant e17 ended 0.033 ns short on the multiply lane
 # register that the clean checkout of commit db0280b missed by 0.146 ns. On the extraction of the
 # routed result, such a register gets a clock delay cell under the same conditions as in the
 # second round, and only the changed nets are routed again. Sourced with the design loaded, the
 # repair's procedures and constraints in place and an extraction read.
-set misses [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
-  -sort_by_slack -slack_max 0.0]
-if {[llength $misses] == 0} {
-  utl::report "eco: no setup miss left"
-} else {
-  utl::report "eco: [llength $misses] setup misses left"
-  set before [net_records]
-  global_route -start_incremental
+# The same step also moves the slew buffer of an SRAM clock pin that ends more than 0.57 ns after
+# the earliest sink up one level of the tree.
+set before [net_records]
+global_route -start_incremental
+set misses [llength [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+  -sort_by_slack -slack_max 0.0]]
+utl::report "eco: $misses setup misses left"
+if {$misses > 0} {
   utl::report "eco: [eco_setup_skew [latest_sink [skew_sinks]]]"
+}
+set moved [eco_late_srams 0.57]
+if {$misses > 0 || $moved > 0} {
+  global_connect
   eco_route $before last 5
   eco_extract last
+} else {
+  global_route -end_incremental
 }

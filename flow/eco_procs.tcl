@@ -400,6 +400,74 @@ proc eco_setup_skew {latest} {
   return "$delayed registers' clocks delayed for setup, $refused refused"
 }
 
+# late SRAM clock pins
+# A slew buffer at an SRAM clock pin sits at the end of the leaf's long wire and adds its own delay:
+# in variant e17, delay line B's second FIFO SRAM reached 3.009 ns behind a leaf at 2.709 ns and its
+# buffer, 0.11 ns after the next sink and 0.601 ns after the earliest. Where such a pin is more than
+# the target after the earliest sink, its buffer is moved up one level, onto the net that drives
+# the leaf buffer, which takes out that buffer's delay (0.307 ns in e17).
+proc sta_pin_of {iterm} {
+  get_pins [$iterm getName]
+}
+
+proc eco_late_srams {target} {
+  set sinks [skew_sinks]
+  set latest [latest_sink $sinks]
+  set earliest $latest
+  foreach pin $sinks {
+    set latency [get_property $pin arrival_max_rise]
+    set fall [get_property $pin arrival_max_fall]
+    if {[string is double -strict $latency] && [string is double -strict $fall] && $fall >= $latency
+        && $latency >= $latest - 1.0} {
+      set earliest [expr {min($earliest, $latency)}]
+    }
+  }
+  set moves {}
+  foreach pin [macro_clock_pins] {
+    set latency [get_property $pin arrival_max_rise]
+    if {![string is double -strict $latency] || $latency - $earliest <= $target} {
+      continue
+    }
+    set buffer [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$buffer eq "NULL" || ![string match clock_slew_* [[$buffer getInst] getName]]} {
+      utl::report [format "eco: %s at %.3f ns has no slew buffer to move" [get_full_name $pin] $latency]
+      continue
+    }
+    set buffer_input [[$buffer getInst] findITerm A]
+    set leaf [[$buffer_input getNet] getFirstOutput]
+    if {$leaf eq "NULL" || ![string match clkbuf* [[$leaf getInst] getName]]} {
+      continue
+    }
+    set upper [[[$leaf getInst] findITerm A] getNet]
+
+    # the SRAM's clock comes earlier by about the leaf's delay, which its input pins' setup and
+    # its outputs' hold must leave room for
+    set shift [expr {$latency - [get_property [sta_pin_of [[$leaf getInst] findITerm A]] arrival_max_rise] + 0.1}]
+    set room 1e30
+    foreach other [get_pins -of_objects [get_cells -of_objects $pin]] {
+      set direction [get_property $other direction]
+      set slack [get_property $other [expr {$direction eq "output" ? "slack_min" : "slack_max"}]]
+      if {[string is double -strict $slack] && ![get_property $other is_clock]} {
+        set room [expr {min($room, $slack)}]
+      }
+    }
+    if {$room < $shift} {
+      utl::report [format "eco: %s at %.3f ns left, since its pins have %.3f ns of slack for a %.3f ns shift" \
+        [get_full_name $pin] $latency $room $shift]
+      continue
+    }
+    lappend moves [list $buffer_input $upper [get_full_name $pin] $latency]
+  }
+  foreach move $moves {
+    lassign $move buffer_input upper name latency
+    $buffer_input disconnect
+    $buffer_input connect $upper
+    utl::report [format "eco: %s at %.3f ns, earliest sink %.3f ns: its slew buffer moved to %s" \
+      $name $latency $earliest [$upper getName]]
+  }
+  return [llength $moves]
+}
+
 # test-mode hold at the ADC inputs
 # In the test modes the tester drives the ADC pins 0 ns after clk_core's edge at its pad, and
 # clk_core reaches their receive registers through the test clock muxes and the ADC trees, up to
