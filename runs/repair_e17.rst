@@ -100,3 +100,30 @@ Own checks
        buffers 3.49%
    * - clock tree, fast corner
      - pass, skew 0.355 ns, insertion 1.441 ns
+   * - DC current density
+     - pass, worst 0.697 of the limit (a VDD Metal1 rail)
+   * - scan shift
+     - pass on the routed netlist
+   * - four-state
+     - pass, 1,245 samples, none with an unknown control output
+   * - bad inputs
+     - each fails as it must
+
+The skew is set by one SRAM clock pin. Delay line B's second FIFO SRAM sits at
+3.009 ns, 0.11 ns after the next sink, behind a leaf buffer at 2.709 ns and
+the size-16 slew buffer that the first round put at the pin, whose delay
+includes the leaf's long wire (0.300 ns). About a thousand registers sit at
+2.408 to 2.5 ns, the earliest (a multiply lane's product register and the
+coefficient word) held there by their launched setup slack.
+
+What followed
+-------------
+
+The repair's last step (commit 51b0ed4), run alone on this database as
+variant ``e18``, gives the short register a clock delay cell on the extracted
+routed result (record Last repair step on the routed database). The same
+step now also moves the slew buffer of an SRAM clock pin that ends more than
+0.57 ns after the earliest sink up one level of the tree, onto the net that
+drives its leaf, where the SRAM's own pins leave room for the earlier clock
+(commit 30f2fa6). On this database the repair's view then put the SRAM pin at
+2.544 ns, before its new wire was routed, and the latest sink at 2.896 ns.
