@@ -541,6 +541,9 @@ the long wire that caused the slew and adds about 0.18 ns to the latest
 arrival of the chip. The repair also takes clk_half's source latency again
 from the divider path on each extraction, since the figure set at the clock
 tree stage rests on placement estimates (0.185 ns late in the repair of v13).
+A last step on the routed result gives a clock delay cell to a register that
+still misses setup, and moves the slew buffer of an SRAM clock pin that ends
+more than 0.57 ns after the earliest sink onto the net above its leaf.
 
 In the test modes the tester drives the ADC inputs with a minimum delay of 0
 against clk_core at its pad, while clk_core reaches the ADC receive registers

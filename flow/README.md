@@ -26,7 +26,7 @@ per flow variant (`VARIANT`, default `base`), and saves a database after each st
 | `make scan-shift-bad` | the same on a netlist with one scan input tied low, which must fail |
 | `make route`, `final`, `gds` | detailed route with antenna repair, filler cells, `6_final.odb` and `6_final.gds` |
 | `make eco-rerun` | the repair after detailed routing alone, on the `5_2_pre_eco.odb` that the route stage keeps, writing `5_2_route.odb`; a variant whose earlier stages are copied from another build folder needs its own `objects/klayout.lyt`, since a copied one names the other variant's technology LEF and the GDS merge then drops every via |
-| `make eco-last-rerun` | the repair's last step alone (clock delay cells for the setup misses left after routing), on `5_2_route.odb`, which it writes again |
+| `make eco-last-rerun` | the repair's last step alone (clock delay cells for the setup misses left after routing, late SRAM clock pins moved up the tree), on `5_2_route.odb`, which it writes again |
 | `make sealed-gds` | the kit's seal ring and the project's Activ, GatPoly and metal fill added to `6_final.gds`, giving `evp_chip_sealed.gds`, the GDS that sign-off reads |
 | `make sealed-density` | the kit's density rules alone on the sealed GDS, which fail on an unfilled one |
 | `make check-final` | the floorplan and scan checks on `6_final.odb` |
@@ -112,8 +112,9 @@ where the pin's setup slack refuses, delays the failing endpoint alone), gives a
 clock of a register that still misses setup after sizing, where its hold, launched setup and the
 latest sink allow, and routes its changes, followed by up to five rounds of antenna repair with a 20% ratio
 margin. A last step (`eco_last.tcl`) reads the extraction of the routed result and, if an
-endpoint still misses setup, gives its register the same clock delay cell and routes those nets
-again. Nets that a round adds have no extracted parasitics, so setup is repaired by sizing
+endpoint still misses setup, gives its register the same clock delay cell; it also moves the slew
+buffer of an SRAM clock pin that ends over 0.57 ns after the earliest sink up one level of the
+tree, where the SRAM's pins have room for the earlier clock, and routes those nets again. Nets that a round adds have no extracted parasitics, so setup is repaired by sizing
 alone and before any net is split, and the ADC chains are counted before any data net changes.
 `repair_design` is not used, as it plans on wire estimates (see the post-route repair record).
 It drops two bounds in the flow only. rst_n is released through a synchronizer in functional use
