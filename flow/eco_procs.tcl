@@ -552,10 +552,15 @@ proc adc_pad_output {port_name} {
 # the pad's place. (With a size-4 buffer there, port B's functional setup ended 0.22 ns short at
 # the sign-off of the second version; how much of that the buffer caused was not measured.)
 proc delay_input {port_name count} {
+  insert_at_pad $port_name [concat [lrepeat $count sg13g2_dlygate4sd3_1] sg13g2_buf_8]
+}
+
+# Cells in series between a pin's pad and the net that it drove, each placed at the pad.
+proc insert_at_pad {port_name masters} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set p2c [adc_pad_output $port_name]
-  set core_net [$p2c getNet]
+  set old_net [$p2c getNet]
   set core [$block getCoreArea]
   lassign [$p2c getAvgXY] found x y
   set x [expr {min(max($x, [$core xMin] + 2000), [$core xMax] - 2000)}]
@@ -564,17 +569,19 @@ proc delay_input {port_name count} {
   set net [odb::dbNet_create $block "[eco_name adc_hold_$tag]_net"]
   $p2c disconnect
   $p2c connect $net
-  for {set i 1} {$i <= $count + 1} {incr i} {
-    set master [expr {$i <= $count ? "sg13g2_dlygate4sd3_1" : "sg13g2_buf_8"}]
+  set last [llength $masters]
+  set position 0
+  foreach master $masters {
+    incr position
     set name [eco_name adc_hold_$tag]
     set inst [odb::dbInst_create $block [$db findMaster $master] $name]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $net
-    if {$i <= $count} {
+    if {$position < $last} {
       set net [odb::dbNet_create $block "${name}_net"]
     } else {
-      set net $core_net
+      set net $old_net
     }
     [$inst findITerm X] connect $net
   }
@@ -621,31 +628,7 @@ proc eco_trim_adc_chains {} {
 
 # Cells added at the pad end of a pin's chain, in front of its first cell.
 proc lengthen_chain {port_name count} {
-  set block [ord::get_db_block]
-  set db [ord::get_db]
-  set p2c [adc_pad_output $port_name]
-  set next [$p2c getNet]
-  set core [$block getCoreArea]
-  lassign [$p2c getAvgXY] found x y
-  set x [expr {min(max($x, [$core xMin] + 2000), [$core xMax] - 2000)}]
-  set y [expr {min(max($y, [$core yMin] + 2000), [$core yMax] - 2000)}]
-  set tag [string map {[ _ ] {}} $port_name]
-  set net [odb::dbNet_create $block "[eco_name adc_hold_$tag]_net"]
-  $p2c disconnect
-  $p2c connect $net
-  for {set i 1} {$i <= $count} {incr i} {
-    set name [eco_name adc_hold_$tag]
-    set inst [odb::dbInst_create $block [$db findMaster sg13g2_dlygate4sd3_1] $name]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $net
-    if {$i < $count} {
-      set net [odb::dbNet_create $block "${name}_net"]
-    } else {
-      set net $next
-    }
-    [$inst findITerm X] connect $net
-  }
+  insert_at_pad $port_name [lrepeat $count sg13g2_dlygate4sd3_1]
 }
 
 # Delay cells in front of one load pin only, each placed at the pin.
