@@ -26,3 +26,43 @@ The detailed router reported 848 violations after its first pass over the
 changed nets and none after the fourth, and no net is over the antenna ratio.
 In a clean build the step runs at the end of the repair stage, after the
 second round.
+
+Sign-off
+--------
+
+.. code-block:: text
+
+   PASS  slack        63 of 63 items passed, 375 s
+   PASS  clocks       24 of 24 items passed, 472 s
+   PASS  drc          3 of 3 items passed, 1838 s
+   PASS  lvs          24 of 24 items passed, 2318 s
+   SIGNOFF PASS evp_chip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Every sign-off check passes: setup +0.010 ns at the slow corner, hold
++0.036 ns at the fast corner in every mode, DRC on every deck that sign-off
+runs, LVS, IR drop 0.644% on VDD and 0.540% on VSS, clock pin slew at most
+113.7 ps at the typical corner, utilization 55.93%, 82,989 placed cells of
+1,437,614 um2. This is a variant built from copies, not a clean checkout: its
+stages up to the repair come from the clean checkout of db0280b, its repair
+from e17 (commit e5943af) and this step from commit 51b0ed4.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - floorplan and scan
+     - pass, utilization 55.9%
+   * - clock tree, slow corner
+     - fails, skew 0.602 ns against 0.6 ns; insertion 3.027 ns
+   * - clock tree, fast corner
+     - pass, skew 0.355 ns, insertion 1.455 ns
+
+The skew has the cause described in the record of e17: delay line B's second
+FIFO SRAM clock pin, now at 3.027 ns, behind its slew buffer. Commit 30f2fa6
+adds the move of that buffer up one tree level to the same last step; it runs
+as variant ``e19`` on a copy of this database (6 threads), whose repair view
+reads setup +0.010 ns and hold +0.031 ns after routing the moved net.

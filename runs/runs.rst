@@ -252,3 +252,12 @@ design area that OpenROAD reports (standard cells and SRAMs).
      - 0 router markers, DRC clean
      - 1,437,600 standard cells (sign-off), 55.9% utilization
      - Repair with the test clock at the trunk and fill between the rails
+   * - last repair step of 51b0ed4 on e17's repaired database (variant e18)
+     - sealed GDS, full sign-off and own checks
+     - +0.010 (met)
+     - 0
+     - met in every mode (+0.036, fast corner)
+     - 0
+     - 0 router markers, DRC clean
+     - 1,437,614 standard cells (sign-off), 55.9% utilization
+     - Last repair step on the routed database
