@@ -66,3 +66,7 @@ FIFO SRAM clock pin, now at 3.027 ns, behind its slew buffer. Commit 30f2fa6
 adds the move of that buffer up one tree level to the same last step; it runs
 as variant ``e19`` on a copy of this database (6 threads), whose repair view
 reads setup +0.010 ns and hold +0.031 ns after routing the moved net.
+
+The other own checks of e18 pass: DC current density, the scan shift through
+all four chains and the four-state simulation on the routed netlist, and
+every bad input fails as it must.
