@@ -70,3 +70,53 @@ reads setup +0.010 ns and hold +0.031 ns after routing the moved net.
 The other own checks of e18 pass: DC current density, the scan shift through
 all four chains and the four-state simulation on the routed netlist, and
 every bad input fails as it must.
+
+Variant e19: the late SRAM pin's slew buffer moved
+--------------------------------------------------
+
+Variant ``e19`` ran the last step of commit 30f2fa6 alone
+(``make eco-last-rerun VARIANT=e19 NUM_CORES=6``, 06:54 to 07:15) on a copy
+of e18's routed database, then ``make signoff VARIANT=e19 NUM_CORES=12``
+(07:20 to 08:20, out folder ``build/signoff/evp_chip-e19``). The step found
+no setup miss left and moved one SRAM pin's slew buffer:
+
+.. code-block:: text
+
+   eco: u_core.u_front.u_delay_b.gen_fifo[1]...A_CLK at 3.027 ns, earliest sink 2.425 ns: its slew buffer moved to clknet_7_90_0_clk_core_in_regs
+
+The repair's view after routing the moved net read setup +0.010 ns and
+hold +0.031 ns.
+
+The sign-off read ``SIGNOFF PASS`` with 29 checks passing, and
+``make signoff`` ended with status 0: every project check passed as well,
+and every bad input failed as it must. The sign-off record
+(``runs/signoff.csv``) is that of e19.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - e19
+   * - setup, slow corner
+     - +0.0097 ns
+   * - hold, every mode
+     - +0.031 ns
+   * - IR drop
+     - 0.644%
+   * - clock pin slew, typical corner
+     - 113.7 ps
+   * - cells, standard cell area
+     - 82,990, 1,437,620 um2 (utilization 55.93%)
+   * - clock tree, slow corner (own)
+     - skew 0.483 ns, insertion 2.900 ns
+   * - clock tree, fast corner (own)
+     - skew 0.253 ns, insertion 1.347 ns
+   * - hold buffers' share of cell area (own)
+     - 3.49%
+
+Like e18, e19 is built from copies: the clean checkout of db0280b up to the
+repair, e17's repair (commit e5943af), e18's last step (commit 51b0ed4) and
+this step (commit 30f2fa6). The build folder holding its databases and logs
+was lost with the machine after the run; the figures above are those read
+from its logs and reports before then, and its sign-off record is the one
+committed.

@@ -261,3 +261,12 @@ design area that OpenROAD reports (standard cells and SRAMs).
      - 0 router markers, DRC clean
      - 1,437,614 standard cells (sign-off), 55.9% utilization
      - Last repair step on the routed database
+   * - last repair step of 30f2fa6 on e18's routed database (variant e19)
+     - sealed GDS, full sign-off and own checks
+     - +0.0097 (met)
+     - 0
+     - met in every mode (+0.031, fast corner)
+     - 0
+     - 0 router markers, DRC clean
+     - 1,437,620 standard cells (sign-off), 55.9% utilization
+     - Last repair step on the routed database
