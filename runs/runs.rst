@@ -270,3 +270,12 @@ design area that OpenROAD reports (standard cells and SRAMs).
      - 0 router markers, DRC clean
      - 1,437,620 standard cells (sign-off), 55.9% utilization
      - Last repair step on the routed database
+   * - clean checkout of ecaef49
+     - sealed GDS, full sign-off and own checks
+     - +0.052 (met)
+     - 0
+     - met in every mode (+0.056, fast corner)
+     - 0
+     - 0 router markers, DRC clean
+     - 1,432,672 standard cells (sign-off), 55.8% utilization
+     - Clean-checkout run of the present flow
