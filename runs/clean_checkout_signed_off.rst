@@ -123,3 +123,17 @@ Own checks
 The slow-corner skew of 0.570 ns leaves 0.030 ns to its target, the
 smallest margin of the clock targets; setup (+0.052 ns) and hold
 (+0.056 ns) are the other thin ones.
+
+Stricter antenna deck
+---------------------
+
+Sign-off's antenna check and the kit's antenna deck count a driver that only
+a higher metal joins as protection. A copy of the kit's antenna deck that
+counts a diode only when its area is over 0.16 um2 and gives no credit
+otherwise (made from the kit's deck by ``sed`` at run time, not kept in the
+repository) ran on this run's ``6_final.gds`` in KLayout from 14:18 to
+14:48. It reported 6 markers on each of the cumulative rules for Metal4,
+Metal5, TopMetal1 and TopMetal2 (Ant.b), none on any other rule: two gates
+on each of three nets, with cumulative ratios of 201.9, 200.6 and 200.6
+against 200. They are not repaired and stand as an open weakness; the
+router's and sign-off's antenna checks pass on the same database.

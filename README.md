@@ -103,8 +103,11 @@ Open: nothing in `signoff/pending`. The thinnest margins of that run are
 the slow-corner clock skew (0.570 ns of 0.6 ns), setup (+0.052 ns) and hold
 (+0.056 ns). The kit's extra DRC decks are left out of sign-off as at a
 release (three of them were clean on the freeze run, three ran for over 55
-minutes each without finishing), and the stricter antenna deck that counts
-drivers joined only by a higher metal has not been run on the final GDS.
+minutes each without finishing). A stricter antenna deck than sign-off's,
+which gives a gate no credit for a driver joined only by a higher metal, finds
+three nets at cumulative ratios of 200.6 to 201.9 against 200 in the final
+GDS; they are not repaired (run record Clean-checkout run of the present
+flow).
 
 ## Using the repository
 
