@@ -406,32 +406,47 @@ views-check-bad:
 
 # full pass: every stage to the sealed GDS, the sign-off run in every mode and corner with its
 # record, then the project's own checks on the same database. Each runs even when an earlier one
-# fails.
+# fails. The checks that read only the final database and GDS run beside sign-off, each group in
+# its own log that is shown when it ends; the stricter antenna deck, the longest, has a group of
+# its own. The checks that read sign-off's extraction or IR run after it.
 .PHONY: signoff
 
 SIGNOFF_OUT = build/signoff/evp_chip-$(VARIANT)
-OWN_CHECKS = "check-floorplan CHECK_ODB=$(RESULTS)/6_final.odb" \
-  "clock-report CLOCK_STAGE=6_final SPEF_DIR=$(SIGNOFF_OUT)/parasitics" \
-  "current-density IR_DIR=$(SIGNOFF_OUT)/ir" \
+SIGNOFF_LOGS = build/signoff_checks
+OWN_BESIDE = "check-floorplan CHECK_ODB=$(RESULTS)/6_final.odb" \
   "scan-shift SCAN_SOURCE=$(RESULTS)/6_final.odb" \
   "four-state FOUR_STATE_DB=$(RESULTS)/6_final.odb" \
-  antenna-strict check-bonding views-check \
-  check-floorplan-bad clock-report-bad current-density-bad scan-shift-bad four-state-bad antenna-strict-bad \
-  check-bonding-bad views-check-bad
+  check-bonding \
+  check-floorplan-bad clock-report-bad scan-shift-bad four-state-bad antenna-strict-bad check-bonding-bad
+OWN_AFTER = "clock-report CLOCK_STAGE=6_final SPEF_DIR=$(SIGNOFF_OUT)/parasitics" \
+  "current-density IR_DIR=$(SIGNOFF_OUT)/ir" \
+  views-check current-density-bad views-check-bad
+own_checks = for check in $(1); do \
+	  $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
+	done
+
+# The whole run records its figures in runs/signoff.csv. A release runs it with the release bars
+# instead (make signoff SIGNOFF_RUN=--release): nothing may be open, and the figures are held to
+# the committed record rather than written.
+SIGNOFF_RUN ?= --record
 
 # The views are built from sign-off's own extraction before the whole run, whose rebuilt check
 # compares them with the committed ones. Every run empties its out folder, so the extraction has
 # one of its own.
 signoff: $(RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory sealed-gds
-	@status=0; \
+	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS)
+	@( $(MAKE) --no-print-directory antenna-strict || { echo "make signoff: antenna-strict failed"; exit 1; } ) \
+	  > $(SIGNOFF_LOGS)/antenna.log 2>&1 & antenna=$$!; \
+	( status=0; $(call own_checks,$(OWN_BESIDE)); exit $$status ) > $(SIGNOFF_LOGS)/beside.log 2>&1 & beside=$$!; \
+	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -j $(NUM_CORES) --only parasitics --out $(SIGNOFF_OUT)-extract || status=1; \
 	$(MAKE) --no-print-directory views VIEW_SPEF_DIR=$(SIGNOFF_OUT)-extract/parasitics || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -j $(NUM_CORES) --record --out $(SIGNOFF_OUT) || status=1; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || { echo "make signoff: $$check failed"; status=1; }; \
-	done; \
-	exit $$status
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(VARIANT) -j $(NUM_CORES) $(SIGNOFF_RUN) --out $(SIGNOFF_OUT) || status=1; \
+	$(call own_checks,$(OWN_AFTER)); \
+	wait $$beside || status=1; echo "== checks beside sign-off"; cat $(SIGNOFF_LOGS)/beside.log; \
+	wait $$antenna || status=1; echo "== stricter antenna deck"; cat $(SIGNOFF_LOGS)/antenna.log; \
+	echo "make signoff: status $$status"; exit $$status
 
 clean-flow:
 	rm -rf $(WORK)/*/ihp-sg13g2/evp_chip/$(VARIANT)

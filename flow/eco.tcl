@@ -62,6 +62,9 @@ repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_pin_swap -skip_buff
 eco_weak_drivers
 utl::report "eco: [eco_setup_skew $latest]"
 repair_timing -hold -hold_margin 0.05 -verbose
+# diodes at the gates that the stricter antenna deck finds unprotected, routed with this round
+source [file join [file dirname [info script]] antenna_gates.tcl]
+utl::report "eco: [eco_gate_diodes [file join [file dirname [info script]] antenna_gates.tsv]] antenna diodes at gates"
 eco_route $before second 5
 
 eco_extract after
