@@ -507,3 +507,32 @@ release-reports-bad:
 	else \
 	  echo "release-reports on tests/cases/release_no_slack: no slack check, as it must"; \
 	fi
+
+# the release record in runs/, from the log of a make signoff run, its sign-off report and views
+.PHONY: release-record release-record-bad
+
+RELEASE_NAME ?= 1.0
+RELEASE_COMMIT ?= $(shell git rev-parse --short HEAD)
+RELEASE_LOG ?= build/signoff.log
+RELEASE_RECORD ?= runs/release_1_0/record.rst
+
+release-record:
+	python3 flow/release_record.py --release $(RELEASE_NAME) --commit $(RELEASE_COMMIT) \
+	  --start "$(RELEASE_START)" --end "$(RELEASE_END)" --status "$(RELEASE_STATUS)" --threads $(NUM_CORES) \
+	  --command "make signoff SIGNOFF_RUN=--release" --log $(RELEASE_LOG) --report $(SIGNOFF_OUT)/report.json \
+	  --views $(VIEWS) --out $(RELEASE_RECORD)
+
+# a log that ends before the sign-off verdict must stop the record
+release-record-bad:
+	@mkdir -p build/release_record
+	@rm -f build/release_record/no_verdict.rst
+	@if python3 flow/release_record.py --release bad --commit none --start none --end none --threads 0 \
+	    --command "make release-record-bad" --status 1 --log tests/cases/release_no_verdict/signoff.log \
+	    --report tests/cases/release_no_verdict/report.json --views tests/cases/release_no_verdict \
+	    --out build/release_record/no_verdict.rst > build/release_record/no_verdict.log 2>&1; then \
+	  echo "release-record passed the bad input tests/cases/release_no_verdict"; exit 1; \
+	elif ! grep -q "no SIGNOFF verdict line" build/release_record/no_verdict.log || test -f build/release_record/no_verdict.rst; then \
+	  echo "release-record failed on tests/cases/release_no_verdict without 'no SIGNOFF verdict line', or wrote the record"; exit 1; \
+	else \
+	  echo "release-record on tests/cases/release_no_verdict: no SIGNOFF verdict line, as it must"; \
+	fi

@@ -282,11 +282,13 @@ finding names the run record that covers it.
        check does not see.
      - medium
      - The stricter deck is among the project's own checks in
-       ``make signoff``. A diode at each SRAM signal input before global
-       routing (813 on 47d2908's placement, trial variant f2) gives the SRAM
-       net a diode. The deck has not yet run on a GDS with them. The two nets between standard cells, 0.3% to 2% over the limit
-       in the deck and under it in the router's check, are not repaired.
-     - Clean-checkout run of the present flow, Stricter antenna deck
+       ``make signoff``. Each of the six gates gets an antenna diode in the
+       repair after routing, before its second round is routed, so that the
+       three nets are routed again with the diode beside the gate. A diode
+       at each SRAM signal input before global routing (813, trial variant
+       f2) was the other fix considered, and it leaves the two nets between
+       standard cells.
+     - Clean-checkout run of the present flow, Stricter antenna deck, Release 1.0 record
    * - L7
      - The plan's estimate of about 34,000 standard cells was set before
        synthesis. The frozen RTL gives 64,278 logic cells, 10,349 of them tie

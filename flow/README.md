@@ -47,7 +47,10 @@ per flow variant (`VARIANT`, default `base`), and saves a database after each st
 | `make release-reports` | clock, timing, IR and power excerpts for chip integration from the final database and the last sign-off run (`REPORT_DIR`) |
 | `make release-reports-bad` | the report step on a sign-off report without its slack check, which must fail |
 | `make unit-report` | logic cells, registers and area per unit from a synthesis with the hierarchy kept, beside the flat netlist |
-| `make signoff` | every stage to the sealed GDS, sign-off's extraction, the hand-off views from it, `signoff run` with `--record`, then the checks above on the final database and every bad input |
+| `make signoff` | every stage to the sealed GDS, then sign-off's extraction, the hand-off views from it and `signoff run` with `--record`; the checks that read only the final database or GDS (the stricter antenna deck among them) and every bad input run beside it, and the clock report, current density and views' read-back after it |
+| `make signoff SIGNOFF_RUN=--release` | the same with sign-off's release bars: nothing may be open, and the figures are compared with `runs/signoff.csv` rather than written |
+| `make release-record` | the release record in `runs/release_1_0/record.rst` from the log of that run (`RELEASE_LOG`, with `RELEASE_START`, `RELEASE_END`, `RELEASE_STATUS`), its sign-off report and the views' checksums |
+| `make release-record-bad` | the same on a log that ends before the sign-off verdict, which must fail |
 
 ## Stages
 
@@ -123,7 +126,11 @@ setup, counts the chains again and lengthens one that still falls short of test-
 where the pin's setup slack refuses, delays the failing endpoint alone), gives a delay cell to the
 clock of a register that still misses setup after sizing, where its hold, launched setup and the
 latest sink allow, and routes its changes, followed by up to five rounds of antenna repair with a 20% ratio
-margin. A last step (`eco_last.tcl`) reads the extraction of the routed result and, if an
+margin. Before that route, each gate listed in `antenna_gates.tsv` gets an antenna diode
+(`antenna_gates.tcl`). The list holds the gates that the stricter antenna deck found over its
+limit on the final GDS of the flow, where the net joins its driver only through Metal5. The router's
+check credits the driver on every layer and does not see them. A listed net or pin that the database
+lacks stops the run, since a changed flow needs the list again. A last step (`eco_last.tcl`) reads the extraction of the routed result and, if an
 endpoint still misses setup, gives its register the same clock delay cell; it also moves the slew
 buffer of an SRAM clock pin that ends over 0.57 ns after the earliest sink up one level of the
 tree, where the SRAM's pins have room for the earlier clock, and routes those nets again. Nets that a round adds have no extracted parasitics, so setup is repaired by sizing
