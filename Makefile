@@ -24,7 +24,7 @@ CHECK = RESULTS_DIR=$(RESULTS) LOG_DIR=$(LOGS) $(OPENROAD) -no_init -no_splash -
 # the test command that CI runs
 SIGNOFF_CONFIG = signoff/evp_chip.toml
 
-ci: bench ci-flow early check-floorplan check-floorplan-bad current-density-bad
+ci: bench ci-flow early check-floorplan check-floorplan-bad current-density-bad release-record-bad release-reports-bad
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
