@@ -324,3 +324,12 @@ design area that OpenROAD reports (standard cells and SRAMs).
      -
      -
      - Causes of the routed timing gap
+   * - re-tap fix on the f2 placement (variant f4)
+     - global route; detailed route running
+     - -0.683 after global route's repair; -0.187 in the sign-off view
+     - -14.5 after the repair; -1.896 in the sign-off view
+     - -0.098 after the repair; +0.152 in the sign-off view
+     - 0
+     -
+     - 3,033,278
+     - Clock tree spread on the f2 placement
