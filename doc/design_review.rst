@@ -296,3 +296,19 @@ finding names the run record that covers it.
      - low
      - The plan gives the synthesized figure and a table per unit.
      - ``make unit-report``
+   * - L8
+     - On the placement of variant f2 the clock tree stage moved the
+       event_out read gate, which the tree builder had wired to a tap 293 um
+       away at 2.643 ns, to a tap at 2.848 ns for a target of 2.389 ns. The
+       re-tap step skipped every net beyond its 250 um reach, the gate's own
+       among them, and took the best tap in reach even when it was later.
+       The 65 read registers then ended 0.28 ns behind every other sink,
+       and the tree spread 0.814 ns at the tree stage.
+     - medium
+     - The re-tap step keeps a pin's own net as a candidate at any
+       distance, so a move never takes a pin further from its target
+       (variant f4 on the branch ``closure``). The tree then spreads
+       0.531 ns at the tree stage and 0.547 ns at global route. The main
+       flow's placement was not affected, since its gate found a tap 180 um
+       away, and the fix waits for the adoption of f4.
+     - Clock tree spread on the f2 placement
