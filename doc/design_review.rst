@@ -270,11 +270,12 @@ finding names the run record that covers it.
        estimate to extraction, so a tree balanced on the estimate cannot
        hold 0.45 ns.
      - medium
-     - Two designs (an own trunk with gated branches on taps, and trunk
-       repeaters with balanced leaves and wide trunk wires) did not beat
-       the present tree at global route, and the present tree is kept. The
-       repair after routing balances on the extracted wires. A third design
-       is open.
+     - Three designs (an own trunk with gated branches on taps, trunk
+       repeaters with balanced leaves and wide trunk wires, and short clock
+       stages) did not beat the present tree at global route (0.767 and
+       0.718 ns against 0.614 ns for the two that got there), and the
+       present tree is kept. The repair after routing balances on the
+       extracted wires.
      - Clock tree structure
    * - L6
      - The stricter antenna deck found three nets at cumulative ratios of

@@ -697,8 +697,13 @@ for a trunk and an H-tree. A trunk of the project's own with the gated
 branches hung on its taps left most gated branches about 1.0 ns late, since
 the gated trees need a tap far ahead of the register leaves, and trunk
 repeaters with balanced leaves and wide trunk wires met 0.502 ns at the tree
-stage but spread to 0.767 ns after global route (run record Clock tree
-structure). Between the placement estimate and extraction each register's
+stage but spread to 0.767 ns after global route. A third design with short
+clock stages (trunk repeaters, long leaf wires moved to nearer taps, and a
+branch the tree stage would make later given its best tap first) met
+0.491 ns at the tree stage and spread to 0.718 ns after global route, because
+its short stages across an SRAM detour round it in routing. The present tree
+read 0.614 ns there (run record Clock tree structure). Between the placement
+estimate and extraction each register's
 latency falls by 0.11 to 0.70 ns, so no tree balanced on an estimate holds
 much under 0.5 ns, and the final balance is made on the extracted wires.
 
