@@ -210,6 +210,62 @@ foreach edit [lsort -integer -decreasing -index 0 $edits] {
   set text [string replace $text $start $end "$head$groups\n    \}"]
 }
 
+# timing groups of each pin in a fixed order
+# write_timing_model lists a pin's groups in no fixed order (rst_n's recovery groups came out
+# in another order on two builds), and the rebuilt check compares them in order.
+proc group_end {text start} {
+  set depth 0
+  foreach match [regexp -all -inline -indices -start $start {[{}]} $text] {
+    set index [lindex $match 0]
+    if {[string index $text $index] eq "\{"} {
+      incr depth
+    } elseif {[incr depth -1] == 0} {
+      return $index
+    }
+  }
+  fail "unbalanced group at $start"
+}
+
+proc group_key {group} {
+  set related ""
+  set type ""
+  regexp {related_pin : "([^"]*)"} $group -> related
+  regexp {timing_type : (\w+)} $group -> type
+  regsub -all {\-?[0-9][0-9.e+-]*} $group "" shape
+  return [list $related $type $shape]
+}
+
+set pins [lreverse [regexp -all -inline -indices {pin\("[^"]+"\) \{} $text]]
+foreach match $pins {
+  set start [lindex $match 0]
+  set end [group_end $text $start]
+  set block [string range $text $start $end]
+  set groups {}
+  set position 0
+  while {[set first [string first "timing() \{" $block $position]] >= 0} {
+    set last [group_end $block $first]
+    lappend groups [list $first $last]
+    set position [expr {$last + 1}]
+  }
+  if {[llength $groups] < 2} {
+    continue
+  }
+  set texts {}
+  set previous ""
+  foreach group $groups {
+    lassign $group first last
+    if {$previous ne "" && [string trim [string range $block $previous+1 $first-1]] ne ""} {
+      fail "pin at $start has text between its timing groups"
+    }
+    lappend texts [string range $block $first $last]
+    set previous $last
+  }
+  set indent [string range $block [string last "\n" $block [lindex $groups 0 0]] [lindex $groups 0 0]-1]
+  set sorted [lmap item [lsort -index 0 [lmap group $texts {list [group_key $group] $group}]] {lindex $item 1}]
+  set block "[string range $block 0 [lindex $groups 0 0]-1][join $sorted $indent][string range $block [lindex $groups end 1]+1 end]"
+  set text [string replace $text $start $end $block]
+}
+
 # supplies as pg_pin groups at the pad library's voltages
 set volts {}
 foreach lib $::env(VIEW_LIBS) {
