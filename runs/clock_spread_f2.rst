@@ -230,3 +230,59 @@ figures of ``base`` were read from the logs of the main flow's clean checkout,
 and its clock reports and sign-off view were run on that checkout's
 databases. The placement density figures count standard-cell area in
 200 um squares and were not checked against the placer's own density map.
+
+f4 routed
+---------
+
+``make route`` of ``f4`` (4 threads, from its global route) reached the
+repair after routing. Its first extraction, before any repair cell, read:
+
+.. code-block:: text
+
+   eco: 65 clock delay cells, latest sink 3.085 ns, floor 2.515 ns, 0 early pins held by their setup slack
+   eco: 0 ADC inputs delayed by 0 delay cells
+   worst slack max -0.619
+   tns max -5.019
+   worst slack min -0.007
+
+``make clock-report CLOCK_STAGE=5_2_pre_eco`` on ``5_2_pre_eco.odb`` with that
+extraction (``5_2_eco_before.slow.spef`` and ``.fast.spef``):
+
+.. code-block:: text
+
+   group         sinks earliest   latest
+   clk_half         20    2.271    2.312
+   register      10133    2.432    3.085
+   macro            12    2.556    2.942
+   FAIL skew             0.814 ns (limit 0.6)
+   pass insertion        3.085 ns from the clk_core pad (limit 3.5)
+   pass skew             0.476 ns (limit 0.6)       (fast corner)
+
+.. list-table:: Routed, before the repair, slow corner
+   :header-rows: 1
+
+   * - figure
+     - base (clean checkout of 47d2908)
+     - f4
+   * - setup WNS / TNS (ns)
+     - -2.612 / -48.3
+     - -0.619 / -5.0
+   * - hold WNS (ns)
+     - -2.177
+     - -0.007
+   * - ADC delay cells the repair needs
+     - 166
+     - 0
+   * - clock skew / insertion, extracted (ns)
+     - 0.628 / 2.918
+     - 0.814 / 3.085
+
+The data paths now land within the aim of 0.3 ns of setup bar 0.32 ns, with
+no hold miss, but the extracted tree spreads again. The 20 clk_half registers
+come 0.16 ns ahead of the earliest clk_core register and 0.45 ns earlier than
+at the tree stage (2.71 to 2.76 ns), while the clk_core registers fell by
+about 0.33 ns, and delay line B's delayed_value registers are the latest
+(3.085 ns, 88 sinks above 3.0 ns). Without the clk_half registers the spread
+would be 0.653 ns. The clk_half branch is balanced at the tree stage on its
+estimated wire, which extraction finds much faster. The repair and its
+extraction after the repair were still running when this was written.
