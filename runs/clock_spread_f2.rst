@@ -277,8 +277,8 @@ extraction (``5_2_eco_before.slow.spef`` and ``.fast.spef``):
      - 0.628 / 2.918
      - 0.814 / 3.085
 
-The data paths now land within the aim of 0.3 ns of setup bar 0.32 ns, with
-no hold miss, but the extracted tree spreads again. The 20 clk_half registers
+Setup before the repair is -0.619 ns against the aim of about -0.3 ns, and
+hold has no miss, but the extracted tree spreads again. The 20 clk_half registers
 come 0.16 ns ahead of the earliest clk_core register and 0.45 ns earlier than
 at the tree stage (2.71 to 2.76 ns), while the clk_core registers fell by
 about 0.33 ns, and delay line B's delayed_value registers are the latest
