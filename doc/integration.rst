@@ -339,13 +339,18 @@ every corner and in both test modes at the slow corner. Its bad input, run by
 pad, and it must fail.
 
 ``make release-reports`` writes excerpts of the clock tree, timing and IR
-reports for integration to runs/release/, from the same final database and
+reports for integration to runs/release_1_0/, from the same final database and
 sign-off run.
 
-These targets are in the Makefile, but no run of them is recorded and neither
-views/ nor runs/release/ is committed, so every view above and the report
-excerpts are not yet built. Views built now come
-from a build at the pinned 8 threads, not from the signed-off database.
+The small views in views/ were built from the final database of the
+clean checkout of commit ebf6c26, the candidate for release 1.0. Sign-off's
+rebuilt check compares them with each new build, Liberty figures within 1% or
+0.5 ps. The timing model writer lists a pin's timing groups in no fixed order,
+and on that candidate the order of rst_n's recovery and removal groups
+differed from the committed copies, so the check failed there. The model
+script now sorts each pin's groups, and two builds from the same database gave
+identical files. The large views are not committed. Their sizes and checksums
+for the candidate are in the run record Release 1.0 candidate.
 
 Bonding
 -------

@@ -10,24 +10,29 @@ with 11 SRAM macros in an 85-pad ring.
 
 ![routed chip](runs/routed_layout.png)
 
-The picture shows the routed chip of the clean-checkout run of commit
-ecaef49 (3054.24 um die), drawn from its GDS by `make pictures`:
+The picture shows the routed chip of the release 1.0 candidate, the
+clean-checkout run of commit ebf6c26 (3054.24 um die), drawn from its final
+GDS by `flow/routed_picture.py`, the script of `make pictures`:
 Metal2 red, Metal3 green, Metal4 ochre, Metal5 violet, the TopMetal power grid
 and the pads on top. The two delay-line SRAM stacks stand on the west and east
 edges, the coefficient memory and the feature queue on the south edge and the
 output queue on the north edge. `runs/congestion.png` shows the global route's
 wire demand.
 
-The chip is signed off from a clean build: `make signoff` on a fresh
-checkout of commit 47d2908 (thread count pinned at 8), from an empty build
-folder, built every stage to the sealed GDS and the sign-off command read
-**SIGNOFF PASS** (29 checks, every mode and corner, the outline goal among
-them), with a sign-off record identical to that of the earlier 12-thread
-clean-checkout run of ecaef49 (run records Clean checkout at the pinned thread
-count, and Clean-checkout run of the present flow). Later commits add project
-checks, hand-off views, reports and documents, and the main flow is otherwise
-unchanged. The closure work of the next paragraph is a trial on the branch
-`closure`, not yet in the main flow.
+Release 1.0 is not yet signed off and not tagged. Its candidate, commit
+ebf6c26, was built from a fresh clone with an empty build folder by
+`make signoff SIGNOFF_RUN=--release` at the pinned 8 threads (run record
+Release 1.0 candidate). Every stage reached the sealed GDS, and the sign-off
+command read **SIGNOFF FAIL** with 30 checks passing and one failing, the
+rebuilt check. Its three Liberty views listed the timing groups of rst_n and
+the SPI inputs in another order than the committed copies, with the same
+figures. The timing model writer gives no fixed order, so the model script now
+sorts each pin's groups and the views in `views/` were rebuilt from that
+candidate's database (two builds gave identical files, and sign-off's rebuilt
+check passes on them). The record check passed against `runs/signoff.csv`,
+and every project check passed, the stricter antenna deck among them. The
+release build must be repeated from a clean checkout of a commit with the
+sorted views.
 
 The RTL is frozen, and the outline fixed at RTL freeze (core 2328.48 um, die
 3054.24 um) is in the flow and in the limits. The routed result before the
@@ -36,45 +41,49 @@ repair changes about 1% of the cells to close it. The causes found are the
 ADC inputs' test-mode hold, which the flow's crossing bound kept the repair
 after the clock tree from fixing, detours of the delay lines' word select
 round the SRAM stacks, and wire estimates with half the Metal5 capacitance
-and no corner scaling (run record Causes of the routed timing gap). The trial
-variant f2, with a fix for each, reads -2.375 ns before and -0.788 ns after
-the repair at global route where the main flow read about -0.7 and -0.56 ns,
-and meets hold there. Routed, it reads -0.799 ns of setup (TNS -6.6 ns
-against -48.3 ns) and -0.011 ns of hold before the repair, and needs no ADC
-delay cell, but its clock tree spread to 0.783 ns of extracted skew, so it is
-not adopted yet.
+and no corner scaling (run record Causes of the routed timing gap). Trial
+variants on the branch `closure` fix each. The latest, f4, also keeps the
+clock tree stage from moving a branch to a later tap (run record Clock tree
+spread on the f2 placement). Routed, f4 reads -0.619 ns of setup (TNS
+-5.0 ns) and -0.007 ns of hold before the repair and needs no ADC delay cell,
+but its extracted tree spreads 0.814 ns, with the clk_half registers
+0.16 ns ahead of the rest, so it is not adopted yet.
 
 ## Targets and results
 
-Figures are from the clean-checkout run of commit ecaef49 (variant `base`,
-sign-off out folder `build/signoff/evp_chip-base` in that clone), which the
-clean checkout of 47d2908 at 8 threads repeated exactly, unless the row names
-another source.
+Figures are from the release 1.0 candidate, the clean checkout of commit
+ebf6c26 at 8 threads (variant `base`, sign-off out folder
+`build/signoff/evp_chip-base` in that clone, run record Release 1.0
+candidate), unless the row names another source. Its sign-off read SIGNOFF
+FAIL on the rebuilt check alone, so these figures are not signed off. The
+signed-off run remains the clean checkout of ecaef49, repeated at 8 threads by
+the clean checkout of 47d2908 (+0.052 ns of setup, +0.056 ns of hold, 0.570 ns
+of skew).
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock, slow corner, routed | 8.333 ns, no negative slack | met, +0.052 ns (+0.757 ns in shift and capture) | clean checkout |
-| recovery, functional mode | no negative slack | met | clean checkout |
-| hold, functional mode | no negative slack | met at every corner, +0.056 ns at the fast corner | clean checkout |
-| hold, shift and capture | no negative slack | met at every corner, +0.056 ns at the fast corner | clean checkout |
-| removal, shift and capture | no negative slack | met | clean checkout |
-| forwarded outputs and irq | no negative slack | met at every corner | clean checkout |
-| port registers' clock spread | sign-off's clocks check | met (24 of 24 items) | clean checkout |
-| electrical | Liberty and SDC limits | met (slew, capacitance, fanout) | clean checkout |
-| clock pins' slew | 150 ps at the typical corner | met, at most 120.0 ps | clean checkout |
+| core clock, slow corner, routed | 8.333 ns, no negative slack | met, +0.052 ns (+0.736 ns in shift and capture) | candidate |
+| recovery, functional mode | no negative slack | met | candidate |
+| hold, functional mode | no negative slack | met at every corner, +0.054 ns at the fast corner | candidate |
+| hold, shift and capture | no negative slack | met at every corner, +0.054 ns at the fast corner | candidate |
+| removal, shift and capture | no negative slack | met | candidate |
+| forwarded outputs and irq | no negative slack | met at every corner | candidate |
+| port registers' clock spread | sign-off's clocks check | met (24 of 24 items) | candidate |
+| electrical | Liberty and SDC limits | met (slew, capacitance, fanout) | candidate |
+| clock pins' slew | 150 ps at the typical corner | met, at most 120.0 ps | candidate |
 | MAC_LANES | 2 to 4, nearest 34,000 cells | 2 | testbench on the RTL |
-| cell count | 34,000 planned before synthesis, at most 68,000 | 64,278 synthesized flat, 10,349 of them tie cells (68,777 with the hierarchy kept, plan section Cells per unit); 82,648 placed after routing | `make unit-report`, clean checkout |
-| utilization | 56%, square die | 55.8% of the 2328.48 um core after routing | clean checkout |
-| clock tree skew, insertion, hold buffers | 0.6 ns, 3.5 ns, 10% | 0.570 ns, 2.940 ns, 3.15% at the slow corner; 0.327 ns, 1.394 ns at the fast corner (extracted); 0.628 ns at the slow corner before the repair's skew cells | clean checkout |
-| global route overflow | none | 0 (16.13% usage) | clean checkout |
-| routing, antenna | no violation | router and sign-off routing check clean; no net over the antenna ratio; the stricter antenna deck finds three nets at 200.6 to 201.9 against 200 | clean checkout |
-| static IR drop | 3% per rail | 0.615% VDD, 0.520% VSS | clean checkout |
-| DRC with seal ring and fill | clean, no waiver | clean in the main, density, front-end, back-end and well decks; 1,056 Pad.fR markers where the kit's bond pad meets its I/O cell are noted and not counted; the kit's extra rule decks are not run | clean checkout |
-| LVS | clean | passes (24 of 24) | clean checkout |
+| cell count | 34,000 planned before synthesis, at most 68,000 | 64,278 synthesized flat, 10,349 of them tie cells (68,777 with the hierarchy kept, plan section Cells per unit); 82,649 placed after routing | `make unit-report`, candidate |
+| utilization | 56%, square die | 55.8% of the 2328.48 um core after routing | candidate |
+| clock tree skew, insertion, hold buffers | 0.6 ns, 3.5 ns, 10% | 0.569 ns, 2.939 ns, 3.15% at the slow corner; 0.323 ns, 1.389 ns at the fast corner (extracted); 0.628 ns at the slow corner before the repair's skew cells | candidate |
+| global route overflow | none | 0 (16.13% usage) | candidate |
+| routing, antenna | no violation | router and sign-off routing check clean; no net over the antenna ratio; the stricter antenna deck finds no marker on its 31 rules, with diodes at the six gates it found on 47d2908 | candidate |
+| static IR drop | 3% per rail | 0.615% VDD, 0.520% VSS | candidate |
+| DRC with seal ring and fill | clean, no waiver | clean in the main, density, front-end, back-end and well decks; 1,056 Pad.fR markers where the kit's bond pad meets its I/O cell are noted and not counted; the kit's extra rule decks are not run | candidate |
+| LVS | clean | passes (24 of 24) | candidate |
 | DC current density | technology LEF limits | worst 0.688 of the limit (a VDD Metal1 rail), none over | clean checkout |
-| scan | four balanced chains, shift through each | 2631, 2631, 2629, 2631 registers, shift passes on the routed netlist | clean checkout |
-| four-state after reset | no unknown control output | passes on the routed netlist (1,245 samples) | clean checkout |
-| crossings, equivalence, RTL match, gate simulation | pass | pass | clean checkout |
+| scan | four balanced chains, shift through each | 2631, 2631, 2629, 2631 registers, shift passes on the routed netlist | candidate |
+| four-state after reset | no unknown control output | passes on the routed netlist (1,245 samples) | candidate |
+| crossings, equivalence, RTL match, gate simulation | pass | pass | candidate |
 | sustained rate | event_interval x MAC_LANES at most 768 | 384 x 2 = 768 | testbench on the RTL |
 | sort latency | at most 108 + 768 / MAC_LANES cycles | 458 of 492 | testbench on the RTL |
 | coverage | 90% of lines and branches | 99.6% and 99.7% | testbench on the RTL |
@@ -109,32 +118,35 @@ simulation, the clock tree with its own report, detailed routing with no
 router violation, the repair on the routed wires, test-mode hold, LVS, the
 static IR drop and current density, the seal ring and fill, the outline at
 56% utilization, the pad list with the package and bond wires and its check
-and bonding diagram (`runs/bonding_diagram.png`), the hand-off views
+and bonding diagram (`runs/bonding_diagram.png`), the antenna diodes at the
+gates that the stricter antenna deck found, the hand-off views
 (`make views`; the small ones in `views/`, compared by sign-off's rebuilt
 check) with their read-back, the integration notes (`doc/integration.rst`),
 the cells per unit (`make unit-report`), and clean-checkout runs of
 `make signoff` reading SIGNOFF PASS with every project check of their commit
 passing.
 
-Open, with figures in `signoff/pending` where a check misses:
+The open-items file of the sign-off is empty. Open:
 
-* The stricter antenna deck, now one of `make signoff`'s own checks, finds
-  three nets at cumulative ratios of 200.6 to 201.9 against 200 (one into the
-  output queue SRAM, two between standard cells). A diode at every SRAM
-  signal input is in the trial branch, which gives the SRAM net a diode and
-  leaves the other two; the deck has not run on a GDS with the diodes.
-* The thinnest margins of the signed-off run are the slow-corner clock skew
-  (0.570 ns of 0.6 ns), setup (+0.052 ns) and hold (+0.056 ns). Two new
-  designs of the clock tree did not beat the present one at global route
-  (run record Clock tree structure), and no design reached 0.45 ns of
-  extracted skew before the repair.
-* The closure trial (branch `closure`, variant f2) closes most of the gap
-  before the repair but spreads the clock tree to 0.783 ns; it has had no
-  sign-off run and no clean checkout.
-* `make signoff` of the present commit, with its added checks, has not run
-  from a clean checkout. Release 1.0 is not built, and the report excerpts
-  for chip integration (`make release-reports`) have been made only as a
-  trial from 47d2908.
+* Release 1.0. Its candidate (ebf6c26) failed sign-off's rebuilt check on
+  the order of the Liberty timing groups alone. The model script and the
+  committed views are fixed, and the clean-checkout release build of the
+  fixed commit has not run, so no commit is tagged v1.0. The hand-off report
+  excerpts in `runs/release_1_0/` come from the candidate.
+* The routed result before the repair still misses setup by 2.61 ns and hold
+  by 2.18 ns in the main flow, and the repair changes about 1% of the cells.
+  The closure variant f4 (branch `closure`) brings that to -0.619 ns and
+  -0.007 ns, but its extracted tree spreads 0.814 ns before the repair, and it
+  has no sign-off run.
+* The thinnest margins are the slow-corner clock skew (0.569 ns of 0.6 ns),
+  setup (+0.052 ns) and hold (+0.054 ns). Three designs of the clock tree did
+  not beat the present one at global route (run record Clock tree
+  structure), and no design reached 0.45 ns of extracted skew before the
+  repair.
+* The thread count is pinned at 8. The clean checkouts of 47d2908 and of the
+  candidate ran at 8 threads, and the candidate's record check passed against
+  the first's `runs/signoff.csv`, but the two flows differ by the antenna
+  diodes, so no second clean checkout of one commit has been compared.
 * The kit's extra DRC decks are left out of sign-off as at a release (three
   of them were clean on the freeze run, three ran for over 55 minutes each
   without finishing). The package's lead sizes and bond-wire limits in the
