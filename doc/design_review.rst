@@ -289,7 +289,7 @@ finding names the run record that covers it.
        at each SRAM signal input before global routing (813, trial variant
        f2) was the other fix considered, and it leaves the two nets between
        standard cells.
-     - Clean-checkout run of the present flow, Stricter antenna deck, Release 1.0 record
+     - Clean-checkout run of the present flow, Stricter antenna deck, Release 1.0 candidate record
    * - L7
      - The plan's estimate of about 34,000 standard cells was set before
        synthesis. The frozen RTL gives 64,278 logic cells, 10,349 of them tie

@@ -350,7 +350,7 @@ and on that candidate the order of rst_n's recovery and removal groups
 differed from the committed copies, so the check failed there. The model
 script now sorts each pin's groups, and two builds from the same database gave
 identical files. The large views are not committed. Their sizes and checksums
-for the candidate are in the run record Release 1.0 candidate.
+for the candidate are in the run record Release 1.0 candidate record.
 
 Bonding
 -------
@@ -370,17 +370,23 @@ the final database to the length, angle and pitch limits of the pad list, and
 Sign-off figures
 ----------------
 
+The figures below are those of the release 1.0 candidate, the clean checkout
+of commit ebf6c26 (run record Release 1.0 candidate record). Its sign-off
+failed only on the order of the Liberty views' timing groups, which the views
+in views/ no longer have, so the figures are not yet signed off.
+
 ==============================  ==================================================
 figure                          value
 ==============================  ==================================================
-verdict                         SIGNOFF PASS, 29 checks, every mode and corner
-setup, slow corner              +0.052 ns functional, +0.757 ns shift and capture
-hold, fast corner, every mode   +0.056 ns
-clock tree skew, slow corner    0.570 ns (insertion 2.940 ns)
-clock tree skew, fast corner    0.327 ns (insertion 1.394 ns)
+verdict                         SIGNOFF FAIL, 30 checks passing, rebuilt failing
+setup, slow corner              +0.052 ns functional, +0.736 ns shift and capture
+hold, fast corner, every mode   +0.054 ns
+clock tree skew, slow corner    0.569 ns (insertion 2.939 ns)
+clock tree skew, fast corner    0.323 ns (insertion 1.389 ns)
 clock pin slew, typical corner  120.0 ps
 DRC, LVS                        no marker on the decks that sign-off runs, 24 of 24
-cells, utilization              82,648 placed, 55.8% of the core with the SRAMs
+stricter antenna deck           no marker on 31 rules
+cells, utilization              82,649 placed, 55.8% of the core with the SRAMs
 ==============================  ==================================================
 
 Open items
@@ -388,25 +394,16 @@ Open items
 
 The open-items file of the sign-off is empty. These points stand as they are:
 
-* The thinnest margins are the slow-corner clock skew, 0.030 ns inside its
+* Release 1.0 is not signed off. Its candidate failed the rebuilt check on the
+  Liberty group order, and the clean-checkout build of the commit with the
+  sorted views has not run.
+* The thinnest margins are the slow-corner clock skew, 0.031 ns inside its
   0.6 ns target, and the functional setup and hold in the table above.
 * The kit's extra DRC decks are left out of sign-off. On the RTL freeze run
   three of them were clean and three ran for over 55 minutes each without
   finishing.
 * The DRC of the sign-off lists 1,056 Pad.fR markers where the kit's bond pad meets its
   I/O cell. They are noted and not counted.
-* A stricter antenna deck than sign-off's, which gives a gate no credit for a
-  driver joined only by a higher metal, finds three nets at cumulative ratios
-  of 200.6 to 201.9 against 200 in the final GDS. They are not repaired.
-  ``make signoff`` now runs this deck as one of its own checks
-  (``make antenna-strict``), which fails on any marker, and the signed-off
-  run came before that, so on its GDS the check would fail on these nets.
-  Diodes at the SRAM signal inputs are tried on the closure branch. They
-  give the SRAM net a diode and leave the other two, and the deck has not
-  yet run on a GDS with them.
-* The thread count is now pinned at 8. A clean checkout at 8 threads gave a
-  sign-off record identical to that of the signed-off 12-thread run.
 * The lead length and width, the exposed pad size and the bond-wire limits
   in the pad list are assumptions until the leadframe drawing of the
   assembly house is at hand.
-* The hand-off views and the release report excerpts are not yet built.

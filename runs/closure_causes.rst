@@ -287,3 +287,45 @@ into the output queue SRAM's ``A_DIN[18]`` (201.9), ``_089437_`` into
 ``place34152/A`` (200.6, Metal2 80.3, Metal3 85.3, Metal4 34.3) and
 ``net33646`` into ``hold46808/A`` (200.6, Metal3 186.6). Each gate reaches its
 driver only through Metal5. The deck has not run on f2's GDS.
+
+Diodes at the six gates
+-----------------------
+
+Commit ebf6c26 gives each gate of the three nets an antenna diode
+(``sg13g2_antennanp``) in the repair after routing, before its second round is
+routed, from the list in ``flow/antenna_gates.tsv``. The clean checkout of
+that commit (release 1.0 candidate, 8 threads) placed them as listed:
+
+.. code-block:: text
+
+   eco: diode antenna_gate_0 at u_core.u_event_out.u_queue_ram.u_macro/A_DIN[18] on net34174
+   eco: diode antenna_gate_1 at place34152/A on _089437_
+   eco: diode antenna_gate_2 at hold46808/A on net33646
+   eco: second, 3605 nets lose their wires, 33 nets are new
+
+Up to that step the build repeated 47d2908's exactly (same placement and tree
+databases, same repair log lines). ``make antenna-strict`` then ran on its
+final GDS beside sign-off and found nothing (deck finished in 52.9 minutes):
+
+.. code-block:: text
+
+   PASS no marker on 31 rules
+
+.. list-table:: Before and after the diodes
+   :header-rows: 1
+
+   * - figure
+     - 47d2908
+     - ebf6c26
+   * - stricter antenna deck
+     - 24 markers on 6 gates
+     - no marker
+   * - setup / hold after the repair (ns)
+     - +0.052 / +0.056
+     - +0.052 / +0.054
+   * - clock skew / insertion, slow, extracted (ns)
+     - 0.570 / 2.940
+     - 0.569 / 2.939
+   * - placed cells
+     - 82,648
+     - 82,649

@@ -325,11 +325,20 @@ design area that OpenROAD reports (standard cells and SRAMs).
      -
      - Causes of the routed timing gap
    * - re-tap fix on the f2 placement (variant f4)
-     - global route; detailed route running
-     - -0.683 after global route's repair; -0.187 in the sign-off view
-     - -14.5 after the repair; -1.896 in the sign-off view
-     - -0.098 after the repair; +0.152 in the sign-off view
+     - repair after routing running
+     - -0.683 after global route's repair; -0.619 routed before the repair
+     - -14.5 after global route's repair; -5.0 routed before the repair
+     - -0.098 after global route's repair; -0.007 routed before the repair
      - 0
      -
      - 3,033,278
      - Clock tree spread on the f2 placement
+   * - release 1.0 candidate, clean checkout of ebf6c26 (8 threads, diodes at the six gates)
+     - sign-off with the release bars (SIGNOFF FAIL on the rebuilt check alone)
+     - +0.052
+     - 0
+     - +0.054
+     - 0
+     - 0 router markers, DRC clean
+     - 1,432,677 standard cells (sign-off), 55.8% utilization
+     - Release 1.0 candidate record

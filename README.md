@@ -22,7 +22,7 @@ wire demand.
 Release 1.0 is not yet signed off and not tagged. Its candidate, commit
 ebf6c26, was built from a fresh clone with an empty build folder by
 `make signoff SIGNOFF_RUN=--release` at the pinned 8 threads (run record
-Release 1.0 candidate). Every stage reached the sealed GDS, and the sign-off
+Release 1.0 candidate record). Every stage reached the sealed GDS, and the sign-off
 command read **SIGNOFF FAIL** with 30 checks passing and one failing, the
 rebuilt check. Its three Liberty views listed the timing groups of rst_n and
 the SPI inputs in another order than the committed copies, with the same
@@ -54,7 +54,7 @@ but its extracted tree spreads 0.814 ns, with the clk_half registers
 Figures are from the release 1.0 candidate, the clean checkout of commit
 ebf6c26 at 8 threads (variant `base`, sign-off out folder
 `build/signoff/evp_chip-base` in that clone, run record Release 1.0
-candidate), unless the row names another source. Its sign-off read SIGNOFF
+candidate record), unless the row names another source. Its sign-off read SIGNOFF
 FAIL on the rebuilt check alone, so these figures are not signed off. The
 signed-off run remains the clean checkout of ecaef49, repeated at 8 threads by
 the clean checkout of 47d2908 (+0.052 ns of setup, +0.056 ns of hold, 0.570 ns
