@@ -172,17 +172,22 @@ The test command, which CI runs through `.ci/run`, is
 It runs `signoff run signoff/evp_chip.toml --only lock,design,bench,coverage,mutants`,
 the flow through global placement with its checks in every mode, placement,
 the early sign-off on the placed database, the floorplan and scan check with
-its bad inputs, and the current density check's bad inputs.
+its bad inputs, the current density check's bad inputs, and those of the
+release record and report steps.
 
     make signoff
 
 builds every stage to the sealed GDS, runs sign-off's extraction alone, builds
-the hand-off views from it (`make views`, into `build/views`), runs
-`signoff run` in every mode and corner with `--record`, then the project's own
-checks on the final database (floorplan, utilization and scan chains, clock
-tree at both corners with extracted parasitics, DC current density, scan shift,
-four-state, the stricter antenna deck, the bond wires and the views' read-back)
-and their bad inputs. The thread count is pinned at 8 in the Makefile, so that
+the hand-off views from it (`make views`, into `build/views`), and runs
+`signoff run` in every mode and corner with `--record`. The project's own
+checks that read only the final database or GDS (floorplan, utilization and
+scan chains, scan shift, four-state, the bond wires and the stricter antenna
+deck) run beside it with their bad inputs and the clock report's, and the
+clock tree report at both corners with extracted parasitics, the DC current
+density and the views' read-back run after it with their bad inputs. `make signoff SIGNOFF_RUN=--release` runs sign-off with
+the release bars instead, holding the figures to the committed
+`runs/signoff.csv`, and `make release-record` writes the run record of such a
+run. The thread count is pinned at 8 in the Makefile, so that
 every run repeats. The checks that the sign-off command does not make are the
 project's own scripts, listed in `flow/README.md`.
 
