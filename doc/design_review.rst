@@ -313,3 +313,15 @@ finding names the run record that covers it.
        flow's placement was not affected, since its gate found a tap 180 um
        away, and the fix waits for the adoption of f4.
      - Clock tree spread on the f2 placement
+   * - L9
+     - Sign-off's rebuilt check failed on the release 1.0 candidate: the
+       built Liberty views gave rst_n's and the SPI inputs' timing groups in
+       another order than the committed copies, with figures within 0.02 ns.
+       The timing model writer lists a pin's groups in no fixed order, and
+       two builds from one database of 47d2908 gave two orders.
+     - high
+     - The model script sorts each pin's timing groups by related pin,
+       timing type and shape. Two builds from the candidate's database gave
+       identical files, and the rebuilt check passes on them. The release
+       build waits for a clean checkout with the sorted views.
+     - Release 1.0 candidate record
