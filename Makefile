@@ -517,7 +517,7 @@ RELEASE_LOG ?= build/signoff.log
 RELEASE_RECORD ?= runs/release_1_0/record.rst
 
 release-record:
-	python3 flow/release_record.py --release $(RELEASE_NAME) --commit $(RELEASE_COMMIT) \
+	python3 flow/release_record.py --release "$(RELEASE_NAME)" --commit $(RELEASE_COMMIT) \
 	  --start "$(RELEASE_START)" --end "$(RELEASE_END)" --status "$(RELEASE_STATUS)" --threads $(NUM_CORES) \
 	  --command "make signoff SIGNOFF_RUN=--release" --log $(RELEASE_LOG) --report $(SIGNOFF_OUT)/report.json \
 	  --views $(VIEWS) --out $(RELEASE_RECORD)

@@ -8,6 +8,7 @@ import sys
 # lines of the log that carry a verdict
 VERDICT_PATTERNS = [
     r"^(PASS|FAIL|N/A|OPEN)\s+\w+\s",
+    r"^\s+fail ",
     r"^SIGNOFF (PASS|FAIL|OPEN|PARTIAL|ERROR)",
     r"^make signoff:",
     r"^pass |^FAIL ",

@@ -80,7 +80,7 @@ of skew).
 | static IR drop | 3% per rail | 0.615% VDD, 0.520% VSS | candidate |
 | DRC with seal ring and fill | clean, no waiver | clean in the main, density, front-end, back-end and well decks; 1,056 Pad.fR markers where the kit's bond pad meets its I/O cell are noted and not counted; the kit's extra rule decks are not run | candidate |
 | LVS | clean | passes (24 of 24) | candidate |
-| DC current density | technology LEF limits | worst 0.688 of the limit (a VDD Metal1 rail), none over | clean checkout |
+| DC current density | technology LEF limits | worst 0.688 of the limit (a VDD Metal1 rail), none over | candidate |
 | scan | four balanced chains, shift through each | 2631, 2631, 2629, 2631 registers, shift passes on the routed netlist | candidate |
 | four-state after reset | no unknown control output | passes on the routed netlist (1,245 samples) | candidate |
 | crossings, equivalence, RTL match, gate simulation | pass | pass | candidate |
