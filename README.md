@@ -161,9 +161,9 @@ with its Python module (`$PYTHON_EXE`), and the IHP SG13G2 kit at
 `$PDK_ROOT/ihp-sg13g2`. The build folder `build/` may be a link to a folder
 on a larger disk. A full `make signoff` from a fresh checkout took 2
 hours 14 minutes at 12 threads on an otherwise idle machine (clean-checkout
-run of ecaef49), and 4 hours 38 minutes to the verdict at the pinned 8 threads
-on a machine shared with other runs (clean checkout of 47d2908). The stricter
-antenna deck adds about 35 minutes.
+run of ecaef49), and 5 hours 17 minutes at the pinned 8 threads with every
+project check, the stricter antenna deck beside sign-off among them, on a
+machine shared with trial runs (release 1.0 candidate, ebf6c26).
 
 The test command, which CI runs through `.ci/run`, is
 
