@@ -40,7 +40,7 @@ per flow variant (`VARIANT`, default `base`), and saves a database after each st
 | `make check-bonding` | the lead table against the pad order of `6_final.odb`, and every bond wire against the length, angle and pitch limits of the pad list |
 | `make check-bonding-bad` | the same on four bad inputs, each of which must fail |
 | `make bonding-diagram` | `runs/bonding_diagram.png`, the die in the 88-lead QFN with its bond wires |
-| `make views` | the hand-off views in `build/views` from `6_final.odb` and sign-off's SPEF (`VIEW_SPEF_DIR`), with checksums and sizes |
+| `make views` | the hand-off views in `build/views` from `6_final.odb` and sign-off's SPEF (`VIEW_SPEF_DIR`), with checksums and sizes; each Liberty pin's timing groups are sorted, since the model writer gives no fixed order |
 | `make views-update` | copies the small text views into `views/`, which sign-off's rebuilt check compares |
 | `make views-check` | reads each view back (LEF and Liberty in OpenROAD, netlist with SPEF and SDC in OpenSTA) |
 | `make views-check-bad` | the same on a LEF with a pin cut from its bond pad, which must fail |
