@@ -1,15 +1,15 @@
-Clock tree, trial from the clean checkout of 47d2908 at 8 threads
-=================================================================
+Clock tree, release 1.0 candidate, clean checkout of ebf6c26 at 8 threads
+=========================================================================
 
-Made by ``make release-reports REPORT_DIR=runs/release_1_0 RESULTS=build/full_reports/clean_47d2908/orfs/results/ihp-sg13g2/evp_chip/base SIGNOFF_OUT=build/full_reports/clean_47d2908/signoff/evp_chip-base RELEASE_RUN="trial from the clean checkout of 47d2908 at 8 threads"`` from ``build/full_reports/clean_47d2908/orfs/results/ihp-sg13g2/evp_chip/base/6_final.odb`` and the sign-off out folder ``build/full_reports/clean_47d2908/signoff/evp_chip-base``, whose run reads SIGNOFF PASS.
+Made by ``make release-reports REPORT_DIR=runs/release_1_0 RESULTS=build/release_1_0/orfs/results/ihp-sg13g2/evp_chip/base SIGNOFF_OUT=build/release_1_0/signoff/evp_chip-base RELEASE_RUN="release 1.0 candidate, clean checkout of ebf6c26 at 8 threads"`` from ``build/release_1_0/orfs/results/ihp-sg13g2/evp_chip/base/6_final.odb`` and the sign-off out folder ``build/release_1_0/signoff/evp_chip-base``, whose run reads SIGNOFF FAIL.
 
 The project's clock tree report (``flow/clock_tree_report.tcl``) read the final database at the slow and fast corners with sign-off's extracted parasitics (slow_1p08V_125C.spef and fast_1p32V_m40C.spef) and ``constraints/func.sdc``. Skew and insertion cover every clk_core and clk_half register and SRAM clock pin, from the clk_core pad. The hold buffers' share counts every delay cell and every cell named by the hold repair.
 
 ======  =========  ==============  =============================
 corner  skew (ns)  insertion (ns)  hold buffers (% of cell area)
 ======  =========  ==============  =============================
-slow    0.570      2.940           3.15
-fast    0.327      1.394           3.15
+slow    0.569      2.939           3.15
+fast    0.323      1.389           3.15
 limit   0.6        3.5             10
 ======  =========  ==============  =============================
 
@@ -21,7 +21,7 @@ Arrival from the clk_core pad by sink group, in ns:
 group     sinks  slow            fast
 ========  =====  ==============  ==============
 register  10133  2.370 to 2.901  1.067 to 1.348
-macro     12     2.419 to 2.940  1.095 to 1.394
+macro     12     2.419 to 2.939  1.095 to 1.389
 clk_half  20     2.543 to 2.629  1.143 to 1.179
 ========  =====  ==============  ==============
 
@@ -73,15 +73,15 @@ SRAM clock pins, arrival from the pad in ns:
 pin                                                            level  slow   fast
 =============================================================  =====  =====  =====
 u_core.u_unmix.u_coef_ram.u_macro/A_CLK                        14     2.419  1.095
-u_core.u_event_out.u_queue_ram.u_macro/A_CLK                   14     2.526  1.152
-u_core.u_front.u_delay_b.gen_fifo[0].u_fifo_ram.u_macro/A_CLK  14     2.538  1.172
-u_core.u_front.u_delay_a.gen_fifo[2].u_fifo_ram.u_macro/A_CLK  14     2.589  1.181
-u_core.u_front.u_delay_a.gen_fifo[3].u_fifo_ram.u_macro/A_CLK  14     2.589  1.181
-u_core.u_unmix.u_feature_ram.u_macro/B_CLK                     14     2.590  1.189
-u_core.u_unmix.u_feature_ram.u_macro/A_CLK                     14     2.590  1.189
-u_core.u_front.u_delay_a.gen_fifo[0].u_fifo_ram.u_macro/A_CLK  14     2.612  1.205
-u_core.u_front.u_delay_a.gen_fifo[1].u_fifo_ram.u_macro/A_CLK  14     2.613  1.203
-u_core.u_front.u_delay_b.gen_fifo[2].u_fifo_ram.u_macro/A_CLK  14     2.671  1.248
-u_core.u_front.u_delay_b.gen_fifo[3].u_fifo_ram.u_macro/A_CLK  15     2.730  1.264
-u_core.u_front.u_delay_b.gen_fifo[1].u_fifo_ram.u_macro/A_CLK  15     2.940  1.394
+u_core.u_event_out.u_queue_ram.u_macro/A_CLK                   14     2.525  1.151
+u_core.u_front.u_delay_b.gen_fifo[0].u_fifo_ram.u_macro/A_CLK  14     2.534  1.170
+u_core.u_unmix.u_feature_ram.u_macro/B_CLK                     14     2.586  1.187
+u_core.u_unmix.u_feature_ram.u_macro/A_CLK                     14     2.587  1.188
+u_core.u_front.u_delay_a.gen_fifo[2].u_fifo_ram.u_macro/A_CLK  14     2.588  1.180
+u_core.u_front.u_delay_a.gen_fifo[3].u_fifo_ram.u_macro/A_CLK  14     2.588  1.181
+u_core.u_front.u_delay_a.gen_fifo[0].u_fifo_ram.u_macro/A_CLK  14     2.611  1.204
+u_core.u_front.u_delay_a.gen_fifo[1].u_fifo_ram.u_macro/A_CLK  14     2.612  1.203
+u_core.u_front.u_delay_b.gen_fifo[2].u_fifo_ram.u_macro/A_CLK  14     2.670  1.247
+u_core.u_front.u_delay_b.gen_fifo[3].u_fifo_ram.u_macro/A_CLK  15     2.728  1.263
+u_core.u_front.u_delay_b.gen_fifo[1].u_fifo_ram.u_macro/A_CLK  15     2.939  1.389
 =============================================================  =====  =====  =====
