@@ -284,5 +284,10 @@ at the tree stage (2.71 to 2.76 ns), while the clk_core registers fell by
 about 0.33 ns, and delay line B's delayed_value registers are the latest
 (3.085 ns, 88 sinks above 3.0 ns). Without the clk_half registers the spread
 would be 0.653 ns. The clk_half branch is balanced at the tree stage on its
-estimated wire, which extraction finds much faster. The repair and its
-extraction after the repair were still running when this was written.
+estimated wire, which extraction finds much faster.
+
+The repair's first round added the 65 clock delay cells and ended, on its
+second extraction, at setup +0.047 ns (TNS 0) and hold +0.068 ns, with the
+latest sink at 3.087 ns and no further clock delay cell. Its second round was
+stopped during its routing, so ``f4`` has no final database, no extracted
+figures after the repair and no sign-off run.

@@ -325,7 +325,7 @@ design area that OpenROAD reports (standard cells and SRAMs).
      -
      - Causes of the routed timing gap
    * - re-tap fix on the f2 placement (variant f4)
-     - repair after routing running
+     - repair after routing, second round stopped
      - -0.683 after global route's repair; -0.619 routed before the repair
      - -14.5 after global route's repair; -5.0 routed before the repair
      - -0.098 after global route's repair; -0.007 routed before the repair
