@@ -325,3 +325,47 @@ finding names the run record that covers it.
        identical files, and the rebuilt check passes on them. The release
        build waits for a clean checkout with the sorted views.
      - Release 1.0 candidate record
+   * - L10
+     - On variant f4's routed database the 20 clk_half registers arrived
+       at 2.27 to 2.31 ns, 0.16 ns ahead of every clk_core register and
+       0.45 ns earlier than the tree stage had estimated. Their branch ran
+       on one 1.6 mm wire from the root buffer, which read 0.373 ns at the
+       platform's estimate and 0.156 ns extracted. The extraction gives
+       clock nets 4.7 ohm/um under 100 um and 0.8 to 0.95 ohm/um over
+       600 um, while the flow's clock estimate (2.49 ohm/um) fits the short
+       ones.
+     - medium
+     - Variant f5 on the branch ``closure`` cuts that wire into equal
+       sg13g2_buf_16 stages, as many as land the registers at the
+       clk_core median (6), and fits the clock estimate to the long wires.
+       Routed before the repair, its clk_half registers sit at 2.75 to
+       2.79 ns inside the band (2.43 to 3.09 ns). Not adopted: f5 has no
+       sign-off run. The new estimate halves the mean error of the clock
+       arrivals but not its spread.
+     - The early clk_half branch and the clock wire estimate (variant f5)
+   * - L11
+     - The test-mode reset bypass (rst_n through the reset mux to the SPI
+       registers' RESET_B) needs about 1.3 ns of hold delay against
+       clk_core in the flow's constraints, where test_mode is free, and the
+       same mux carries the functional reset's recovery paths from
+       u_core_sync to those registers. On f5 the repair after the tree left
+       -1.269 ns there, and delay cells on the shared part cost the
+       recovery paths (-0.59 ns through the mux on f4's tree stage, read
+       with f5's estimate).
+     - low
+     - None yet. The repair at global route fixed the removal on f5, and
+       sign-off's functional mode does not time the bypass. A delay on the
+       bypass leg alone, before the mux, would keep the recovery paths
+       free.
+     - The early clk_half branch and the clock wire estimate (variant f5)
+   * - L12
+     - After f5, the extracted spread before the repair is the register
+       tree's own, 0.668 ns: four nets of the tree's east branch towards
+       delay line B are routed at 2.3 to 2.9 times their half-perimeter,
+       and the branch gains 0.27 ns on them and their drivers, while the
+       west branch's equal nets route at 1.0 times.
+     - medium
+     - None yet; where those nets run and what they avoid has not been
+       read. The repair after routing adds clock delay cells to the early
+       pins (26 planned on f5).
+     - The early clk_half branch and the clock wire estimate (variant f5)

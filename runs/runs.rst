@@ -333,6 +333,15 @@ design area that OpenROAD reports (standard cells and SRAMs).
      -
      - 3,033,278
      - Clock tree spread on the f2 placement
+   * - f4 with clk_half repeaters and a clock estimate fitted to long wires (variant f5)
+     - repair after routing
+     - -0.716 after global route's repair; -0.554 routed before the repair
+     - -21.1 after global route's repair; -6.0 routed before the repair
+     - -0.181 after global route's repair; -0.020 routed before the repair
+     - 0
+     - 0 router violations before the repair
+     -
+     - The early clk_half branch and the clock wire estimate (variant f5)
    * - release 1.0 candidate, clean checkout of ebf6c26 (8 threads, diodes at the six gates)
      - sign-off with the release bars (SIGNOFF FAIL on the rebuilt check alone)
      - +0.052
