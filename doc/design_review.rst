@@ -365,7 +365,10 @@ finding names the run record that covers it.
        and the branch gains 0.27 ns on them and their drivers, while the
        west branch's equal nets route at 1.0 times.
      - medium
-     - None yet; where those nets run and what they avoid has not been
-       read. The repair after routing adds clock delay cells to the early
-       pins (26 planned on f5).
+     - None yet. The first of them joins a tree buffer above one of delay
+       line B's SRAMs to one in the channel below it, and its route runs
+       round the SRAM; a tree that keeps its buffers out of the SRAM stack's
+       channels, or wires that cross the stack above its metal, would meet
+       the estimate. The repair after routing adds clock delay cells to the
+       early pins (26 planned on f5).
      - The early clk_half branch and the clock wire estimate (variant f5)

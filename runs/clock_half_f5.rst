@@ -339,8 +339,13 @@ pins' cell centres:
      - 336
 
 The late end of the band is therefore set by detours of four nets of the
-east branch, which the placement estimate cannot see; where they run and what
-they avoid was not read in this session.
+east branch, which the placement estimate cannot see. For the first of them
+the cause was read: clknet_2_2_1 joins a tree buffer at (2106, 1370), just
+above delay line B's second SRAM (y 1164 to 1356), to one at (2110, 1106) in
+the channel between that SRAM and the first (y 881 to 1072). Its straight
+path crosses the SRAM 239 um inside its west edge (the stack spans x 1867 to
+2651), so the route runs round it. The other three nets' routes were not
+read.
 
 Not run
 -------
