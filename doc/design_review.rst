@@ -322,9 +322,10 @@ finding names the run record that covers it.
      - high
      - The model script sorts each pin's timing groups by related pin,
        timing type and shape. Two builds from the candidate's database gave
-       identical files, and the rebuilt check passes on them. The release
-       build waits for a clean checkout with the sorted views.
-     - Release 1.0 candidate record
+       identical files, and the rebuilt check passes on them. The
+       clean-checkout release build of c7dbc32 passed the rebuilt check
+       (7 of 7 items).
+     - Release 1.0 candidate record, Release 1.0 record
    * - L10
      - On variant f4's routed database the 20 clk_half registers arrived
        at 2.27 to 2.31 ns, 0.16 ns ahead of every clk_core register and

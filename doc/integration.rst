@@ -9,9 +9,10 @@ so every signal at the board is a 3.3 V level. What the chip does at its pins
 is specified in the Sninara-EVP interface, and the structure behind it is
 described in the Sninara-EVP plan.
 
-Figures that come from a build are those of the run record Clean-checkout run
-of the present flow, which built commit ecaef49 from an empty build folder and
-read SIGNOFF PASS. The figures of the release build are not yet known.
+Figures that come from a build are those of release 1.0, commit c7dbc32
+(tag v1.0), built from a fresh clone with an empty build folder by
+``make signoff SIGNOFF_RUN=--release`` and signed off with the release bars
+(run record Release 1.0 record), unless a section names another run.
 
 Supplies
 --------
@@ -343,14 +344,13 @@ reports for integration to runs/release_1_0/, from the same final database and
 sign-off run.
 
 The small views in views/ were built from the final database of the
-clean checkout of commit ebf6c26, the candidate for release 1.0. Sign-off's
-rebuilt check compares them with each new build, Liberty figures within 1% or
-0.5 ps. The timing model writer lists a pin's timing groups in no fixed order,
-and on that candidate the order of rst_n's recovery and removal groups
-differed from the committed copies, so the check failed there. The model
-script now sorts each pin's groups, and two builds from the same database gave
-identical files. The large views are not committed. Their sizes and checksums
-for the candidate are in the run record Release 1.0 candidate record.
+clean checkout of commit ebf6c26, the candidate for release 1.0, whose final
+database is byte for byte that of the release. Sign-off's rebuilt check
+compares them with each new build, Liberty figures within 1% or 0.5 ps, and it
+passed on the release build. The timing model writer lists a pin's timing
+groups in no fixed order, which failed that check on the candidate, so the
+model script sorts each pin's groups. The large views are not committed. Their
+sizes and checksums for the release are in the run record Release 1.0 record.
 
 Bonding
 -------
@@ -370,15 +370,13 @@ the final database to the length, angle and pitch limits of the pad list, and
 Sign-off figures
 ----------------
 
-The figures below are those of the release 1.0 candidate, the clean checkout
-of commit ebf6c26 (run record Release 1.0 candidate record). Its sign-off
-failed only on the order of the Liberty views' timing groups, which the views
-in views/ no longer have, so the figures are not yet signed off.
+The figures below are those of release 1.0, the clean checkout of commit
+c7dbc32 (run record Release 1.0 record).
 
 ==============================  ==================================================
 figure                          value
 ==============================  ==================================================
-verdict                         SIGNOFF FAIL, 30 checks passing, rebuilt failing
+verdict                         SIGNOFF PASS with the release bars, nothing open
 setup, slow corner              +0.052 ns functional, +0.736 ns shift and capture
 hold, fast corner, every mode   +0.054 ns
 clock tree skew, slow corner    0.569 ns (insertion 2.939 ns)
@@ -394,11 +392,11 @@ Open items
 
 The open-items file of the sign-off is empty. These points stand as they are:
 
-* Release 1.0 is not signed off. Its candidate failed the rebuilt check on the
-  Liberty group order, and the clean-checkout build of the commit with the
-  sorted views has not run.
 * The thinnest margins are the slow-corner clock skew, 0.031 ns inside its
-  0.6 ns target, and the functional setup and hold in the table above.
+  0.6 ns target, and the functional setup and hold in the table above. The
+  repair after routing makes them: before it, the routed result misses setup
+  by 2.61 ns and hold by 2.18 ns, and the flow changes that would close it
+  earlier are trials that have not been signed off.
 * The kit's extra DRC decks are left out of sign-off. On the RTL freeze run
   three of them were clean and three ran for over 55 minutes each without
   finishing.

@@ -349,5 +349,14 @@ design area that OpenROAD reports (standard cells and SRAMs).
      - +0.054
      - 0
      - 0 router markers, DRC clean
-     - 1,432,677 standard cells (sign-off), 55.8% utilization
+     - 1,432,677 um2 of standard cells (sign-off), 55.8% utilization
      - Release 1.0 candidate record
+   * - release 1.0, clean checkout of c7dbc32 (8 threads)
+     - sign-off with the release bars (SIGNOFF PASS, 31 checks, nothing open)
+     - +0.052
+     - 0
+     - +0.054
+     - 0
+     - 0 router markers, DRC clean
+     - 1,432,677 um2 of standard cells (sign-off), 55.8% utilization
+     - Release 1.0 record

@@ -1,7 +1,7 @@
-Clock tree, release 1.0 candidate, clean checkout of ebf6c26 at 8 threads
-=========================================================================
+Clock tree, release 1.0, clean checkout of c7dbc32 at 8 threads
+===============================================================
 
-Made by ``make release-reports REPORT_DIR=runs/release_1_0 RESULTS=build/release_1_0/orfs/results/ihp-sg13g2/evp_chip/base SIGNOFF_OUT=build/release_1_0/signoff/evp_chip-base RELEASE_RUN="release 1.0 candidate, clean checkout of ebf6c26 at 8 threads"`` from ``build/release_1_0/orfs/results/ihp-sg13g2/evp_chip/base/6_final.odb`` and the sign-off out folder ``build/release_1_0/signoff/evp_chip-base``, whose run reads SIGNOFF FAIL.
+Made by ``make release-reports REPORT_DIR=runs/release_1_0 RESULTS=build/release_1_0/orfs/results/ihp-sg13g2/evp_chip/base SIGNOFF_OUT=build/release_1_0/signoff/evp_chip-base RELEASE_RUN="release 1.0, clean checkout of c7dbc32 at 8 threads"`` from ``build/release_1_0/orfs/results/ihp-sg13g2/evp_chip/base/6_final.odb`` and the sign-off out folder ``build/release_1_0/signoff/evp_chip-base``, whose run reads SIGNOFF PASS.
 
 The project's clock tree report (``flow/clock_tree_report.tcl``) read the final database at the slow and fast corners with sign-off's extracted parasitics (slow_1p08V_125C.spef and fast_1p32V_m40C.spef) and ``constraints/func.sdc``. Skew and insertion cover every clk_core and clk_half register and SRAM clock pin, from the clk_core pad. The hold buffers' share counts every delay cell and every cell named by the hold repair.
 

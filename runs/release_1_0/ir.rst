@@ -1,7 +1,7 @@
-IR drop and power, release 1.0 candidate, clean checkout of ebf6c26 at 8 threads
-================================================================================
+IR drop and power, release 1.0, clean checkout of c7dbc32 at 8 threads
+======================================================================
 
-Made by ``make release-reports REPORT_DIR=runs/release_1_0 RESULTS=build/release_1_0/orfs/results/ihp-sg13g2/evp_chip/base SIGNOFF_OUT=build/release_1_0/signoff/evp_chip-base RELEASE_RUN="release 1.0 candidate, clean checkout of ebf6c26 at 8 threads"`` from ``build/release_1_0/orfs/results/ihp-sg13g2/evp_chip/base/6_final.odb`` and the sign-off out folder ``build/release_1_0/signoff/evp_chip-base``, whose run reads SIGNOFF FAIL.
+Made by ``make release-reports REPORT_DIR=runs/release_1_0 RESULTS=build/release_1_0/orfs/results/ihp-sg13g2/evp_chip/base SIGNOFF_OUT=build/release_1_0/signoff/evp_chip-base RELEASE_RUN="release 1.0, clean checkout of c7dbc32 at 8 threads"`` from ``build/release_1_0/orfs/results/ihp-sg13g2/evp_chip/base/6_final.odb`` and the sign-off out folder ``build/release_1_0/signoff/evp_chip-base``, whose run reads SIGNOFF PASS.
 
 Static drop per rail from sign-off's ir check, at the workload's power, against the specification's limit of 3% of the supply.
 

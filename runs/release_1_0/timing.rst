@@ -1,7 +1,7 @@
-Timing, release 1.0 candidate, clean checkout of ebf6c26 at 8 threads
-=====================================================================
+Timing, release 1.0, clean checkout of c7dbc32 at 8 threads
+===========================================================
 
-Made by ``make release-reports REPORT_DIR=runs/release_1_0 RESULTS=build/release_1_0/orfs/results/ihp-sg13g2/evp_chip/base SIGNOFF_OUT=build/release_1_0/signoff/evp_chip-base RELEASE_RUN="release 1.0 candidate, clean checkout of ebf6c26 at 8 threads"`` from ``build/release_1_0/orfs/results/ihp-sg13g2/evp_chip/base/6_final.odb`` and the sign-off out folder ``build/release_1_0/signoff/evp_chip-base``, whose run reads SIGNOFF FAIL.
+Made by ``make release-reports REPORT_DIR=runs/release_1_0 RESULTS=build/release_1_0/orfs/results/ihp-sg13g2/evp_chip/base SIGNOFF_OUT=build/release_1_0/signoff/evp_chip-base RELEASE_RUN="release 1.0, clean checkout of c7dbc32 at 8 threads"`` from ``build/release_1_0/orfs/results/ihp-sg13g2/evp_chip/base/6_final.odb`` and the sign-off out folder ``build/release_1_0/signoff/evp_chip-base``, whose run reads SIGNOFF PASS.
 
 Worst slack in ns by mode and corner, from the slack check of sign-off's report.json. Sign-off times the modes func, shift, capture at every corner, with clocks propagated and its own extraction of the final layout. Recovery and removal are listed where the mode has such a check.
 

@@ -10,29 +10,30 @@ with 11 SRAM macros in an 85-pad ring.
 
 ![routed chip](runs/routed_layout.png)
 
-The picture shows the routed chip of the release 1.0 candidate, the
-clean-checkout run of commit ebf6c26 (3054.24 um die), drawn from its final
-GDS by `flow/routed_picture.py`, the script of `make pictures`:
+The picture shows the routed chip of release 1.0, the clean-checkout build
+of commit c7dbc32 (3054.24 um die), drawn from its final GDS by
+`flow/routed_picture.py`, the script of `make pictures`:
 Metal2 red, Metal3 green, Metal4 ochre, Metal5 violet, the TopMetal power grid
 and the pads on top. The two delay-line SRAM stacks stand on the west and east
 edges, the coefficient memory and the feature queue on the south edge and the
 output queue on the north edge. `runs/congestion.png` shows the global route's
 wire demand.
 
-Release 1.0 is not yet signed off and not tagged. Its candidate, commit
-ebf6c26, was built from a fresh clone with an empty build folder by
-`make signoff SIGNOFF_RUN=--release` at the pinned 8 threads (run record
-Release 1.0 candidate record). Every stage reached the sealed GDS, and the sign-off
-command read **SIGNOFF FAIL** with 30 checks passing and one failing, the
-rebuilt check. Its three Liberty views listed the timing groups of rst_n and
-the SPI inputs in another order than the committed copies, with the same
-figures. The timing model writer gives no fixed order, so the model script now
-sorts each pin's groups and the views in `views/` were rebuilt from that
-candidate's database (two builds gave identical files, and sign-off's rebuilt
-check passes on them). The record check passed against `runs/signoff.csv`,
-and every project check passed, the stricter antenna deck among them. The
-release build must be repeated from a clean checkout of a commit with the
-sorted views.
+Release 1.0 is commit c7dbc32, tagged v1.0. It was built from a fresh clone
+with an empty build folder by `make signoff SIGNOFF_RUN=--release` at the
+pinned 8 threads, from 04:35 to 10:00 UTC on 2026-12-23 (run record Release 1.0
+record). Every stage reached the sealed GDS, every project check passed, the
+stricter antenna deck among them, and `signoff run signoff/evp_chip.toml
+--release` read **SIGNOFF PASS** with nothing open, its record check against
+`runs/signoff.csv` and its rebuilt check of the views in `views/` included.
+The hand-off views are built by `make views` into `build/views` (their sizes
+and checksums are in the release record), the report excerpts for chip
+integration are in `runs/release_1_0/`, and the integration notes are
+`doc/integration.rst`. An earlier candidate, commit ebf6c26, failed only the
+rebuilt check, on the order of the Liberty timing groups, which the model
+script now sorts (run record Release 1.0 candidate record). The release's
+final database is byte for byte the candidate's, whose flow inputs are the
+same.
 
 The RTL is frozen, and the outline fixed at RTL freeze (core 2328.48 um, die
 3054.24 um) is in the flow and in the limits. The routed result before the
@@ -42,48 +43,47 @@ ADC inputs' test-mode hold, which the flow's crossing bound kept the repair
 after the clock tree from fixing, detours of the delay lines' word select
 round the SRAM stacks, and wire estimates with half the Metal5 capacitance
 and no corner scaling (run record Causes of the routed timing gap). Trial
-variants on the branch `closure` fix each. The latest, f4, also keeps the
-clock tree stage from moving a branch to a later tap (run record Clock tree
-spread on the f2 placement). Routed, f4 reads -0.619 ns of setup (TNS
--5.0 ns) and -0.007 ns of hold before the repair and needs no ADC delay cell,
-but its extracted tree spreads 0.814 ns, with the clk_half registers
-0.16 ns ahead of the rest, so it is not adopted yet.
+variants on the branch `closure` fix each. f4 also keeps the clock tree stage
+from moving a branch to a later tap (run record Clock tree spread on the f2
+placement), and f5 cuts the clk_half branch's long wire into stages, so that
+its registers, 0.16 ns ahead of every other sink in f4, land inside the band
+once extracted (run record The early clk_half branch and the clock wire
+estimate (variant f5)). Routed, f5 reads -0.554 ns of setup (TNS -6.0 ns) and
+-0.020 ns of hold before the repair, and its extracted tree spreads 0.668 ns,
+now set by detours of the tree's east branch round delay line B's SRAMs. The
+variants are not adopted: none has had a sign-off run.
 
 ## Targets and results
 
-Figures are from the release 1.0 candidate, the clean checkout of commit
-ebf6c26 at 8 threads (variant `base`, sign-off out folder
-`build/signoff/evp_chip-base` in that clone, run record Release 1.0
-candidate record), unless the row names another source. Its sign-off read SIGNOFF
-FAIL on the rebuilt check alone, so these figures are not signed off. The
-signed-off run remains the clean checkout of ecaef49, repeated at 8 threads by
-the clean checkout of 47d2908 (+0.052 ns of setup, +0.056 ns of hold, 0.570 ns
-of skew).
+Figures are from release 1.0, the clean checkout of commit c7dbc32 at 8
+threads (variant `base`, sign-off out folder `build/signoff/evp_chip-base` in
+that clone, run record Release 1.0 record), unless the row names another
+source.
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock, slow corner, routed | 8.333 ns, no negative slack | met, +0.052 ns (+0.736 ns in shift and capture) | candidate |
-| recovery, functional mode | no negative slack | met | candidate |
-| hold, functional mode | no negative slack | met at every corner, +0.054 ns at the fast corner | candidate |
-| hold, shift and capture | no negative slack | met at every corner, +0.054 ns at the fast corner | candidate |
-| removal, shift and capture | no negative slack | met | candidate |
-| forwarded outputs and irq | no negative slack | met at every corner | candidate |
-| port registers' clock spread | sign-off's clocks check | met (24 of 24 items) | candidate |
-| electrical | Liberty and SDC limits | met (slew, capacitance, fanout) | candidate |
-| clock pins' slew | 150 ps at the typical corner | met, at most 120.0 ps | candidate |
+| core clock, slow corner, routed | 8.333 ns, no negative slack | met, +0.052 ns (+0.736 ns in shift and capture) | release |
+| recovery, functional mode | no negative slack | met | release |
+| hold, functional mode | no negative slack | met at every corner, +0.054 ns at the fast corner | release |
+| hold, shift and capture | no negative slack | met at every corner, +0.054 ns at the fast corner | release |
+| removal, shift and capture | no negative slack | met | release |
+| forwarded outputs and irq | no negative slack | met at every corner | release |
+| port registers' clock spread | sign-off's clocks check | met (24 of 24 items) | release |
+| electrical | Liberty and SDC limits | met (slew, capacitance, fanout) | release |
+| clock pins' slew | 150 ps at the typical corner | met, at most 120.0 ps | release |
 | MAC_LANES | 2 to 4, nearest 34,000 cells | 2 | testbench on the RTL |
-| cell count | 34,000 planned before synthesis, at most 68,000 | 64,278 synthesized flat, 10,349 of them tie cells (68,777 with the hierarchy kept, plan section Cells per unit); 82,649 placed after routing | `make unit-report`, candidate |
-| utilization | 56%, square die | 55.8% of the 2328.48 um core after routing | candidate |
-| clock tree skew, insertion, hold buffers | 0.6 ns, 3.5 ns, 10% | 0.569 ns, 2.939 ns, 3.15% at the slow corner; 0.323 ns, 1.389 ns at the fast corner (extracted); 0.628 ns at the slow corner before the repair's skew cells | candidate |
-| global route overflow | none | 0 (16.13% usage) | candidate |
-| routing, antenna | no violation | router and sign-off routing check clean; no net over the antenna ratio; the stricter antenna deck finds no marker on its 31 rules, with diodes at the six gates it found on 47d2908 | candidate |
-| static IR drop | 3% per rail | 0.615% VDD, 0.520% VSS | candidate |
-| DRC with seal ring and fill | clean, no waiver | clean in the main, density, front-end, back-end and well decks; 1,056 Pad.fR markers where the kit's bond pad meets its I/O cell are noted and not counted; the kit's extra rule decks are not run | candidate |
-| LVS | clean | passes (24 of 24) | candidate |
-| DC current density | technology LEF limits | worst 0.688 of the limit (a VDD Metal1 rail), none over | candidate |
-| scan | four balanced chains, shift through each | 2631, 2631, 2629, 2631 registers, shift passes on the routed netlist | candidate |
-| four-state after reset | no unknown control output | passes on the routed netlist (1,245 samples) | candidate |
-| crossings, equivalence, RTL match, gate simulation | pass | pass | candidate |
+| cell count | 34,000 planned before synthesis, at most 68,000 | 64,278 synthesized flat, 10,349 of them tie cells (68,777 with the hierarchy kept, plan section Cells per unit); 82,649 placed after routing | `make unit-report`, release |
+| utilization | 56%, square die | 55.8% of the 2328.48 um core after routing | release |
+| clock tree skew, insertion, hold buffers | 0.6 ns, 3.5 ns, 10% | 0.569 ns, 2.939 ns, 3.15% at the slow corner; 0.323 ns, 1.389 ns at the fast corner (extracted); 0.628 ns at the slow corner before the repair's skew cells | release |
+| global route overflow | none | 0 (16.13% usage) | release |
+| routing, antenna | no violation | router and sign-off routing check clean; no net over the antenna ratio; the stricter antenna deck finds no marker on its 31 rules, with diodes at the six gates it found on 47d2908 | release |
+| static IR drop | 3% per rail | 0.615% VDD, 0.520% VSS | release |
+| DRC with seal ring and fill | clean, no waiver | clean in the main, density, front-end, back-end and well decks; 1,056 Pad.fR markers where the kit's bond pad meets its I/O cell are noted and not counted; the kit's extra rule decks are not run | release |
+| LVS | clean | passes (24 of 24) | release |
+| DC current density | technology LEF limits | worst 0.688 of the limit (a VDD Metal1 rail), none over | release |
+| scan | four balanced chains, shift through each | 2631, 2631, 2629, 2631 registers, shift passes on the routed netlist | release |
+| four-state after reset | no unknown control output | passes on the routed netlist (1,245 samples) | release |
+| crossings, equivalence, RTL match, gate simulation | pass | pass | release |
 | sustained rate | event_interval x MAC_LANES at most 768 | 384 x 2 = 768 | testbench on the RTL |
 | sort latency | at most 108 + 768 / MAC_LANES cycles | 458 of 492 | testbench on the RTL |
 | coverage | 90% of lines and branches | 99.6% and 99.7% | testbench on the RTL |
@@ -122,31 +122,29 @@ and bonding diagram (`runs/bonding_diagram.png`), the antenna diodes at the
 gates that the stricter antenna deck found, the hand-off views
 (`make views`; the small ones in `views/`, compared by sign-off's rebuilt
 check) with their read-back, the integration notes (`doc/integration.rst`),
-the cells per unit (`make unit-report`), and clean-checkout runs of
+the cells per unit (`make unit-report`), clean-checkout runs of
 `make signoff` reading SIGNOFF PASS with every project check of their commit
-passing.
+passing, and release 1.0 (c7dbc32, tag v1.0), signed off with the release
+bars from a clean checkout, with its record and report excerpts in
+`runs/release_1_0/`.
 
 The open-items file of the sign-off is empty. Open:
 
-* Release 1.0. Its candidate (ebf6c26) failed sign-off's rebuilt check on
-  the order of the Liberty timing groups alone. The model script and the
-  committed views are fixed, and the clean-checkout release build of the
-  fixed commit has not run, so no commit is tagged v1.0. The hand-off report
-  excerpts in `runs/release_1_0/` come from the candidate.
 * The routed result before the repair still misses setup by 2.61 ns and hold
   by 2.18 ns in the main flow, and the repair changes about 1% of the cells.
-  The closure variant f4 (branch `closure`) brings that to -0.619 ns and
-  -0.007 ns, but its extracted tree spreads 0.814 ns before the repair, and it
-  has no sign-off run.
+  The closure variants on the branch `closure` bring that to -0.554 ns and
+  -0.020 ns (f5), but the extracted tree still spreads 0.668 ns before the
+  repair, and no variant has had a sign-off run.
 * The thinnest margins are the slow-corner clock skew (0.569 ns of 0.6 ns),
   setup (+0.052 ns) and hold (+0.054 ns). Three designs of the clock tree did
   not beat the present one at global route (run record Clock tree
   structure), and no design reached 0.45 ns of extracted skew before the
   repair.
-* The thread count is pinned at 8. The clean checkouts of 47d2908 and of the
-  candidate ran at 8 threads, and the candidate's record check passed against
-  the first's `runs/signoff.csv`, but the two flows differ by the antenna
-  diodes, so no second clean checkout of one commit has been compared.
+* The thread count is pinned at 8. The clean checkouts of ebf6c26 and of the
+  release, c7dbc32, whose flow inputs are the same, gave byte-identical final
+  databases and netlists, and the release's record check passed against
+  `runs/signoff.csv`. No second clean checkout of one and the same commit has
+  been compared.
 * The kit's extra DRC decks are left out of sign-off as at a release (three
   of them were clean on the freeze run, three ran for over 55 minutes each
   without finishing). The package's lead sizes and bond-wire limits in the
@@ -163,7 +161,8 @@ on a larger disk. A full `make signoff` from a fresh checkout took 2
 hours 14 minutes at 12 threads on an otherwise idle machine (clean-checkout
 run of ecaef49), and 5 hours 17 minutes at the pinned 8 threads with every
 project check, the stricter antenna deck beside sign-off among them, on a
-machine shared with trial runs (release 1.0 candidate, ebf6c26).
+machine shared with trial runs (release 1.0 candidate, ebf6c26), and
+5 hours 25 minutes for release 1.0 (c7dbc32) beside a 6-thread trial run.
 
 The test command, which CI runs through `.ci/run`, is
 
