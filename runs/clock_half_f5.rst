@@ -347,10 +347,67 @@ path crosses the SRAM 239 um inside its west edge (the stack spans x 1867 to
 2651), so the route runs round it. The other three nets' routes were not
 read.
 
+After the repair
+----------------
+
+The repair after routing of ``f5`` finished both rounds. Its last extraction
+(``5_2_eco_after.slow.spef``), in the repair's own view:
+
+.. code-block:: text
+
+   eco: timing first the repair
+   worst slack max 0.052
+   worst slack min -0.002
+   eco: 1 clock delay cells, latest sink 2.986 ns, floor 2.416 ns, 0 early pins held by their setup slack
+   eco: 6 ADC delay cells added
+   eco: timing after the repair
+   worst slack max 0.093
+   tns max 0.000
+   worst slack min 0.048
+   eco: 0 setup misses left
+
+``make clock-report CLOCK_STAGE=5_2_route`` on the repaired database with
+that extraction (the flow's extraction, not sign-off's):
+
+.. code-block:: text
+
+   group         sinks earliest   latest
+   register      10133    2.425    2.980
+   macro            12    2.458    2.822
+   clk_half         20    2.737    2.786
+   pass skew             0.556 ns (limit 0.6)
+   pass insertion        2.980 ns from the clk_core pad (limit 3.5)
+   pass hold_buffers     3.73% of 1444536 um2 in 3317 cells (limit 10%)
+   fast corner: skew 0.320 ns, insertion 1.428 ns
+
+The cells that the repair changed, counted by instance name and master
+between ``5_2_pre_eco.odb`` and ``5_2_route.odb`` (fill cells left out), and
+the same count on the release 1.0 build of the main flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (main flow)
+     - f5
+   * - instances before the repair
+     - 82,055
+     - 84,319
+   * - added
+     - 779 (410 sg13g2_dlygate4sd3_1, 179 sg13g2_buf_8, 111 diodes, 47 sg13g2_dlygate4sd1_1)
+     - 641 (393 sg13g2_dlygate4sd3_1, 103 diodes, 98 sg13g2_buf_8, 27 sg13g2_dlygate4sd1_1)
+   * - resized
+     - 132
+     - 108
+   * - share changed
+     - 1.11%
+     - 0.89%
+
 Not run
 -------
 
-``f5``'s repair after routing was still running at the time of this record,
-and ``f5`` has had no sign-off run. The probes were run on single databases
+``f5`` was not taken past the repair after routing: no fill, final stage,
+GDS or sign-off run, so its figures after the repair are the flow's own and
+not sign-off's. The probes were run on single databases
 with one corner loaded, and the wire-estimate comparison on ``f4``'s routed
 database only.

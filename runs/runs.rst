@@ -334,10 +334,10 @@ design area that OpenROAD reports (standard cells and SRAMs).
      - 3,033,278
      - Clock tree spread on the f2 placement
    * - f4 with clk_half repeaters and a clock estimate fitted to long wires (variant f5)
-     - repair after routing
-     - -0.716 after global route's repair; -0.554 routed before the repair
-     - -21.1 after global route's repair; -6.0 routed before the repair
-     - -0.181 after global route's repair; -0.020 routed before the repair
+     - repair after routing, finished (no sign-off)
+     - -0.716 after global route's repair; -0.554 routed before the repair; +0.093 after it (flow's extraction)
+     - -21.1 after global route's repair; -6.0 routed before the repair; 0 after it
+     - -0.181 after global route's repair; -0.020 routed before the repair; +0.048 after it
      - 0
      - 0 router violations before the repair
      -
