@@ -133,7 +133,8 @@ The open-items file of the sign-off is empty. Open:
 * The routed result before the repair still misses setup by 2.61 ns and hold
   by 2.18 ns in the main flow, and the repair changes about 1% of the cells.
   The closure variants on the branch `closure` bring that to -0.554 ns and
-  -0.020 ns (f5), but the extracted tree still spreads 0.668 ns before the
+  -0.020 ns (f5), whose repair then changes 0.89% of the instances (1.11% on
+  the release), but the extracted tree still spreads 0.668 ns before the
   repair, and no variant has had a sign-off run.
 * The thinnest margins are the slow-corner clock skew (0.569 ns of 0.6 ns),
   setup (+0.052 ns) and hold (+0.054 ns). Three designs of the clock tree did
