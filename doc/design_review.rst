@@ -340,9 +340,12 @@ finding names the run record that covers it.
        sg13g2_buf_16 stages, as many as land the registers at the
        clk_core median (6), and fits the clock estimate to the long wires.
        Routed before the repair, its clk_half registers sit at 2.75 to
-       2.79 ns inside the band (2.43 to 3.09 ns). Not adopted: f5 has no
-       sign-off run. The new estimate halves the mean error of the clock
-       arrivals but not its spread.
+       2.79 ns inside the band (2.43 to 3.09 ns). Taken through the final
+       stage and sign-off on the branch, f5 passed every check but the
+       rebuilt one (its views are not the committed ones) at setup +0.093 ns
+       and hold +0.079 ns, and the stricter antenna deck marked one gate
+       (L13). Not adopted: no clean-checkout run yet. The new estimate halves
+       the mean error of the clock arrivals but not its spread.
      - The early clk_half branch and the clock wire estimate (variant f5)
    * - L11
      - The test-mode reset bypass (rst_n through the reset mux to the SPI
@@ -371,5 +374,34 @@ finding names the run record that covers it.
        round the SRAM; a tree that keeps its buffers out of the SRAM stack's
        channels, or wires that cross the stack above its metal, would meet
        the estimate. The repair after routing adds clock delay cells to the
-       early pins (26 planned on f5).
-     - The early clk_half branch and the clock wire estimate (variant f5)
+       early pins (26 planned on f5). Variant f6 lets clock nets use
+       TopMetal1, which is vertical and lies above the SRAMs: at global route
+       the latest sink came 0.24 ns earlier and the skew read 0.560 ns
+       against 0.790 ns on the same tree, but the detailed router refused the
+       TopMetal1 guides (L14).
+     - The early clk_half branch and the clock wire estimate (variant f5),
+       Clock nets on TopMetal1 (variant f6)
+   * - L13
+     - The main flow gives antenna diodes to a list of gates by net and pin
+       name, from the stricter deck's markers on one run. The names are
+       those the flow gives its own buffers, so the list fits no flow that
+       routes differently: f5 has none of its nets, and the deck marked a
+       gate on f5 (200.5 on u_core.delays[133]) that it does not name. The
+       router's own check reads the marked gates 0.3 to 5.1% under the
+       deck.
+     - medium
+     - Branch ``adopt`` (commit 9abdf01): the repair's last step gives a
+       diode to every gate over 90% of a metal layer's limit in the
+       router's check (35 on f5's repaired database, the marked gate among
+       them), found by name in each run. Not yet in the main flow: no clean
+       checkout of that branch has run.
+     - Antenna diodes at gates near the limit (variant f5g)
+   * - L14
+     - Global route takes a clock layer range of its own
+       (``set_routing_layers -clock``), but the detailed router reads only
+       the signal range and stops on a TopMetal1 guide (DRT-0155), so clock
+       nets cannot be routed above the signal layers as the flow stands.
+     - low
+     - None yet. Giving the detailed router TopMetal1 as its top layer, with
+       signal guides still held to Metal5 by global route, is the next trial.
+     - Clock nets on TopMetal1 (variant f6)

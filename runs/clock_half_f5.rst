@@ -403,11 +403,79 @@ the same count on the release 1.0 build of the main flow:
      - 1.11%
      - 0.89%
 
+Sign-off of f5
+--------------
+
+``f5``'s routed and repaired database (``5_route.odb``, routed at 6 threads
+from commit 0bcf92b) was taken through ``make signoff VARIANT=f5`` at 8
+threads on the branch ``closure`` after main was merged into it (commit
+1a07e28, whose flow is f5's apart from the antenna gate list, which the
+final stage does not read). The final stage, fill and seal ran from there;
+nothing before it ran again.
+
+.. code-block:: text
+
+   FAIL  rebuilt      4 of 7 items passed
+   PASS  slack        63 of 63 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          24 of 24 items passed
+   SIGNOFF FAIL evp_chip (not signed off): 29 passed; failed: rebuilt;
+     not applicable: frozen, levels, faults, record
+
+The rebuilt check compares the views built from this layout with the
+committed ones, which are release 1.0's, so it fails on any other layout
+(191 Liberty entries differ in each corner). Every other check passed.
+Figures that the run wrote (runs/signoff.csv of the branch), against
+release 1.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - f5
+   * - setup slack (ns)
+     - +0.052
+     - +0.093
+   * - hold slack (ns)
+     - +0.056
+     - +0.079
+   * - cell area (um2)
+     - 1,432,670
+     - 1,451,390
+   * - wire length (um)
+     - 4,690,070
+     - 4,812,100
+   * - power (mW)
+     - 82.53
+     - 82.10
+
+The project's checks in the same run: ``clock-report`` on sign-off's
+extraction read the figures of the repair's own extraction above (slow skew
+0.556 ns, insertion 2.980 ns; fast 0.320 ns and 1.428 ns), and check-floorplan,
+scan-shift, four-state, check-bonding, current-density and views-check passed,
+with each bad-input case failing as it must. The stricter antenna deck
+failed:
+
+.. code-block:: text
+
+   (389.620, 1694.030)-(389.750, 1694.770) 200.5 [Metal1 2.4 Metal2 198.1]
+     net u_core.delays\[133\], gate u_core.u_front.u_delay_a.gen_entry\[0\].gen_word\[8\].buffer_value\[0\]$_DFF_P_/SCD (sg13g2_sdfrbpq_1)
+   FAIL 12 markers on 6 rules, 2 gates
+
+Both marked gate shapes belong to that one pin. The antenna gate list of the
+main flow names three nets that ``f5`` does not have, and none of the 813
+SRAM-input diodes sits on this net. The record Antenna diodes at gates near
+the limit takes this up.
+
+In the sign-off view at global route ``f5`` had read -0.222 ns of hold in
+capture mode and -0.414 ns of setup on an ADC A input; sign-off's slack check
+passed every mode and corner, so the repair after routing closed both.
+
 Not run
 -------
 
-``f5`` was not taken past the repair after routing: no fill, final stage,
-GDS or sign-off run, so its figures after the repair are the flow's own and
-not sign-off's. The probes were run on single databases
+``f5`` has no clean-checkout run, so it shows no repeat of its own result.
+The probes were run on single databases
 with one corner loaded, and the wire-estimate comparison on ``f4``'s routed
 database only.

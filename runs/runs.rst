@@ -360,3 +360,30 @@ design area that OpenROAD reports (standard cells and SRAMs).
      - 0 router markers, DRC clean
      - 1,432,677 um2 of standard cells (sign-off), 55.8% utilization
      - Release 1.0 record
+   * - f5 through final stage and sign-off (branch closure at 1a07e28, 8 threads)
+     - sign-off (SIGNOFF FAIL on the rebuilt check alone) and own checks
+     - +0.093
+     - 0
+     - +0.079
+     - 0
+     - 0 router markers, DRC clean; stricter antenna deck 1 gate at 200.5
+     - 1,451,390 um2 of standard cells (sign-off)
+     - The early clk_half branch and the clock wire estimate (variant f5)
+   * - f5 with clock nets up to TopMetal1 (variant f6)
+     - global route (detailed route stopped, DRT-0155)
+     - -0.712 after global route's repair
+     - -16.3 after global route's repair
+     - +0.054 after global route's repair
+     - 0
+     -
+     -
+     - Clock nets on TopMetal1 (variant f6)
+   * - diodes at gates over 90% of an antenna limit on f5's repaired database (variant f5g)
+     - antenna step, final stage and stricter deck
+     -
+     -
+     -
+     -
+     -
+     -
+     - Antenna diodes at gates near the limit (variant f5g)

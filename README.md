@@ -50,8 +50,16 @@ its registers, 0.16 ns ahead of every other sink in f4, land inside the band
 once extracted (run record The early clk_half branch and the clock wire
 estimate (variant f5)). Routed, f5 reads -0.554 ns of setup (TNS -6.0 ns) and
 -0.020 ns of hold before the repair, and its extracted tree spreads 0.668 ns,
-now set by detours of the tree's east branch round delay line B's SRAMs. The
-variants are not adopted: none has had a sign-off run.
+now set by detours of the tree's east branch round delay line B's SRAMs.
+Taken through sign-off on the branch, f5 passed every check but the rebuilt
+one, which compares its views with the release's, at setup +0.093 ns and hold
++0.079 ns; the stricter antenna deck marked one gate there, which the
+release's list of named gates cannot reach (run record Antenna diodes at gates
+near the limit (variant f5g)). Variant f6 lets clock nets route on TopMetal1
+over the SRAMs: at global route its skew reads 0.560 ns against 0.790 ns on
+the same tree, but the detailed router refuses the layer (run record Clock
+nets on TopMetal1 (variant f6)). The variants are not adopted: none has had a
+clean-checkout run.
 
 ## Targets and results
 
@@ -135,7 +143,9 @@ The open-items file of the sign-off is empty. Open:
   The closure variants on the branch `closure` bring that to -0.554 ns and
   -0.020 ns (f5), whose repair then changes 0.89% of the instances (1.11% on
   the release), but the extracted tree still spreads 0.668 ns before the
-  repair, and no variant has had a sign-off run.
+  repair. f5 passed sign-off on the branch except for the view comparison and
+  one gate of the stricter antenna deck; no variant has had a clean-checkout
+  run.
 * The thinnest margins are the slow-corner clock skew (0.569 ns of 0.6 ns),
   setup (+0.052 ns) and hold (+0.054 ns). Three designs of the clock tree did
   not beat the present one at global route (run record Clock tree
