@@ -402,6 +402,9 @@ finding names the run record that covers it.
        the signal range and stops on a TopMetal1 guide (DRT-0155), so clock
        nets cannot be routed above the signal layers as the flow stands.
      - low
-     - None yet. Giving the detailed router TopMetal1 as its top layer, with
-       signal guides still held to Metal5 by global route, is the next trial.
+     - None yet. A probe that raised the signal range to TopMetal1 after
+       global route, with the signal guides still on Metal2 to Metal5, got
+       past the guide check into detailed routing and was stopped there. The
+       repair after routing reroutes globally with whatever range is set, so
+       the range must go back to Metal5 for signals before it.
      - Clock nets on TopMetal1 (variant f6)

@@ -80,10 +80,16 @@ Detailed routing then stopped at once:
    the allowed routing range [Metal2 (4), Metal5 (10)] with via access on [Metal1 (2)].
 
 The detailed router takes its layer range from the signal layers alone, so
-the clock range of global route does not reach it. Not tried yet: the router
-given TopMetal1 as its top layer (``detailed_route -top_routing_layer``),
-which lets it use TopMetal1 for any net whose guide reaches it, while global
-route keeps signal guides at Metal5.
+the clock range of global route does not reach it, and its own
+``-top_routing_layer`` is withdrawn in this OpenROAD (DRT-0510: "Use
+set_routing_layers command instead"). A probe on ``f6``'s ``5_1_grt.odb``
+(4 threads) raised the signal range to TopMetal1 after global route
+(``set_routing_layers -signal Metal2-TopMetal1``), so that the signal guides
+stay on Metal2 to Metal5 as global route laid them: the router completed pin
+access and track assignment and started its first detailed-routing
+iteration, and the probe was stopped there. Whether the router then keeps
+signal nets off TopMetal1, and whether the repair's incremental global route
+keeps them off it with that range, was not seen.
 
 Not run
 -------

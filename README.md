@@ -57,8 +57,10 @@ one, which compares its views with the release's, at setup +0.093 ns and hold
 release's list of named gates cannot reach (run record Antenna diodes at gates
 near the limit (variant f5g)). Variant f6 lets clock nets route on TopMetal1
 over the SRAMs: at global route its skew reads 0.560 ns against 0.790 ns on
-the same tree, but the detailed router refuses the layer (run record Clock
-nets on TopMetal1 (variant f6)). The variants are not adopted: none has had a
+the same tree, but the detailed router reads only the signal layer range and
+refused the TopMetal1 guides; a probe that raised that range after global
+route got into detailed routing (run record Clock nets on TopMetal1 (variant
+f6)). The variants are not adopted: none has had a
 clean-checkout run.
 
 ## Targets and results
