@@ -89,9 +89,20 @@ report's pin names keep the database's escapes, which reading the line as a
 Tcl list took out. The step now reads the name with a pattern, and the second
 attempt placed all 35.
 
+The step's route takes the wires off every net on an SRAM or pad as well as
+the 35 (3,775 nets), as each round of the repair does, and the router's check
+then found 6 nets over the limit, then 1, which the round's loop repaired with
+its 20% margin; ``f5``'s own second round went 49, 7, 1, 0 the same way. Each
+pass of that loop is a detailed route of about ten minutes at 8 threads, so
+the step as a round of its own adds two to four of them to the flow.
+
 Not run
 -------
 
-The trial runs the step on ``f5``'s repaired database, not inside a whole
-route stage, and has no sign-off run. Timing after the 35 diodes was not
-read.
+The trial's final stage and the stricter deck on its GDS had not started when
+the session's runs stopped, so whether the 35 diodes clear the deck is not
+known. The trial runs the step on ``f5``'s repaired database, not inside a
+whole route stage, and has no sign-off run. Timing after the 35 diodes was not
+read. Placing the diodes before the second round's route instead, as the list
+was, would save the extra passes but would judge the gates on the first
+round's wires; that was not tried.
