@@ -378,7 +378,11 @@ finding names the run record that covers it.
        TopMetal1, which is vertical and lies above the SRAMs: at global route
        the latest sink came 0.24 ns earlier and the skew read 0.560 ns
        against 0.790 ns on the same tree, but the detailed router refused the
-       TopMetal1 guides (L14).
+       TopMetal1 guides (L14). With the detailed router's range raised, f6
+       routed, and before the repair its extracted tree spread 0.532 ns
+       (insertion 2.921 ns, fast corner 0.231 ns), with no clock delay cell
+       planned; f6's signal nets took TopMetal1 too (L14), and its repair
+       has not finished (L15). Not adopted.
      - The early clk_half branch and the clock wire estimate (variant f5),
        Clock nets on TopMetal1 (variant f6)
    * - L13
@@ -402,9 +406,29 @@ finding names the run record that covers it.
        the signal range and stops on a TopMetal1 guide (DRT-0155), so clock
        nets cannot be routed above the signal layers as the flow stands.
      - low
-     - None yet. A probe that raised the signal range to TopMetal1 after
-       global route, with the signal guides still on Metal2 to Metal5, got
-       past the guide check into detailed routing and was stopped there. The
-       repair after routing reroutes globally with whatever range is set, so
-       the range must go back to Metal5 for signals before it.
+     - Branch ``f6`` (commit 8c53143) raises the signal range to TopMetal1
+       for the detailed router alone and lowers it to Metal5 before every
+       global route of the repair. Detailed routing then reached 0
+       violations, in 34 iterations against f5's 6. The global router,
+       however, had given TopMetal1 guides to 413 signal nets as well (451 of
+       its 499 TopMetal1 guide boxes) although the signal range stopped at
+       Metal5, so 400 signal nets (110 mm) lie on TopMetal1 beside 40 clock
+       nets (13 mm), and no estimate before routing planned them. Not
+       adopted: the layer use is not the one designed, and no repair result,
+       sign-off or stricter deck exists for it.
+     - Clock nets on TopMetal1 (variant f6)
+   * - L15
+     - The repair's second round puts ADC chain cells in front of a load pin
+       at the pin's own location, on no legal site, and legalizes them only
+       when it routes; its setup repair runs in between, and its incremental
+       global route needs pin access to every cell. On f6, whose second
+       round had four setup misses to size, the route stage stopped there
+       after 3 h 13 min (DRT-0073, no access point for pin_hold_1/A). The
+       main flow's runs and the candidate of f5 sized in that round too
+       without stopping, so the stop depends on where the cell lands.
+     - medium
+     - Branch ``f6`` (commit c8aa32a) legalizes those cells before the setup
+       repair. The main flow and the branch ``adopt`` keep the old order,
+       since a change there alters a signed-off result; the case can recur
+       on any run until the fix is adopted.
      - Clock nets on TopMetal1 (variant f6)

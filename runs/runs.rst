@@ -378,6 +378,15 @@ design area that OpenROAD reports (standard cells and SRAMs).
      -
      -
      - Clock nets on TopMetal1 (variant f6)
+   * - f6 with the detailed router's range raised to TopMetal1 (commit 8c53143, 6 threads)
+     - repair after routing, second round (stopped, DRT-0073)
+     - -0.316 routed before the repair; -0.165 after its first round
+     - -0.5 routed before the repair
+     - -0.044 routed before the repair; +0.042 after its first round
+     - 0
+     - 0 router violations before the repair (34 iterations)
+     -
+     - Clock nets on TopMetal1 (variant f6)
    * - diodes at gates over 90% of an antenna limit on f5's repaired database (variant f5g)
      - antenna step, final stage and stricter deck
      -
