@@ -57,11 +57,15 @@ one, which compares its views with the release's, at setup +0.093 ns and hold
 release's list of named gates cannot reach (run record Antenna diodes at gates
 near the limit (variant f5g)). Variant f6 lets clock nets route on TopMetal1
 over the SRAMs: at global route its skew reads 0.560 ns against 0.790 ns on
-the same tree, but the detailed router reads only the signal layer range and
-refused the TopMetal1 guides; a probe that raised that range after global
-route got into detailed routing (run record Clock nets on TopMetal1 (variant
-f6)). The variants are not adopted: none has had a
-clean-checkout run.
+the same tree. With the detailed router's signal range raised to TopMetal1
+(the router reads no clock range), f6 routed and read -0.316 ns of setup and
+-0.044 ns of hold before the repair, and its extracted tree spread 0.532 ns
+(insertion 2.921 ns) with no clock delay cell planned. The global router had
+also put 413 signal nets on TopMetal1, which nothing before routing planned,
+and f6's repair stopped in its second round on an ADC chain cell that was not
+yet legalized (design review L15), so it has no repaired result (run record
+Clock nets on TopMetal1 (variant f6)). The variants are not adopted: none has
+had a clean-checkout run that passes.
 
 ## Targets and results
 
@@ -145,7 +149,9 @@ The open-items file of the sign-off is empty. Open:
   The closure variants on the branch `closure` bring that to -0.554 ns and
   -0.020 ns (f5), whose repair then changes 0.89% of the instances (1.11% on
   the release), but the extracted tree still spreads 0.668 ns before the
-  repair. f5 passed sign-off on the branch except for the view comparison and
+  repair. f6, with TopMetal1 open to the clock nets, reads -0.316 ns,
+  -0.044 ns and 0.532 ns there, with signal nets on TopMetal1 that were not
+  planned and no repaired result yet. f5 passed sign-off on the branch except for the view comparison and
   one gate of the stricter antenna deck; no variant has had a clean-checkout
   run.
 * The thinnest margins are the slow-corner clock skew (0.569 ns of 0.6 ns),
