@@ -64,8 +64,13 @@ the same tree. With the detailed router's signal range raised to TopMetal1
 also put 413 signal nets on TopMetal1, which nothing before routing planned,
 and f6's repair stopped in its second round on an ADC chain cell that was not
 yet legalized (design review L15), so it has no repaired result (run record
-Clock nets on TopMetal1 (variant f6)). The variants are not adopted: none has
-had a clean-checkout run that passes.
+Clock nets on TopMetal1 (variant f6)). A clean checkout of the candidate
+flow, f5 with an antenna step that gives a diode to every gate over 90% of a
+limit in the router's check (branch `adopt`), reproduced f5's routed
+database byte for byte at 8 threads, gave its 35 gates diodes, and was
+stopped at landing while that step routed (run record Clean checkout of the
+candidate flow (branch adopt)). The variants are not adopted: none has had a
+clean-checkout run that passes.
 
 ## Targets and results
 
@@ -163,7 +168,8 @@ The open-items file of the sign-off is empty. Open:
   release, c7dbc32, whose flow inputs are the same, gave byte-identical final
   databases and netlists, and the release's record check passed against
   `runs/signoff.csv`. No second clean checkout of one and the same commit has
-  been compared.
+  been compared. The candidate flow's clean checkout at 8 threads gave f5's
+  routed database before the repair (built at 6 threads) byte for byte.
 * The kit's extra DRC decks are left out of sign-off as at a release (three
   of them were clean on the freeze run, three ran for over 55 minutes each
   without finishing). The package's lead sizes and bond-wire limits in the
