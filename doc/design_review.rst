@@ -397,8 +397,10 @@ finding names the run record that covers it.
      - Branch ``adopt`` (commit 9abdf01): the repair's last step gives a
        diode to every gate over 90% of a metal layer's limit in the
        router's check (35 on f5's repaired database, the marked gate among
-       them), found by name in each run. Not yet in the main flow: no clean
-       checkout of that branch has run.
+       them), found by name in each run. A clean checkout of that branch
+       (66b9538) gave the same 35 gates diodes and was stopped at landing
+       while the step routed, before the final stage and the stricter deck.
+       Not yet in the main flow.
      - Antenna diodes at gates near the limit (variant f5g)
    * - L14
      - Global route takes a clock layer range of its own
@@ -428,7 +430,8 @@ finding names the run record that covers it.
        without stopping, so the stop depends on where the cell lands.
      - medium
      - Branch ``f6`` (commit c8aa32a) legalizes those cells before the setup
-       repair. The main flow and the branch ``adopt`` keep the old order,
+       repair; its rerun of the repair on f6 was stopped at landing before
+       the second round, so the fix has not run. The main flow and the branch ``adopt`` keep the old order,
        since a change there alters a signed-off result; the case can recur
        on any run until the fix is adopted.
      - Clock nets on TopMetal1 (variant f6)

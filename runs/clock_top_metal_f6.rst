@@ -226,9 +226,12 @@ repair (four endpoints, -0.165 ns):
 A chain cell in front of a load pin is placed at the pin and legalized only
 when the round routes, and the setup repair's incremental global route needs
 pin access to every cell (design review L15). Commit c8aa32a on the branch
-``f6`` legalizes those cells before the setup repair, and ``make eco-rerun``
-of ``f6`` (6 threads) runs the repair again on the kept ``5_2_pre_eco.odb``;
-see the runs table for its end.
+``f6`` legalizes those cells before the setup repair. ``make eco-rerun`` of
+``f6`` (6 threads) ran the repair again on the kept ``5_2_pre_eco.odb`` from
+21:28 UTC: its figures before the repair were the route stage's (setup
+-0.316 ns, hold -0.044 ns, no clock delay cell), and its first round's
+routing (3,740 nets losing their wires, 184 new) was under way when the
+session's landing stopped it. So ``f6`` still has no repaired result.
 
 Not run
 -------
