@@ -398,8 +398,9 @@ finding names the run record that covers it.
        diode to every gate over 90% of a metal layer's limit in the
        router's check (35 on f5's repaired database, the marked gate among
        them), found by name in each run. A clean checkout of that branch
-       (66b9538) gave the same 35 gates diodes and was stopped at landing
-       while the step routed, before the final stage and the stricter deck.
+       (66b9538) gave the same 35 gates diodes, ended its route stage with
+       no router or antenna violation, and was stopped at landing before
+       sign-off and the stricter deck.
        Not yet in the main flow.
      - Antenna diodes at gates near the limit (variant f5g)
    * - L14

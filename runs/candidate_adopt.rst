@@ -14,8 +14,8 @@ What ran
 A fresh clone of the repository, checked out at 66b9538, with an empty
 build folder, ran ``make signoff`` at the pinned 8 threads from 16:53 UTC on
 2026-12-23, beside a 6-thread trial run (``f6``) on the same machine. The
-session's landing stopped it during the antenna step's routing, so it has
-no final stage, no sign-off and no stricter antenna deck.
+session's landing stopped it after the final stage, while the seal ring and
+fill were drawn, so it has no sign-off and no stricter antenna deck.
 
 Stage times (elapsed, from the stage logs):
 
@@ -77,9 +77,10 @@ The 35 gates, by pin and net name, are the ones that the step found on
 ``f5``'s repaired database (variant ``f5g``), among them the SCD pin of
 u_delay_a.gen_entry[0].gen_word[8].buffer_value[0] on u_core.delays[133],
 the gate that the stricter deck marked on ``f5``. The step's route reached
-0 violations in five iterations (7,117, 689, 454, 23, 0), and the router's
-antenna check then found 7 nets, which its repair loop was working on when
-the run stopped. ``f5g``'s trial of the step ran on ``f5``'s database read
+0 violations in five iterations (7,117, 689, 454, 23, 0); the router's
+antenna check then found 7 nets, its repair placed 6 diodes, and after one
+more route (329, 38, 20, 0 violations) the check found none. The route
+stage, the antenna step included, took 4 h 4 min. ``f5g``'s trial of the step ran on ``f5``'s database read
 back from disk in a run of its own, and its route went otherwise (5,420
 violations at the first iteration, then 6 antenna nets); the cause was not
 traced.
@@ -87,11 +88,14 @@ traced.
 Not run
 -------
 
-The rest of the route stage, the final stage, sign-off's extraction, the
-views, ``signoff run`` and the project's checks after routing, the stricter
+The seal ring and fill, sign-off's extraction, the views, ``signoff run`` and the project's checks after routing, the stricter
 antenna deck among them. Whether the antenna step clears the stricter deck,
 and whether the repair's setup and hold margins survive the step's reroute
-of 3,642 nets, are open.
+of 3,642 nets, are open. The build folder was kept. The antenna step's
+report file (``5_2_eco_antenna_ratios.rpt``), which the step deletes after
+reading it, was found again, empty, with a later time: the router's check in
+the repair loop that followed appears to write to the file it was last
+given; it was not traced.
 
 A second clean checkout, of release 1.0's commit c7dbc32 with
 ``SIGNOFF_RUN=--release``, was started beside it to compare two builds of one

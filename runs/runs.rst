@@ -397,11 +397,11 @@ design area that OpenROAD reports (standard cells and SRAMs).
      -
      - Antenna diodes at gates near the limit (variant f5g)
    * - candidate flow, clean checkout of branch adopt at 66b9538 (8 threads, f5 with the antenna step)
-     - antenna step's routing (stopped at landing)
+     - final stage (stopped at landing in seal ring and fill)
      - -0.716 after global route's repair; -0.554 routed before the repair; +0.093 after it (flow's extraction)
      - -21.1 after global route's repair; -6.0 routed before the repair; 0 after it
      - -0.181 after global route's repair; -0.020 routed before the repair; +0.048 after it
      - 0
-     - 0 router violations after the antenna step's route, 7 antenna nets in repair
+     - 0 router violations and 0 antenna nets after the antenna step
      -
      - Clean checkout of the candidate flow (branch adopt)

@@ -67,8 +67,9 @@ yet legalized (design review L15), so it has no repaired result (run record
 Clock nets on TopMetal1 (variant f6)). A clean checkout of the candidate
 flow, f5 with an antenna step that gives a diode to every gate over 90% of a
 limit in the router's check (branch `adopt`), reproduced f5's routed
-database byte for byte at 8 threads, gave its 35 gates diodes, and was
-stopped at landing while that step routed (run record Clean checkout of the
+database byte for byte at 8 threads, gave its 35 gates diodes and ended
+its route stage with no router or antenna violation; it was stopped at
+landing before sign-off (run record Clean checkout of the
 candidate flow (branch adopt)). The variants are not adopted: none has had a
 clean-checkout run that passes.
 
