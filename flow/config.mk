@@ -97,3 +97,25 @@ export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl
 # sizing and hold, then the changed nets routed again.
 export POST_DETAIL_ROUTE_TCL = flow/eco.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# closure variants
+# The signed-off flow is variant base. Variant c1 carries the closure changes of the runs records
+# Causes of the routed timing gap, Clock tree spread on the f2 placement, The early clk_half branch
+# and the clock wire estimate (variant f5) and Antenna diodes at gates near the limit (variant f5g):
+# wire estimates fitted to extraction, the ADC inputs' setup to clk_core dropped in the repair after
+# the tree, the re-tap step that keeps a pin's own net, the clk_half wire cut into repeater stages,
+# a buffer on the half-rate mux select and diodes at the SRAM signal inputs before global route,
+# new repair cells legalized before each setup repair after routing, and a diode at every gate near
+# an antenna limit at the end of the repair. Each script tests CLOSURE_FLOW.
+ifneq ($(filter c1 c2,$(FLOW_VARIANT)),)
+export LAYER_PARASITICS_FILE = flow/wire_rc.tcl
+export CLOSURE_FLOW = 1
+endif
+# Variant c2 is c1 with every net, clock and signal, allowed up to TopMetal1 in global and detailed
+# routing (runs record Clock nets on TopMetal1 (variant f6)). TopMetal1 is vertical, lies above the
+# SRAMs and carries only the grid's straps, so a net between two channels of an SRAM stack can
+# cross it instead of leaving the stack at its side. The plan keeps signals to Metal5, so the
+# floorplan check fails this variant on its signal layers until the plan is changed.
+ifeq ($(FLOW_VARIANT),c2)
+export MAX_ROUTING_LAYER = TopMetal1
+endif

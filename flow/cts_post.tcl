@@ -1,5 +1,7 @@
 global_connect
 set block [ord::get_db_block]
+# closure variants (flow/config.mk)
+set ::closure_flow [expr {[info exists ::env(CLOSURE_FLOW)] && $::env(CLOSURE_FLOW)}]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -64,7 +66,11 @@ proc retap {iterm target taps {reach 1e9}} {
       continue
     }
     set distance [ord::dbu_to_microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
-    if {$distance > $reach} {
+    # In the closure variants the pin's own net stays a candidate at any distance, so that a move
+    # never takes the pin further from its target: on variant f2's placement the event_out read
+    # gate sat 293 um from its own tap, beyond the reach, and was moved to a tap in reach 0.46 ns
+    # later than its target, which left its 65 registers 0.28 ns behind every other sink.
+    if {$distance > $reach && !($::closure_flow && $net eq [$iterm getNet])} {
       continue
     }
     set cost [expr {abs($arrival - $target) + 0.0002 * $distance}]
@@ -358,6 +364,100 @@ puts [format "clk_half registers at %.3f ns for %.3f" $half_now $target]
 puts [retap $divider_iterm [expr {$tap_now - ($half_now - $target)}] $taps]
 estimate_parasitics -placement
 
+# clk_half repeaters (closure variants)
+# Routed, the 1.6 mm wire from the clk_half root buffer to its centre buffer took 0.156 ns where
+# the placement estimate gave 0.373 ns, so that the clk_half registers of variant f4 came 0.16 ns
+# ahead of every clk_core register once extracted. The wire is cut into equal stages of
+# sg13g2_buf_16, whose delay the estimate carries as extraction does. The divider already sits on
+# the first tap at the pad, so the count, from 0 to 8, is the one that lands the clk_half
+# registers' mean nearest the clk_core registers' median in this view.
+proc half_chain_build {count} {
+  set block [ord::get_db_block]
+  set root $::half_root
+  set centre $::half_centre
+  set input [$centre findITerm A]
+  set net [[$root findITerm X] getNet]
+  lassign [center $root] x0 y0
+  lassign [center $centre] x1 y1
+  $input disconnect
+  set master [[ord::get_db] findMaster sg13g2_buf_16]
+  for {set stage 1} {$stage <= $count} {incr stage} {
+    set inst [odb::dbInst_create $block $master clkbuf_half_stage_$stage]
+    set next [odb::dbNet_create $block clk_half_stage_$stage]
+    $next setSigType CLOCK
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $next
+    set fraction [expr {double($stage) / ($count + 1)}]
+    $inst setLocation [expr {int($x0 + $fraction * ($x1 - $x0)) - [$master getWidth] / 2}] \
+      [expr {int($y0 + $fraction * ($y1 - $y0)) - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    set net $next
+  }
+  $input connect $net
+  global_connect
+}
+
+proc half_chain_remove {count} {
+  set block [ord::get_db_block]
+  set centre $::half_centre
+  set input [$centre findITerm A]
+  $input disconnect
+  for {set stage $count} {$stage >= 1} {incr stage -1} {
+    odb::dbInst_destroy [$block findInst clkbuf_half_stage_$stage]
+    odb::dbNet_destroy [$block findNet clk_half_stage_$stage]
+  }
+  $input connect [[$::half_root findITerm X] getNet]
+}
+
+# the buffer that a net's only load is
+proc only_load {net} {
+  set loads [lmap iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    $iterm getInst
+  }]
+  if {[llength $loads] != 1} {
+    error "[$net getName] has [llength $loads] loads where one buffer was expected"
+  }
+  lindex $loads 0
+}
+
+proc core_median {} {
+  set latencies {}
+  foreach pin [core_register_pins] {
+    set rise [get_property $pin arrival_max_rise]
+    set fall [get_property $pin arrival_max_fall]
+    if {[string is double -strict $rise] && $rise < $fall} {
+      lappend latencies $rise
+    }
+  }
+  set latencies [lsort -real $latencies]
+  lindex $latencies [expr {[llength $latencies] / 2}]
+}
+
+if {$::closure_flow} {
+  # the root buffer at the mux, then the centre buffer, as inserted above
+  set ::half_root [only_load [[$original findITerm X] getNet]]
+  set ::half_centre [only_load [[$::half_root findITerm X] getNet]]
+  puts "clk_half wire from [$::half_root getName] to [$::half_centre getName]"
+  set best_count 0
+  set best_error 1e9
+  for {set count 0} {$count <= 8} {incr count} {
+    half_chain_build $count
+    estimate_parasitics -placement
+    set half_mean [mean [lmap pin [all_registers -clock_pins -clock [get_clocks clk_half]] {get_property $pin arrival_max_rise}]]
+    set median [core_median]
+    puts [format "clk_half repeaters %d: registers at %.3f ns for a median of %.3f ns" $count $half_mean $median]
+    if {abs($half_mean - $median) < $best_error} {
+      set best_error [expr {abs($half_mean - $median)}]
+      set best_count $count
+    }
+    half_chain_remove $count
+  }
+  half_chain_build $best_count
+  estimate_parasitics -placement
+  puts "clk_half repeaters: $best_count kept"
+}
+
 # forwarded data delay
 # eo_clk passes a falling clk_core edge through the clock pad, two placement buffers and a rising
 # output pad edge, while eo_data and eo_valid leave on the pad's faster falling edge. At the slow
@@ -469,6 +569,18 @@ set_false_path -to [get_clocks {clk_eo clk_cc}]
 # their clk_spi paths was refused for that setup, so the clk_core setup paths from them are dropped
 # here. Functional mode has no such path, and the test modes time these inputs at 40 ns.
 set_false_path -setup -from [get_ports {spi_cs_n spi_mosi}] -to [get_clocks clk_core]
+
+# The ADC inputs reach a clk_core register only through the test clock muxes, and the tester
+# times them at the 40 ns scan clock. The flow's 8 ns bound from the ADC clocks to clk_core held
+# them here too, so the hold repair that the test modes need (2.3 ns at the slow corner) was
+# refused, and the repair after routing added 166 delay cells on the routed wires (runs record
+# Causes of the routed timing gap). In the closure variants their setup paths into clk_core are
+# dropped here, as the repair after routing drops them: in functional use test_mode keeps the
+# muxes on the ADC clocks, so no such path exists, and sign-off times the test modes.
+if {$::closure_flow} {
+  set_false_path -setup -from [get_ports {adc_a_data[*] adc_a_frame adc_b_data[*] adc_b_frame}] \
+    -to [get_clocks clk_core]
+}
 
 # test-mode hold
 # In the test modes the tester drives every input with a minimum delay of 0 against clk_core,

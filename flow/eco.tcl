@@ -12,7 +12,10 @@
 set block [ord::get_db_block]
 write_db $::env(RESULTS_DIR)/5_2_pre_eco.odb
 source [file join [file dirname [info script]] eco_procs.tcl]
+source [file join [file dirname [info script]] antenna_gates.tcl]
 eco_constraints
+# closure variants (flow/config.mk)
+set ::closure_flow [expr {[info exists ::env(CLOSURE_FLOW)] && $::env(CLOSURE_FLOW)}]
 
 # first round
 eco_extract before
@@ -26,6 +29,7 @@ utl::report "eco: [eco_clock_slew] for slew"
 eco_clock_skew 0.57
 set adc_chains [eco_adc_counts]
 set_false_path -hold -from [adc_ports] -to [get_clocks clk_core]
+eco_legalize
 
 # Setup is repaired first, while every net still has its extracted wires: the buffers that the
 # slew steps add split nets, and a split net is timed with no wire until it is routed, so a trial
@@ -57,15 +61,32 @@ utl::report "eco: [eco_clock_slew] for slew"
 set latest [eco_clock_skew 0.57]
 utl::report "eco: [eco_trim_adc_chains] ADC delay cells taken out"
 utl::report "eco: [eco_extend_adc_chains] ADC delay cells added"
+eco_legalize
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_pin_swap -skip_buffer_removal \
   -skip_buffering -skip_gate_cloning -verbose
 eco_weak_drivers
 utl::report "eco: [eco_setup_skew $latest]"
 repair_timing -hold -hold_margin 0.05 -verbose
-# diodes at the gates that the stricter antenna deck finds unprotected, routed with this round
-source [file join [file dirname [info script]] antenna_gates.tcl]
-utl::report "eco: [eco_gate_diodes [file join [file dirname [info script]] antenna_gates.tsv]] antenna diodes at gates"
+# diodes at the gates that the stricter antenna deck finds unprotected, routed with this round; the
+# closure variants, whose cells and nets have other names, find their gates at the end instead
+if {!$::closure_flow} {
+  utl::report "eco: [eco_gate_diodes [file join [file dirname [info script]] antenna_gates.tsv]] antenna diodes at gates"
+}
 eco_route $before second 5
 
 eco_extract after
 source [file join [file dirname [info script]] eco_last.tcl]
+
+# antenna diodes at gates near a limit (closure variants)
+# The router's check credits a driver that joins the net only through a higher metal; the
+# stricter deck does not, and it marked gates that the router's check read 0.3 to 5.1% under the
+# limit. Every gate over 90% of a limit in the router's check on the finished repair gets a diode,
+# and the changed nets are routed again (runs record Antenna diodes at gates near the limit
+# (variant f5g)).
+if {$::closure_flow} {
+  set before [net_records]
+  global_route -start_incremental
+  utl::report "eco: [eco_near_limit_diodes 0.9 $::env(REPORTS_DIR)/5_2_eco_antenna_ratios.rpt] antenna diodes at gates near the limit"
+  eco_route $before antenna 5
+  eco_extract antenna
+}

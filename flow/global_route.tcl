@@ -1,3 +1,56 @@
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+# closure variants (flow/config.mk)
+if {[info exists ::env(CLOSURE_FLOW)] && $::env(CLOSURE_FLOW)} {
+  set block [ord::get_db_block]
+
+  # With the fitted wire estimates, global route's repair_design stopped on the test_mode net
+  # (RSZ-3006), one of whose loads is the half-rate mux's select pin, dont_touch since the clock
+  # tree stage. The select gets a buffer of its own beside the mux, made in odb, so that the
+  # repair drives the rest of the net.
+  set mux [$block findInst [get_full_name [get_cells -hierarchical *u_clocks.u_half_mux.u_cell]]]
+  set select [$mux findITerm S]
+  set select_net [$select getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] half_select_buffer]
+  set buffered [odb::dbNet_create $block half_select]
+  $mux setDoNotTouch 0
+  $select disconnect
+  [$buffer findITerm A] connect $select_net
+  [$buffer findITerm X] connect $buffered
+  $select connect $buffered
+  $mux setDoNotTouch 1
+  $buffer setLocation {*}[$mux getLocation]
+  $buffer setPlacementStatus PLACED
+  puts "half-rate mux select behind half_select_buffer on [$select_net getName]"
+
+  # A diode at each SRAM signal input that a cell drives, just outside the macro's halo, so that
+  # no SRAM gate waits on the upper metal for its driver's diffusion: the stricter antenna deck
+  # found an SRAM data input at a cumulative ratio of 201.9 against 200 on the final GDS of the
+  # clean checkout of commit 47d2908, where the kit's deck credits the driver.
+  source [file join [file dirname [info script]] antenna_gates.tcl]
+  set sram_diodes 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"
+          || [get_property [get_pins [$iterm getName]] is_clock]} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      gate_diode $iterm $net sram_diode_$sram_diodes
+      incr sram_diodes
+    }
+  }
+  global_connect
+  puts "$sram_diodes diodes at SRAM signal inputs"
+  detailed_placement
+  check_placement
+}

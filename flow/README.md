@@ -69,6 +69,22 @@ per flow variant (`VARIANT`, default `base`), and saves a database after each st
 | detailed route | `eco.tcl` (from `POST_DETAIL_ROUTE_TCL`) | repair on the routed wires: a copy of the database is extracted in a separate run, the half mux's test clock input is moved to the trunk, early clock pins get a delay cell and slow ones a buffer (each placed at its pin), setup is repaired by sizing, weak drivers are strengthened (a buffer or inverter already strong enough is left as it is), hold is repaired by buffers, the ADC inputs get delay chains for test-mode hold, and the changed nets are routed again |
 | clock tree | `clock_tree_report.tcl` | skew, largest insertion from the pad and hold-cell share, at the slow and fast corners (`make clock-report`) |
 
+## Closure variants
+
+`VARIANT=c1` and `VARIANT=c2` are trial flows for the closure work; `base` is the signed-off flow,
+and no script changes what it does. `config.mk` sets `CLOSURE_FLOW` for both, which each script
+below tests, and `LAYER_PARASITICS_FILE` to `wire_rc.tcl`.
+
+| stage | project file | what c1 adds |
+|---|---|---|
+| every stage that loads the design | `wire_rc.tcl` | per-layer wire estimates with the Metal4 and Metal5 figures fitted to extraction, a clock estimate fitted to long clock nets, capacitance 1.12 times at the slow corner and 0.88 times at the fast one |
+| clock tree | `cts_post.tcl` | the re-tap step keeps a pin's own net as a candidate at any distance; the clk_half root wire cut into 0 to 8 sg13g2_buf_16 stages, the count that lands the clk_half registers nearest the clk_core median with `constraints/func.sdc`; the ADC inputs' setup paths to clk_core dropped in the repair |
+| global route | `global_route.tcl` | a buffer on the half-rate mux's select pin; a diode at each SRAM signal input that a cell drives, outside the halo |
+| detailed route | `eco.tcl`, `eco_procs.tcl`, `antenna_gates.tcl` | new repair cells legalized before each setup repair; instead of the gate list, a diode at every gate over 90% of a metal layer's limit in the router's check at the end of the repair, the changed nets routed again and extracted |
+
+c2 is c1 with `MAX_ROUTING_LAYER` at TopMetal1 for every net; the floorplan check's layer rule
+fails it, as the plan keeps signals to Metal5.
+
 ## Sizing
 
 The outline is the one fixed at RTL freeze: a core of 2328.48 um square in a die of 3054.24 um,
