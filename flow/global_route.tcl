@@ -1,6 +1,13 @@
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
+# Variant c2 routes up to TopMetal1 (flow/config.mk). The range that the floorplan stage stored
+# stops at Metal5 in a database copied from c1, so it is set again here, and TopMetal1 keeps the
+# upper layers' share.
+if {$::env(MAX_ROUTING_LAYER) eq "TopMetal1"} {
+  set_global_routing_layer_adjustment TopMetal1 0.15
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
 
 # closure variants (flow/config.mk)
 if {[info exists ::env(CLOSURE_FLOW)] && $::env(CLOSURE_FLOW)} {

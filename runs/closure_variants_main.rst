@@ -1,0 +1,184 @@
+Closure variants on main (c1 and c2)
+====================================
+
+The records of variants ``f1`` to ``f6`` and of the candidate flow (Causes
+of the routed timing gap, Clock tree spread on the f2 placement, The early
+clk_half branch and the clock wire estimate (variant f5), Antenna diodes at
+gates near the limit (variant f5g), Clock nets on TopMetal1 (variant f6) and
+Clean checkout of the candidate flow (branch adopt)) name commits on the
+branches ``closure``, ``adopt`` and ``f6``. Those branches are not part of
+this repository's history, which holds main alone, so their flow code
+cannot be checked out or built again. Their figures stand as the records
+give them.
+
+Commit 70b205b writes their changes again on main, from those records, as
+variants of the main flow. ``base``, the signed-off flow of release 1.0,
+does what it did: each change is taken only where ``flow/config.mk`` sets
+``CLOSURE_FLOW``, that is for ``c1`` and ``c2``.
+
+What c1 holds
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - where
+     - from
+   * - wire estimates fitted to extraction (Metal4 and Metal5), clock
+       estimate fitted to long clock nets, capacitance 1.12 times slow and
+       0.88 times fast, in every stage that loads the design
+     - ``flow/wire_rc.tcl`` (``LAYER_PARASITICS_FILE``)
+     - f2, f5
+   * - the ADC inputs' setup paths to clk_core dropped in the repair after
+       the tree
+     - ``flow/cts_post.tcl``
+     - f1
+   * - the re-tap step keeps a pin's own net as a candidate at any distance
+     - ``flow/cts_post.tcl``
+     - f4 (design review L8)
+   * - the clk_half root wire cut into 0 to 8 sg13g2_buf_16 stages, the
+       count that lands the clk_half registers nearest the clk_core median
+       with ``constraints/func.sdc``
+     - ``flow/cts_post.tcl``
+     - f5 (design review L10)
+   * - a buffer on the half-rate mux's select, and a diode at each SRAM
+       signal input that a cell drives, before global routing
+     - ``flow/global_route.tcl``
+     - f2 (design review L4, L6)
+   * - new repair cells legalized before each setup repair after routing
+     - ``flow/eco.tcl``, ``flow/eco_procs.tcl``
+     - f6's fix for DRT-0073 (design review L15), here before both rounds'
+       setup repair
+   * - a diode at every gate over 90% of a metal layer's limit in the
+       router's check, at the end of the repair, the changed nets routed
+       again and extracted
+     - ``flow/eco.tcl``, ``flow/antenna_gates.tcl``
+     - f5g (design review L13)
+
+The code is new, so ``c1`` is not ``f5`` built again: its databases are its
+own, and its figures are compared with ``f5``'s below as figures of a
+different build. ``c2`` is ``c1`` with every net, clock and signal, allowed
+up to TopMetal1 in global and detailed routing, with the technology LEF's
+TopMetal1 figures in the wire estimate (see Variant c2).
+
+Run
+---
+
+``make signoff VARIANT=c1`` ran in this checkout at the pinned 8 threads from
+23:25 UTC on 2026-12-23 (synthesis and placement from 23:04 by
+``make place``), with an empty build folder. Beside it ran ``c2`` (4
+threads, from ``c1``'s clock tree database) and a 12-thread build of ``c1``
+in a second clone (see Thread count), the last two at a lower priority. The
+first start of the clock tree stage stopped on an error in the clk_half
+repeater step (it looked its buffers up by the names given to
+``insert_buffer``, which adds a number); the step now finds them by
+connection, and the stage ran again from ``3_place.odb``.
+
+Figures by stage, against ``f5``'s records (a different build, see above).
+Clock figures are from ``make clock-report``: at the tree stage with the
+platform's wire figures, at global route with the global-route parasitics of
+a route repeated on ``5_1_grt.odb`` (``estimate_parasitics -global_routing``
+with the variant's own estimates), and routed with the repair's first
+extraction. The flow's view is the last line of each stage's repair; the
+sign-off view is ``make report-timing`` with ``constraints/func.sdc`` and
+placement estimates. Slow corner unless marked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure
+     - f5 (record)
+     - c1
+   * - 4_cts
+     - clk_half repeaters kept
+     - 6
+     - 7 (registers at 2.951 ns for a median of 2.917 ns)
+   * - 4_cts
+     - clock spread / insertion (ns)
+     - 0.536 / not given
+     - 0.598 / 3.282
+   * - 4_cts
+     - clock spread / insertion, fast (ns)
+     - 0.380 / not given
+     - 0.412 / 1.800
+   * - 4_cts
+     - setup after the repair, WNS / TNS (ns)
+     - -0.472 / -0.5
+     - -0.457 / -0.7
+   * - 4_cts
+     - hold after the repair, WNS (ns)
+     - -1.269
+     - +0.050 (611 hold buffers)
+   * - 5_1_grt
+     - setup after the repair, WNS / TNS (ns)
+     - -0.716 / -21.1
+     - -0.989 / -35.1 (303 endpoints)
+   * - 5_1_grt
+     - hold after the repair, WNS (ns)
+     - -0.181
+     - +0.050 (610 hold buffers)
+   * - 5_1_grt
+     - overflow, usage
+     - 0
+     - 0, 16.19%
+   * - 5_1_grt
+     - sign-off view, setup WNS / TNS (ns)
+     - -0.414 / -1.724
+     - -0.236 / -0.916
+   * - 5_1_grt
+     - sign-off view, hold WNS (ns)
+     - +0.152
+     - +0.166
+   * - 5_1_grt
+     - sign-off view in capture mode, hold WNS (ns)
+     - -0.222
+     - +0.073
+   * - 5_1_grt
+     - clock spread / insertion, global-route parasitics (ns)
+     - not read (f6b, f5's tree: 0.790 / 3.626)
+     - 1.026 / 3.921 (FAIL both)
+   * - route
+     - detailed router, first pass
+     - 22,928 violations, 0 after six iterations
+     - 22,423 violations, 0 after eight iterations (26 held through the two
+       guide-tile iterations); then 18 antenna
+       violations, repaired in two rounds of the stage's antenna loop
+   * - 5_2_pre_eco
+     - setup WNS / TNS before the repair (ns)
+     - -0.554 / -6.0
+     - -0.376 / -1.6
+   * - 5_2_pre_eco
+     - hold WNS before the repair (ns)
+     - -0.020
+     - -0.022
+   * - 5_2_pre_eco
+     - clock delay cells the repair plans; clock pins buffered for slew
+     - 26; 3
+     - 6; 4
+   * - 5_2_pre_eco
+     - clock spread / insertion, extracted (ns)
+     - 0.668 (FAIL) / 3.093
+     - 0.592 / 2.861
+   * - 5_2_pre_eco
+     - clock spread / insertion, extracted, fast (ns)
+     - 0.384 / 1.508
+     - 0.278 / 1.289
+   * - 5_2_pre_eco
+     - clk_core registers / SRAM clock pins / clk_half registers, extracted (ns)
+     - 2.425 to 3.093 / 2.554 to 2.999 / 2.749 to 2.794
+     - 2.268 to 2.853 / 2.421 to 2.661 / 2.828 to 2.861
+
+The flow's own view at global route is worse than ``f5``'s, and its worst
+endpoints are multiply-lane registers of the unmixing unit; the sign-off view
+at the same stage is better (-0.236 ns against -0.414 ns), and no hold miss
+is left in either mode. The global-route parasitics read the tree far wider
+(1.026 ns, with delay line A's fourth FIFO SRAM at 3.921 ns and u_rx_a's
+registers at 3.74 ns the latest) than the extraction after routing does
+(0.592 ns): that estimate is not a guide to the routed tree on this
+placement. Routed, ``c1`` comes within 0.376 ns of setup before the repair
+(the aim is about 0.3 ns), has no hold miss beyond 22 ps, and its extracted
+tree meets the 0.6 ns target before any repair cell, though not the 0.45 ns
+aim; the latest sinks are the clk_half registers (2.861 ns) and the earliest
+clk_core registers come at 2.268 ns.
