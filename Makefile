@@ -2,9 +2,13 @@ FLOW_HOME ?= $(error FLOW_HOME must point to the OpenROAD-flow-scripts flow fold
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
 VARIANT ?= base
-# The thread count is pinned: detailed routing and the repair give the same result only at the same
-# count, so every make signoff at 8 threads repeats exactly. A command-line value is ignored.
-override NUM_CORES := 8
+# The thread count is pinned, so that every make signoff repeats at one count. A command-line
+# value is ignored. It was 8 up to release 1.0. Variant c1 gave byte-identical databases from
+# synthesis to the routed database before the repair at 8 and at 12 threads, as f5 had at 6 and 8
+# (runs record Closure variants on main (c1 and c2), section Thread count), and 12 leaves three of
+# the machine's 15 cores to the checks that run beside sign-off. Release 1.0 itself has not been
+# built at 12.
+override NUM_CORES := 12
 WORK = build/orfs
 RESULTS = $(WORK)/results/ihp-sg13g2/evp_chip/$(VARIANT)
 LOGS = $(WORK)/logs/ihp-sg13g2/evp_chip/$(VARIANT)

@@ -308,7 +308,7 @@ finding names the run record that covers it.
      - medium
      - The re-tap step keeps a pin's own net as a candidate at any
        distance, so a move never takes a pin further from its target
-       (variant f4 on the branch ``closure``). The tree then spreads
+       (variant f4; written again on main as part of variant c1, L16). The tree then spreads
        0.531 ns at the tree stage and 0.547 ns at global route. The main
        flow's placement was not affected, since its gate found a tap 180 um
        away, and the fix waits for the adoption of f4.
@@ -336,7 +336,7 @@ finding names the run record that covers it.
        600 um, while the flow's clock estimate (2.49 ohm/um) fits the short
        ones.
      - medium
-     - Variant f5 on the branch ``closure`` cuts that wire into equal
+     - Variant f5 (part of variant c1 on main, L16) cuts that wire into equal
        sg13g2_buf_16 stages, as many as land the registers at the
        clk_core median (6), and fits the clock estimate to the long wires.
        Routed before the repair, its clk_half registers sit at 2.75 to
@@ -430,9 +430,25 @@ finding names the run record that covers it.
        main flow's runs and the candidate of f5 sized in that round too
        without stopping, so the stop depends on where the cell lands.
      - medium
-     - Branch ``f6`` (commit c8aa32a) legalizes those cells before the setup
-       repair; its rerun of the repair on f6 was stopped at landing before
-       the second round, so the fix has not run. The main flow and the branch ``adopt`` keep the old order,
+     - Variant c1 on main legalizes every new repair cell before each
+       round's setup repair, and its repair ran through both rounds (runs
+       record Closure variants on main (c1 and c2)). The main flow keeps the old order,
        since a change there alters a signed-off result; the case can recur
        on any run until the fix is adopted.
-     - Clock nets on TopMetal1 (variant f6)
+     - Clock nets on TopMetal1 (variant f6), Closure variants on main (c1
+       and c2)
+   * - L16
+     - The trial flows f1 to f6 and the candidate flow were kept on the
+       branches ``closure``, ``adopt`` and ``f6``, and only main reached
+       this repository's history, so their code and every commit that the
+       records name on them could not be checked out again. A record whose
+       run cannot be rebuilt from the repository cannot be repeated.
+     - high
+     - Trial flows live on main as variants of the main flow, each change
+       taken only where ``flow/config.mk`` sets ``CLOSURE_FLOW``, so that
+       ``base`` stays the signed-off flow. Commit 70b205b writes the changes
+       of f1 to f5, the antenna step of f5g and the fix of L15 again as
+       variant c1, and c2 adds the TopMetal1 range of f6 for every net.
+       The earlier records' figures stand as written; c1's own figures are
+       in its record.
+     - Closure variants on main (c1 and c2)

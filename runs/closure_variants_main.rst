@@ -182,3 +182,104 @@ placement. Routed, ``c1`` comes within 0.376 ns of setup before the repair
 tree meets the 0.6 ns target before any repair cell, though not the 0.45 ns
 aim; the latest sinks are the clk_half registers (2.861 ns) and the earliest
 clk_core registers come at 2.268 ns.
+
+Variant c2
+----------
+
+``c2`` took ``c1``'s databases up to the clock tree stage (``4_cts.odb``,
+copied), so its placement and tree are ``c1``'s, and ran the global route
+stage with Metal2 to TopMetal1 for every net (4 threads, beside ``c1``).
+Its first attempt routed on Metal2 to Metal5 as ``c1`` did: the copied
+database keeps the range that the floorplan stage stored, so
+``flow/global_route.tcl`` now sets the range itself when
+``MAX_ROUTING_LAYER`` is TopMetal1.
+
+.. list-table:: Global route stage, same placement and tree
+   :header-rows: 1
+
+   * - figure
+     - c1 (to Metal5)
+     - c2 (to TopMetal1)
+   * - total global-route wire before the repair (um)
+     - 6,158,412
+     - 5,937,415
+   * - TopMetal1 usage
+     - none
+     - 5.47% (550 signal and 44 clock nets with TopMetal1 guides, 608 and
+       47 guide boxes)
+   * - overflow
+     - 0
+     - 0
+   * - setup after the repair, flow's view, WNS / TNS (ns)
+     - -0.989 / -35.1
+     - -0.893 / -27.1 (218 endpoints)
+   * - hold buffers of the repair
+     - 610
+     - 221
+   * - sign-off view, setup WNS / TNS (ns)
+     - -0.236 / -0.916
+     - -0.054 / -0.156
+   * - sign-off view, hold WNS (ns)
+     - +0.166
+     - +0.049
+   * - clock spread / insertion, global-route parasitics (ns)
+     - 1.026 / 3.921
+     - 0.607 / 3.445
+   * - the same, fast corner (ns)
+     - 0.782 / 2.132
+     - 0.445 / 1.770
+
+On the same tree the global-route parasitics read 0.42 ns less spread and
+0.48 ns less insertion with TopMetal1 open, as ``f6`` read 0.23 ns less on
+``f5``'s tree. Here the signal nets' use of TopMetal1 is the designed one
+(the range and the wire estimate include it), where ``f6``'s was not. Its
+route stage was started at 4 threads and a lower priority, and stopped at
+03:10 UTC in its first detailed-routing iteration (23,159 violations after
+it), to give the cores to ``c1``'s repair, so ``c2`` has no routed figure.
+
+Thread count
+------------
+
+A second clone of commit 70b205b, with an empty build folder of its own,
+built ``c1`` at 12 threads (``make -f $FLOW_HOME/Makefile ...
+NUM_CORES=12`` at a lower priority, from 00:33 UTC) up to the routed
+database that the repair starts from, and was stopped there at 03:28.
+The md5 sums of its stage databases against the 8-thread build above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - 8 threads
+     - 12 threads
+   * - ``1_synth.odb``
+     - baf991e0f76c7ad4c1c9761dd4bf6068
+     - same
+   * - ``2_floorplan.odb``
+     - afa9c053ac781880774b5297d3242a4e
+     - same
+   * - ``3_3_place_gp.odb``
+     - ea596816e4e968b9bb2d98c04a24d242
+     - same
+   * - ``3_place.odb``
+     - 6c2e0484a3d97952fe2d7b80e22ac5eb
+     - same
+   * - ``4_cts.odb``
+     - 56ee266169f6565ff715859a8e46a0bc
+     - same
+   * - ``5_1_grt.odb``
+     - fd88fd23c4944a80a07bc49a882cffed
+     - 5e1c82e1a73ff8f2c4c8692b5436326f
+   * - ``5_2_pre_eco.odb``
+     - f0a68372a01055b8fb4e15e8fd48a4e2
+     - same
+
+The two global route stage logs are the same line for line apart from
+times and the database's checksum, and the routed databases are identical
+again, as the candidate flow's were at 6 and 8 threads; what differs in
+``5_1_grt.odb`` was not traced. The repair after routing was not compared
+at 12 threads. The Makefile's pin is raised from 8 to 12 on this showing, so
+that a clean-checkout run, which took about 5.5 h at 8 threads beside trial
+runs in the release builds, has more of the machine; no run at the new
+count has been timed on an idle machine, and release 1.0 has not been built
+at 12.

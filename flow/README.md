@@ -4,7 +4,7 @@ The chip is built flat with OpenROAD-flow-scripts, which the project's Makefile 
 project root with `flow/config.mk` as the design configuration. The kit is used in place at
 `$PDK_ROOT/ihp-sg13g2` and ORFS at `$FLOW_HOME`. Every run writes to `build/orfs`, with one folder
 per flow variant (`VARIANT`, default `base`), and saves a database after each stage
-(`1_synth.odb` to `6_final.odb`). Runs use 8 threads (`NUM_CORES`) so that they repeat exactly.
+(`1_synth.odb` to `6_final.odb`). Runs use 12 threads (`NUM_CORES`, pinned in the Makefile; 8 up to release 1.0) so that they repeat at one count.
 
 ## Targets
 
