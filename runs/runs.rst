@@ -4,7 +4,11 @@ Runs
 One row per flow run that decided something. Slack figures are at the slow
 corner with the functional mode's sign-off constraints. Overflow and DRC
 count are empty until a run reaches global and detailed routing. Area is the
-design area that OpenROAD reports (standard cells and SRAMs).
+design area that OpenROAD reports (standard cells and SRAMs). The rows of
+variants f1 to f6 and of the candidate flow name commits on the branches
+``closure``, ``adopt`` and ``f6``, which are not in this repository's
+history (design review L16); variants c1 and c2 are their changes written
+again on main.
 
 .. list-table::
    :header-rows: 1
@@ -405,3 +409,30 @@ design area that OpenROAD reports (standard cells and SRAMs).
      - 0 router violations and 0 antenna nets after the antenna step
      -
      - Clean checkout of the candidate flow (branch adopt)
+   * - c1, the closure changes written again on main (commit 70b205b, 8 threads)
+     - repair after routing (running at this record)
+     - -0.989 after global route's repair; -0.376 routed before the repair; +0.021 after both rounds (flow's extraction)
+     - -35.1 after global route's repair; -1.6 routed before the repair; 0 after both rounds
+     - +0.050 after global route's repair; -0.022 routed before the repair; +0.048 after both rounds
+     - 0
+     - 0 router violations before the repair
+     -
+     - Closure variants on main (c1 and c2)
+   * - c1 at 12 threads, second clone of 70b205b
+     - routed database before the repair (stopped there)
+     -
+     -
+     -
+     - 0
+     - 0 router violations
+     -
+     - Closure variants on main (c1 and c2), section Thread count
+   * - c2, c1's tree with every net up to TopMetal1 (4 threads)
+     - global route (detailed route stopped in its first iteration)
+     - -0.893 after global route's repair; -0.054 in the sign-off view
+     - -27.1 after global route's repair
+     - +0.050 after global route's repair; +0.049 in the sign-off view
+     - 0
+     -
+     -
+     - Closure variants on main (c1 and c2)

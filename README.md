@@ -43,35 +43,26 @@ ADC inputs' test-mode hold, which the flow's crossing bound kept the repair
 after the clock tree from fixing, detours of the delay lines' word select
 round the SRAM stacks, and wire estimates with half the Metal5 capacitance
 and no corner scaling (run record Causes of the routed timing gap). Trial
-variants on the branch `closure` fix each. f4 also keeps the clock tree stage
-from moving a branch to a later tap (run record Clock tree spread on the f2
-placement), and f5 cuts the clk_half branch's long wire into stages, so that
-its registers, 0.16 ns ahead of every other sink in f4, land inside the band
-once extracted (run record The early clk_half branch and the clock wire
-estimate (variant f5)). Routed, f5 reads -0.554 ns of setup (TNS -6.0 ns) and
--0.020 ns of hold before the repair, and its extracted tree spreads 0.668 ns,
-now set by detours of the tree's east branch round delay line B's SRAMs.
-Taken through sign-off on the branch, f5 passed every check but the rebuilt
-one, which compares its views with the release's, at setup +0.093 ns and hold
-+0.079 ns; the stricter antenna deck marked one gate there, which the
-release's list of named gates cannot reach (run record Antenna diodes at gates
-near the limit (variant f5g)). Variant f6 lets clock nets route on TopMetal1
-over the SRAMs: at global route its skew reads 0.560 ns against 0.790 ns on
-the same tree. With the detailed router's signal range raised to TopMetal1
-(the router reads no clock range), f6 routed and read -0.316 ns of setup and
--0.044 ns of hold before the repair, and its extracted tree spread 0.532 ns
-(insertion 2.921 ns) with no clock delay cell planned. The global router had
-also put 413 signal nets on TopMetal1, which nothing before routing planned,
-and f6's repair stopped in its second round on an ADC chain cell that was not
-yet legalized (design review L15), so it has no repaired result (run record
-Clock nets on TopMetal1 (variant f6)). A clean checkout of the candidate
-flow, f5 with an antenna step that gives a diode to every gate over 90% of a
-limit in the router's check (branch `adopt`), reproduced f5's routed
-database byte for byte at 8 threads, gave its 35 gates diodes and ended
-its route stage with no router or antenna violation; it was stopped at
-landing before sign-off (run record Clean checkout of the
-candidate flow (branch adopt)). The variants are not adopted: none has had a
-clean-checkout run that passes.
+variants f1 to f6 fixed each and were built and measured on branches that
+are not in this repository's history, so their code could not be checked out
+again (design review L16); their records keep their figures. Their changes
+are now written again on main as variant `c1` of the main flow, which
+`base`, the signed-off flow, does not take (run record Closure variants on
+main (c1 and c2)): wire estimates fitted to extraction, the ADC inputs'
+test-mode hold freed in the repair after the clock tree, a re-tap step that
+never moves a branch further from its target, the clk_half root wire cut
+into repeater stages, diodes at the SRAM signal inputs, new repair cells
+legalized before each setup repair (design review L15), and a diode at every
+gate over 90% of an antenna limit in the router's check at the end of the
+repair. Routed, `c1` reads -0.376 ns of setup (TNS -1.6 ns) and -0.022 ns of
+hold before the repair, against -2.61 ns and -2.18 ns in the main flow and
+-0.554 ns and -0.020 ns in f5's record, and its extracted tree spreads
+0.592 ns with 2.861 ns of insertion before any repair cell (0.628 ns and
+2.918 ns in the main flow). Variant `c2` opens TopMetal1, which lies above
+the SRAMs, to every net: on `c1`'s tree its global-route parasitics read
+0.607 ns of spread against 1.026 ns, and the sign-off view at global route
+-0.054 ns of setup against -0.236 ns; it has no routed result yet. Neither
+variant is adopted: neither has had a clean-checkout run that passes.
 
 ## Targets and results
 
@@ -152,25 +143,24 @@ The open-items file of the sign-off is empty. Open:
 
 * The routed result before the repair still misses setup by 2.61 ns and hold
   by 2.18 ns in the main flow, and the repair changes about 1% of the cells.
-  The closure variants on the branch `closure` bring that to -0.554 ns and
-  -0.020 ns (f5), whose repair then changes 0.89% of the instances (1.11% on
-  the release), but the extracted tree still spreads 0.668 ns before the
-  repair. f6, with TopMetal1 open to the clock nets, reads -0.316 ns,
-  -0.044 ns and 0.532 ns there, with signal nets on TopMetal1 that were not
-  planned and no repaired result yet. f5 passed sign-off on the branch except for the view comparison and
-  one gate of the stricter antenna deck; no variant has had a clean-checkout
-  run.
+  Variant `c1` on main brings that to -0.376 ns and -0.022 ns, with an
+  extracted tree of 0.592 ns before the repair (run record Closure variants
+  on main (c1 and c2)); its repair and antenna step were still running at
+  this record, and it has no sign-off and no clean-checkout run. `c2`
+  (TopMetal1 open to every net) was judged at global route only.
 * The thinnest margins are the slow-corner clock skew (0.569 ns of 0.6 ns),
   setup (+0.052 ns) and hold (+0.054 ns). Three designs of the clock tree did
   not beat the present one at global route (run record Clock tree
   structure), and no design reached 0.45 ns of extracted skew before the
   repair.
-* The thread count is pinned at 8. The clean checkouts of ebf6c26 and of the
-  release, c7dbc32, whose flow inputs are the same, gave byte-identical final
-  databases and netlists, and the release's record check passed against
-  `runs/signoff.csv`. No second clean checkout of one and the same commit has
-  been compared. The candidate flow's clean checkout at 8 threads gave f5's
-  routed database before the repair (built at 6 threads) byte for byte.
+* The thread count is pinned at 12 (8 up to release 1.0): `c1` gave the same
+  databases, byte for byte, from synthesis to the routed database before
+  the repair at 8 and at 12 threads, as f5 did at 6 and 8. The clean
+  checkouts of ebf6c26 and of the release, c7dbc32, whose flow inputs are
+  the same, gave byte-identical final databases and netlists, and the
+  release's record check passed against `runs/signoff.csv`. No second clean
+  checkout of one and the same commit has been compared through sign-off,
+  and release 1.0 has not been built at 12 threads.
 * The kit's extra DRC decks are left out of sign-off as at a release (three
   of them were clean on the freeze run, three ran for over 55 minutes each
   without finishing). The package's lead sizes and bond-wire limits in the
