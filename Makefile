@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
-CHECK = RESULTS_DIR=$(RESULTS) LOG_DIR=$(LOGS) $(OPENROAD) -no_init -no_splash -exit
+CHECK = RESULTS_DIR=$(RESULTS) LOG_DIR=$(LOGS) FLOW_VARIANT=$(VARIANT) $(OPENROAD) -no_init -no_splash -exit
 
 .PHONY: ci bench early picture pad-list synth floorplan place cts grt route clock-report final gds ci-flow report-timing check-floorplan check-floorplan-bad clean-flow
 
@@ -135,6 +135,7 @@ clock-report-bad:
 check-floorplan-bad:
 	@$(call expect_failure,CHECK_SETTINGS=tests/cases/low_utilization.mk,FAIL utilization)
 	@$(call expect_failure,CHECK_SETTINGS=tests/cases/wrong_layer.mk,FAIL signal layers)
+	@$(call expect_failure,CHECK_SETTINGS=tests/cases/unknown_conditional.mk,FAIL settings)
 	@$(call expect_failure,CHECK_PREPARE=tests/cases/rotated_macro.tcl,FAIL macro orientation)
 	@$(call expect_failure,CHECK_PREPARE=tests/cases/scan_out_on_wrong_pad.tcl,FAIL scan chain ends)
 	@$(call expect_failure,CHECK_PREPARE=tests/cases/scan_chain_cut.tcl,FAIL scan chains)

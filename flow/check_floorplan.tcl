@@ -12,15 +12,36 @@ proc verdict {name ok detail} {
 
 proc microns {value} { ord::dbu_to_microns $value }
 
-# flow settings
+# flow settings, as the flow variant (FLOW_VARIANT, default base) sees them
+# A block of flow/config.mk that tests the variant by ifeq or by filter counts only for the
+# variants it names. Any other conditional stops the check, since its settings cannot be told.
+set variant [expr {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne "" ? $::env(FLOW_VARIANT) : "base"}]
 set settings {}
+set active {1}
 set stream [open $settings_file]
 while {[gets $stream line] >= 0} {
-  if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> key value]} {
+  if {[regexp {^\s*ifeq\s+\(\$\(FLOW_VARIANT\),\s*([\w.-]+)\)\s*$} $line -> name]} {
+    lappend active [expr {[lindex $active end] && $variant eq $name}]
+  } elseif {[regexp {^\s*ifneq\s+\(\$\(filter\s+([\w.\s-]+),\$\(FLOW_VARIANT\)\),\)\s*$} $line -> names]} {
+    lappend active [expr {[lindex $active end] && $variant in $names}]
+  } elseif {[regexp {^\s*(ifeq|ifneq|ifdef|ifndef|else)\M} $line]} {
+    verdict settings 0 "conditional that names no flow variant in $settings_file: $line"
+    exit 1
+  } elseif {[regexp {^\s*endif\M} $line]} {
+    if {[llength $active] < 2} {
+      verdict settings 0 "endif without its conditional in $settings_file"
+      exit 1
+    }
+    set active [lrange $active 0 end-1]
+  } elseif {[lindex $active end] && [regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> key value]} {
     dict set settings $key $value
   }
 }
 close $stream
+if {[llength $active] != 1} {
+  verdict settings 0 "conditional without endif in $settings_file"
+  exit 1
+}
 foreach key {CORE_UTIL_TARGET PLACED_UTIL_TARGET MACRO_HALO MAX_ROUTING_LAYER} {
   if {![dict exists $settings $key]} {
     verdict settings 0 "$key missing from $settings_file"

@@ -167,7 +167,9 @@ pad that the grid does not reach, on a name in any mode's constraints that match
 an unconstrained endpoint or port. The chains are stitched by then.
 
 `check_floorplan.tcl` reads `3_place.odb` (or `CHECK_ODB`, which `make check-final` sets to
-`6_final.odb`), leaves filler cells out, and fails on any of these:
+`6_final.odb`), takes the settings of `config.mk` as the flow variant (`FLOW_VARIANT`, from
+`VARIANT`) sees them, counting a block that tests the variant only for the variants it names and
+stopping on any other conditional, leaves filler cells out, and fails on any of these:
 
 | check | requirement |
 |---|---|
@@ -182,6 +184,7 @@ an unconstrained endpoint or port. The chains are stitched by then.
 | layers | MAX_ROUTING_LAYER is Metal5 and VDD and VSS run on Metal5, TopMetal1 and TopMetal2 |
 
 The bad inputs are `tests/cases/low_utilization.mk` (a plan of 40%), `tests/cases/wrong_layer.mk`
-(a settings file with TopMetal1 as the top signal layer), `tests/cases/rotated_macro.tcl` (FIFO A1 turned to MX in memory) and
+(a settings file with TopMetal1 as the top signal layer), `tests/cases/unknown_conditional.mk` (a
+conditional that names no variant, FAIL settings), `tests/cases/rotated_macro.tcl` (FIFO A1 turned to MX in memory) and
 `tests/cases/scan_out_on_wrong_pad.tcl` (chain 2's scan-out mux moved onto the eo_data[3] pad) and
 `tests/cases/scan_chain_cut.tcl` (one scan input opened in the middle of chain 3).
