@@ -400,7 +400,10 @@ finding names the run record that covers it.
        them), found by name in each run. A clean checkout of that branch
        (66b9538) gave the same 35 gates diodes, ended its route stage with
        no router or antenna violation, and was stopped at landing before
-       sign-off and the stricter deck.
+       sign-off and the stricter deck. Variant c1 on main carries the same
+       step (commit 70b205b): on its repaired database 44 gates got diodes,
+       and the route stage ended with 0 router violations and 0 antenna
+       nets; the run was stopped before sign-off and the stricter deck.
        Not yet in the main flow.
      - Antenna diodes at gates near the limit (variant f5g)
    * - L14

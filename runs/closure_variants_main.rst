@@ -283,3 +283,106 @@ that a clean-checkout run, which took about 5.5 h at 8 threads beside trial
 runs in the release builds, has more of the machine; no run at the new
 count has been timed on an idle machine, and release 1.0 has not been built
 at 12.
+
+Repair after routing
+--------------------
+
+The repair's own lines, each on the extraction named (slow corner for
+setup):
+
+.. code-block:: text
+
+   eco: timing before the repair      worst slack max -0.376  tns -1.584  min -0.022
+   eco: 4 clock pins buffered for slew; 6 clock delay cells, latest sink 2.853 ns
+   eco: 3 ADC inputs delayed by 3 delay cells
+   eco: first, 2835 nets lose their wires, 282 nets are new
+   eco: timing first the repair       worst slack max -0.185  tns -0.930  min 0.068
+   eco: 4 clock delay cells, latest sink 2.859 ns, 1 early pins held by their setup slack
+   eco: 8 registers' clocks delayed for setup, 0 refused
+   eco: second, 3556 nets lose their wires, 21 nets are new
+   eco: timing after the repair       worst slack max 0.021   tns 0.000   min 0.048
+   eco: 0 setup misses left
+   eco: delay line B's FIFO 1 SRAM clock pin at 2.869 ns: its slew buffer moved up one level
+   eco: last, 3836 nets lose their wires, 0 nets are new
+   eco: timing last the repair        worst slack max 0.020   tns 0.000   min 0.070
+   eco: 44 gates over 90% of an antenna limit in 416979 layer figures
+   eco: 44 antenna diodes at gates near the limit
+   eco: antenna, 3829 nets lose their wires, 0 nets are new
+   (route 4,039 to 0 violations; the router's check found 1 net, 1 diode, routed again, 0 nets)
+   eco: timing antenna the repair     worst slack max 0.021   tns 0.000   min 0.067
+
+The eight setup-skew delay cells of the second round went on the clocks of
+the unmixing unit's multiply-lane registers (``partial``), which were also
+the worst endpoints at global route. The layer figures counted are those
+with a limit on a metal layer (``f5g``'s record counted 828,569 on ``f5``'s
+database in its own way, so the two counts are not comparable).
+
+Cells changed by the repair, by instance name and master between
+``5_2_pre_eco.odb`` and ``5_2_route.odb``, fill and decap cells left out
+(``openroad -python`` on the two databases):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (record)
+     - f5 (record)
+     - c1
+   * - instances before the repair
+     - 82,055
+     - 84,319
+     - 84,579
+   * - added
+     - 779
+     - 641
+     - 472 (169 sg13g2_antennanp, 159 sg13g2_dlygate4sd3_1, 104
+       sg13g2_buf_8, 19 sg13g2_buf_4, 18 sg13g2_dlygate4sd1_1, 3
+       sg13g2_buf_16)
+   * - resized
+     - 132
+     - 108
+     - 77
+   * - share changed
+     - 1.11%
+     - 0.89%
+     - 0.65%
+
+``make clock-report CLOCK_STAGE=5_2_route`` on the repaired database with
+the antenna step's extraction (the flow's extraction, not sign-off's):
+
+.. code-block:: text
+
+   group         sinks earliest   latest
+   register      10133    2.274    2.847
+   macro            12    2.401    2.659
+   clk_half         20    2.831    2.869
+   pass skew             0.594 ns (limit 0.6)
+   pass insertion        2.869 ns from the clk_core pad (limit 3.5)
+   pass hold_buffers     3.27% of 1439843 um2 in 2890 cells (limit 10%)
+   fast corner: skew 0.286 ns, insertion 1.299 ns
+
+Weaknesses read from these figures:
+
+* The setup margin after the repair is +0.021 ns in the flow's extraction
+  (``f5``'s record: +0.093 ns), held by the eight clock delay cells of the
+  second round; sign-off has not read it.
+* The skew after the repair is 0.594 ns against the 0.6 ns target. The
+  repair's skew step acts only on pins more than 0.57 ns ahead of the latest
+  sink, the latest sinks are now the clk_half registers (2.869 ns, by the
+  seven repeaters), and one early register was held by its setup slack, so
+  the repair closes the band no further than its own threshold. The
+  repeater count that lands the clk_half registers' mean at the clk_core
+  median on estimates puts them at the late end once extracted (2.83 to
+  2.87 ns against a clk_core band of 2.27 to 2.85 ns).
+* The route stage took 4 h 22 min (8 threads, beside the 12-thread clone
+  and ``c2``, with the load over 20 on 15 cores for most of it).
+
+Not run
+-------
+
+The final stage had started (fill done) when the session's landing stopped
+the run, so ``c1`` has no final database, no sealed GDS, no sign-off, no
+project checks after routing and no stricter antenna deck. Nothing here was
+run from a clean checkout at the new pin of 12 threads. ``c2`` has no routed
+result. The global-route clock figures were read with the variant's own
+estimates on a repeated route, not on the stage's own route.

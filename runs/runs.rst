@@ -410,12 +410,12 @@ again on main.
      -
      - Clean checkout of the candidate flow (branch adopt)
    * - c1, the closure changes written again on main (commit 70b205b, 8 threads)
-     - repair after routing (running at this record)
-     - -0.989 after global route's repair; -0.376 routed before the repair; +0.021 after both rounds (flow's extraction)
-     - -35.1 after global route's repair; -1.6 routed before the repair; 0 after both rounds
-     - +0.050 after global route's repair; -0.022 routed before the repair; +0.048 after both rounds
+     - route stage with the repair and antenna step, final stage started (stopped at landing)
+     - -0.989 after global route's repair; -0.376 routed before the repair; +0.021 after the repair and antenna step (flow's extraction)
+     - -35.1 after global route's repair; -1.6 routed before the repair; 0 after the repair
+     - +0.050 after global route's repair; -0.022 routed before the repair; +0.067 after the repair and antenna step
      - 0
-     - 0 router violations before the repair
+     - 0 router violations, 0 antenna nets; repair changed 0.65% of the instances
      -
      - Closure variants on main (c1 and c2)
    * - c1 at 12 threads, second clone of 70b205b

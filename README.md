@@ -145,8 +145,10 @@ The open-items file of the sign-off is empty. Open:
   by 2.18 ns in the main flow, and the repair changes about 1% of the cells.
   Variant `c1` on main brings that to -0.376 ns and -0.022 ns, with an
   extracted tree of 0.592 ns before the repair (run record Closure variants
-  on main (c1 and c2)); its repair and antenna step were still running at
-  this record, and it has no sign-off and no clean-checkout run. `c2`
+  on main (c1 and c2)). Its repair changed 0.65% of the instances and ended
+  at +0.021 ns of setup and +0.067 ns of hold in the flow's extraction, with
+  0.594 ns of skew; it was stopped at landing in its final stage, so it has
+  no sign-off, no stricter antenna deck and no clean-checkout run. `c2`
   (TopMetal1 open to every net) was judged at global route only.
 * The thinnest margins are the slow-corner clock skew (0.569 ns of 0.6 ns),
   setup (+0.052 ns) and hold (+0.054 ns). Three designs of the clock tree did
