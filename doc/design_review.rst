@@ -455,3 +455,17 @@ finding names the run record that covers it.
        The earlier records' figures stand as written; c1's own figures are
        in its record.
      - Closure variants on main (c1 and c2)
+   * - L17
+     - On c1 the clk_half repeater count chosen on estimates (seven stages,
+       registers at 2.951 ns for a median of 2.917 ns) put the clk_half
+       registers at the late end of the band once extracted (2.83 to
+       2.87 ns against clk_core registers from 2.27 ns). The repair's skew
+       step acts only on pins over 0.57 ns ahead of the latest sink, so the
+       repaired tree ended at 0.594 ns against 0.6 ns, and setup at
+       +0.021 ns in the flow's extraction.
+     - medium
+     - None yet. A repeater count judged on the extracted clk_half error of
+       the previous run, or one stage fewer, would take the late end back
+       into the clk_core band; TopMetal1 for the tree's nets (c2) narrowed
+       the band at global route. Not run.
+     - Closure variants on main (c1 and c2)
