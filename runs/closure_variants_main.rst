@@ -380,9 +380,14 @@ Weaknesses read from these figures:
 Not run
 -------
 
-The final stage had started (fill done) when the session's landing stopped
-the run, so ``c1`` has no final database, no sealed GDS, no sign-off, no
-project checks after routing and no stricter antenna deck. Nothing here was
+The final stage wrote ``6_final.odb`` and ``6_final.gds``; the session's
+landing stopped the run at 04:40 UTC while the seal ring and fill were
+drawn, so ``c1`` has no sealed GDS, no sign-off, no project checks after
+routing and no stricter antenna deck. ``runs/routed_layout_c1.png`` is
+``c1``'s final GDS drawn by ``flow/routed_picture.py`` (colours as in the
+README's picture): the logic still stands in a column in the middle of the
+core between the SRAM stacks, with the core's corners empty, as in the main
+flow; no change here addresses that. Nothing here was
 run from a clean checkout at the new pin of 12 threads. ``c2`` has no routed
 result. The global-route clock figures were read with the variant's own
 estimates on a repeated route, not on the stage's own route.

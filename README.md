@@ -147,7 +147,8 @@ The open-items file of the sign-off is empty. Open:
   extracted tree of 0.592 ns before the repair (run record Closure variants
   on main (c1 and c2)). Its repair changed 0.65% of the instances and ended
   at +0.021 ns of setup and +0.067 ns of hold in the flow's extraction, with
-  0.594 ns of skew; it was stopped at landing in its final stage, so it has
+  0.594 ns of skew (routed picture `runs/routed_layout_c1.png`); it was
+  stopped at landing in the seal ring and fill after its final stage, so it has
   no sign-off, no stricter antenna deck and no clean-checkout run. `c2`
   (TopMetal1 open to every net) was judged at global route only.
 * The thinnest margins are the slow-corner clock skew (0.569 ns of 0.6 ns),
