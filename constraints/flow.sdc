@@ -16,6 +16,12 @@ source constraints/interfaces.sdc
 # test_mode is static in every mode, so its own paths to the clock muxes and reset bypasses are not timed
 set_false_path -from [get_ports test_mode]
 
+# scan_en changes only in the test modes, where the tester drives it up to 10 ns into the 40 ns
+# scan period, so its tree has 30 ns there. Held against the flow's 8.333 ns clk_core it would be
+# sized for a speed it never needs, so its setup is bounded by that budget instead. Its hold keeps
+# the tester's 0 ns and is repaired here like any other.
+set_max_delay 30.0 -from [get_ports scan_en]
+
 # With test_mode free, clk_core also reaches the SPI shift register through the test mux. spi_miso
 # is only timed against clk_spi in functional use, so the clk_core paths to it are dropped.
 set_false_path -from [get_clocks clk_core] -to [get_ports spi_miso]

@@ -549,12 +549,8 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
 # The sign-off view above held scan_en and test_mode low. They are freed again, so that the repair
-# below also fixes hold on the scan paths.
+# below also fixes hold on the scan paths and on scan_en's own paths to the scan enables.
 unset_case_analysis [get_ports {scan_en test_mode}]
-
-# scan_en is static in functional use and timed at the 40 ns scan clock in the test modes, so its
-# own paths to the scan enables are left out here. Its 10,000 loads took 9 ns against clk_core.
-set_false_path -from [get_ports scan_en]
 set_clock_latency -source -late $half_source_late [get_clocks clk_half]
 set_clock_latency -source -early $half_source_early [get_clocks clk_half]
 puts [format "clk_half source latency %.3f early, %.3f late" $half_source_early $half_source_late]

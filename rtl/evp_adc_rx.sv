@@ -81,10 +81,10 @@ module evp_adc_rx (
     .sync_out (overflow_sync)
   );
 
-  // a strobe waits one cycle after a detector 0 sample, because the baseline
-  // cannot take the same detector in two consecutive cycles
+  // one sample a cycle, also in a run of short frames, which the baseline
+  // takes through its forwarding
   assign head      = fifo_word[read_binary[2:0]];
-  assign pop       = read_gray != write_gray_sync && !(head[16] && sample_valid && sample_index == 4'd0);
+  assign pop       = read_gray != write_gray_sync;
   assign read_next = read_binary + 4'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -69,6 +69,9 @@ module evp_front (
   logic signed [20:0] sum_a, sum_b;
   logic [31:0]        dump_word_a, dump_word_b;
 
+  logic [15:0]        slot_select_a, slot_select_b;
+  logic [63:0]        dump_select;
+
   // receivers
   evp_adc_rx u_rx_a (
     .adc_clk       (adc_a_clk),
@@ -176,6 +179,32 @@ module evp_front (
     .delayed_value (delayed_value_b)
   );
 
+  // trigger selection of the slot
+  // A copy is taken at the port A commit that starts the slot, so that the lanes' sums and the
+  // threshold offset below use the same selection. Commits are at least 19 cycles apart and the
+  // slot's last sum is registered 19 cycles after its commit, so the copy holds to the compare.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_select_a <= '0;
+      slot_select_b <= '0;
+    end else if (commit_a) begin
+      slot_select_a <= trigger_select_a;
+      slot_select_b <= trigger_select_b;
+    end
+  end
+
+  // feature selection of the dump
+  // The close reads word 0 with the register's value and the other 31 words follow in the next
+  // cycles, so that value is held while the dump runs.
+  logic [63:0] held_feature_select;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)     held_feature_select <= '0;
+    else if (!hold) held_feature_select <= feature_select;
+  end
+
+  assign dump_select = hold ? held_feature_select : feature_select;
+
   // pulse lanes
   evp_pulse_lane u_lane_a (
     .clk             (clk),
@@ -184,9 +213,9 @@ module evp_front (
     .sample_valid    (delayed_valid_a),
     .sample_index    (delayed_index_a),
     .sample_value    (delayed_value_a),
-    .trigger_select  (trigger_select_a),
+    .trigger_select  (slot_select_a),
     .width_threshold (width_threshold),
-    .feature_select  (feature_select[31:0]),
+    .feature_select  (dump_select[31:0]),
     .accumulate      (accumulate),
     .hold            (hold),
     .dump_enable     (dump_enable_a),
@@ -203,9 +232,9 @@ module evp_front (
     .sample_valid    (delayed_valid_b),
     .sample_index    (delayed_index_b),
     .sample_value    (delayed_value_b),
-    .trigger_select  (trigger_select_b),
+    .trigger_select  (slot_select_b),
     .width_threshold (width_threshold),
-    .feature_select  (feature_select[63:32]),
+    .feature_select  (dump_select[63:32]),
     .accumulate      (accumulate),
     .hold            (hold),
     .dump_enable     (dump_enable_b),
@@ -225,7 +254,7 @@ module evp_front (
   always_comb begin
     selected_count = '0;
     for (int detector = 0; detector < 16; detector++) begin
-      selected_count = selected_count + 6'(trigger_select_a[detector]) + 6'(trigger_select_b[detector]);
+      selected_count = selected_count + 6'(slot_select_a[detector]) + 6'(slot_select_b[detector]);
     end
   end
 

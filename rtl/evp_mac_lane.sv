@@ -5,12 +5,12 @@ module evp_mac_lane #(
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 clear,
-  input  logic [5:0]           shift,
   input  logic                 in_valid,
   input  logic                 in_first,
   input  logic                 in_last,
   input  logic                 in_select,
   input  logic [TAG_WIDTH-1:0] in_tag,
+  input  logic [5:0]           in_shift,
   input  logic [15:0]          coefficient,
   input  logic [31:0]          feature,
   output logic                 out_valid,
@@ -23,6 +23,7 @@ module evp_mac_lane #(
   logic signed [24:0] partial [4];
   logic               partial_valid, partial_first, partial_last, partial_select;
   logic [TAG_WIDTH-1:0] partial_tag;
+  logic [5:0]           partial_shift;
 
   always_ff @(posedge clk) begin
     partial[0] <= $signed(coefficient) * $signed({1'b0, feature[7:0]});
@@ -33,12 +34,14 @@ module evp_mac_lane #(
     partial_last   <= in_last;
     partial_select <= in_select;
     partial_tag    <= in_tag;
+    partial_shift  <= in_shift;
   end
 
   // product
   logic signed [47:0] product;
   logic               product_valid, product_first, product_last, product_select;
   logic [TAG_WIDTH-1:0] product_tag;
+  logic [5:0]           product_shift;
 
   always_ff @(posedge clk) begin
     product <= 48'(partial[0]) + (48'(partial[1]) <<< 8) + (48'(partial[2]) <<< 16)
@@ -47,12 +50,14 @@ module evp_mac_lane #(
     product_last   <= partial_last;
     product_select <= partial_select;
     product_tag    <= partial_tag;
+    product_shift  <= partial_shift;
   end
 
   // accumulate
   logic signed [52:0] sum [SUMS];
   logic               sum_done, sum_select;
   logic [TAG_WIDTH-1:0] sum_tag;
+  logic [5:0]           sum_shift;
 
   for (genvar index = 0; index < SUMS; index++) begin : gen_sum
     logic signed [52:0] total;
@@ -70,13 +75,14 @@ module evp_mac_lane #(
   always_ff @(posedge clk) begin
     sum_select <= product_select;
     sum_tag    <= product_tag;
+    sum_shift  <= product_shift;
   end
 
   // scale and saturate
   logic signed [52:0] scaled;
   logic               in_range;
 
-  assign scaled     = sum[(SUMS > 1) ? sum_select : 1'b0] >>> shift;
+  assign scaled     = sum[(SUMS > 1) ? sum_select : 1'b0] >>> sum_shift;
   assign in_range   = (&scaled[52:15]) | ~(|scaled[52:15]);
   assign abundance  = in_range ? scaled[15:0] : {scaled[52], {15{~scaled[52]}}};
   assign out_valid  = sum_done;

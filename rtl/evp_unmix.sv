@@ -200,6 +200,21 @@ module evp_unmix #(
     hold_data    <= coef_data;
   end
 
+  // scale shift of the event
+  // Consecutive events overlap in the lanes, so the shift is taken at the event's first read and
+  // travels with its operands to the lane outputs.
+  logic [5:0] live_shift, event_shift, issue_shift;
+  logic       event_start;
+
+  assign live_shift  = (scale_shift > 6'd47) ? 6'd47 : scale_shift;
+  assign event_start = (group == 3'd0) & (word == 5'd0) & ~pass;
+  assign issue_shift = event_start ? live_shift : event_shift;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)                   event_shift <= '0;
+    else if (issue & event_start) event_shift <= live_shift;
+  end
+
   // memories
   logic [63:0] coef_read_data;
   logic [31:0] feature_read_data;
@@ -231,6 +246,7 @@ module evp_unmix #(
   logic        access_first, access_last, access_pass;
   logic        operand_first, operand_last, operand_pass;
   logic [TAG_WIDTH-1:0] access_tag, operand_tag;
+  logic [5:0]  access_shift, operand_shift;
 
   always_ff @(posedge clk) begin
     coef_q    <= coef_read_data;
@@ -255,10 +271,12 @@ module evp_unmix #(
     access_last   <= &word;
     access_pass   <= pass;
     access_tag    <= {read_slot, group, last_step};
+    access_shift  <= issue_shift;
     operand_first <= access_first;
     operand_last  <= access_last;
     operand_pass  <= access_pass;
     operand_tag   <= access_tag;
+    operand_shift <= access_shift;
   end
 
   // with two lanes each word serves two cycles: the second pass takes lanes 2 and 3 of the
@@ -283,7 +301,6 @@ module evp_unmix #(
   end
 
   // lanes
-  logic [5:0]  shift;
   // every lane runs the same control, and lane 0 reports it
   /* verilator lint_off UNUSEDSIGNAL */
   logic [MAC_LANES-1:0] lane_valid;
@@ -291,8 +308,6 @@ module evp_unmix #(
   logic [TAG_WIDTH-1:0] lane_tag [MAC_LANES];
   /* verilator lint_on UNUSEDSIGNAL */
   logic [CHUNK_BITS-1:0] lane_abundances;
-
-  assign shift = (scale_shift > 6'd47) ? 6'd47 : scale_shift;
 
   for (genvar lane = 0; lane < MAC_LANES; lane++) begin : gen_lane
     evp_mac_lane #(
@@ -302,12 +317,12 @@ module evp_unmix #(
       .clk         (clk),
       .rst_n       (rst_n),
       .clear       (pipe_reset),
-      .shift       (shift),
       .in_valid    (operand_valid),
       .in_first    (operand_first),
       .in_last     (operand_last),
       .in_select   (operand_pass),
       .in_tag      (operand_tag),
+      .in_shift    (operand_shift),
       .coefficient (lane_coefficients[16*lane +: 16]),
       .feature     (lane_feature),
       .out_valid   (lane_valid[lane]),
