@@ -32,5 +32,5 @@ set_output_delay -clock clk_core -max 10.0 [all_outputs]
 set_output_delay -clock clk_core -min 0.0 [all_outputs]
 # constraints/capture.sdc, continued
 
-# scan_en low captures through the functional paths
-set_case_analysis 0 [get_ports scan_en]
+# scan_en stays free, so that its own paths to the scan enables and clock gate test enables are
+# timed with the tester budget, while the functional and scan paths are timed at the scan clock
