@@ -141,9 +141,11 @@ Resets
 ------
 
 rst_n resets the whole chip. Its assertion is asynchronous, and each clock
-domain leaves reset on its own clock two edges after rst_n rises. Three
-CONTROL bits hold parts of the chip in reset while they are 1. The registers,
-the counters, the drop count and the SPI slave are reset by rst_n only.
+domain leaves reset on its own clock two edges after rst_n rises, so an ADC
+port takes its first sample on the third rising edge of its clock after rst_n
+rises. Three CONTROL bits hold parts of the chip in reset while they are 1.
+The registers, the counters, the drop count and the SPI slave are reset by
+rst_n and by no CONTROL bit.
 
 .. list-table::
    :header-rows: 1
@@ -177,6 +179,8 @@ the counters, the drop count and the SPI slave are reset by rst_n only.
      - no window opens and no record is written. A record being sent stops
        at once with eo_valid low, so the host must discard a record shorter
        than 56 bytes. cc_strobe still pulses at every drop with cc_code 0.
+       An open window is closed and not counted in WINDOWS_DISCARDED. A
+       pending bank swap takes effect at once, since the engine is idle.
      - the trigger arms as soon as the ports are ready. The coefficient banks
        and the active bank are kept.
 
@@ -224,7 +228,8 @@ sample. Two cases are frame errors, which FRAME_ERRORS_x counts:
 The samples of a discarded frame have already updated their detectors'
 baselines. A port that delivers no sample for 64 core cycles is in
 time-out (STATUS.timeout_x), which is counted once in TIMEOUTS_x, and it leaves
-time-out with its next sample. A port in time-out closes and discards an open
+time-out with its next sample. A time-out does not end a frame. The samples
+after it complete the frame. A port in time-out closes and discards an open
 window and disarms the trigger, as a reset of that port does.
 
 Samples
@@ -248,17 +253,25 @@ Frame slots and delays
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A frame of a port is committed when its 16 samples have been buffered and
-written to the delay line. The frame count of a port (0 after its reset) is the
-number of frames it has committed. Each commit of a port A frame starts a frame
-slot. In a slot, the chip reads for each detector d the sample of frame
-N - DELAY[d], where N is the newest frame of the detector's port committed before
-the slot started. Port B is therefore resampled at port A's rate: when the two
-ADC clocks differ, one port B frame is used twice, or skipped, once in every
-1/abs(fA - fB) frames. A committed frame is never overwritten while a slot that
-can read its address is in progress, so delays 0 and 511 give frames N and
-N - 511 at every phase of port B against port A. Port A must run for the chip
-to process events. A detector's delayed sample is valid once its port has
-committed DELAY[d] + 1 frames, and the trigger waits for 512.
+written to the delay line. This happens on the 8th or 9th rising edge of
+clk_core after the ADC clock edge of the 16th sample, unless a slot holds the
+write. The spread of one edge comes from the clock-domain crossing of the
+receive FIFO. Port A commits are at least 19 core cycles apart, and a port B
+commit waits while a slot reads. The frame count of a port (0 after its reset)
+is the number of frames it has committed. Each commit of a port A frame starts
+a frame slot. In a slot, the chip reads for each detector d the sample of frame
+N - DELAY[d], where N is the newest frame of the detector's port committed
+before the slot started. Port B is therefore resampled at port A's rate. When
+the two ADC clocks differ, one port B frame is used twice, or skipped, on
+average once in every fA / abs(fA - fB) frames, fA and fB being the ADC clock
+frequencies. When the two ports' frames end within two core periods of each
+other, a slot may read either port B frame. A port B frame can then be used
+twice and the next skipped several times in a row, also at equal clock rates. A
+committed frame is never overwritten while a slot that can read its address is
+in progress, so delays 0 and 511 give frames N and N - 511 at every phase of
+port B against port A. Port A must run for the chip to process events. A
+detector's delayed sample is valid once its port has committed DELAY[d] + 1
+frames, and the trigger waits for 512.
 
 Trigger and window
 ~~~~~~~~~~~~~~~~~~
@@ -270,10 +283,10 @@ time-out), neither port is in time-out or reset, the event pipeline is not in
 reset, no window is open, and at least two slots have passed since the last
 window closed. A window opens in the first slot, while armed, whose trigger sum
 is greater than THRESHOLD (signed). That slot is the first of the window, which
-holds WINDOW_LENGTH slots (1 to 64). When the window opens, the slot count and
-the drop count are latched as the event's timestamp and drop number. The slot
-count of a slot is its number since rst_n, the first slot being 1, modulo
-2^32.
+holds WINDOW_LENGTH slots (1 to 64). A window keeps the WINDOW_LENGTH of its
+first slot. When the window opens, the slot count and the drop count are
+latched as the event's timestamp and drop number. The slot count of a slot is
+its number since rst_n, the first slot being 1, modulo 2^32.
 
 For every detector, over the slots of the window:
 
@@ -282,9 +295,13 @@ For every detector, over the slots of the window:
 * width is the number of samples with s greater than WIDTH_THRESHOLD (signed),
   0 to 64.
 
+A write of WIDTH_THRESHOLD applies from the next sample compared, so the
+widths of a window that it meets can mix both values, detector by detector.
+
 At the window's close the 32 features, one per detector as FEATURE_SELECT
 chooses, are written to the feature queue in detector order. If the queue holds
-16 events, the event is dropped and FEATURE_QUEUE_DROPS counts it. The window
+16 events, the event is dropped and FEATURE_QUEUE_DROPS counts it. An event
+keeps its place in the queue until its abundances are complete. The window
 counts in WINDOWS when it opens, and in WINDOWS_DISCARDED if a reset or a
 time-out of a port closes it before its end.
 
@@ -335,15 +352,17 @@ the sort decision is made, with D the current drop count:
 * an unsorted or refused event poisons its target drop T: any queued entry for
   T, and any entry for T that is queued later, is aborted at T.
 
-At each rising edge of drop_clk the drop count D increments, and the drop D is
-resolved within 10 core cycles: one code is sent on cc_code with one pulse of
-cc_strobe. The code is 0 when no entry has target D, the entries' code when all
-entries for D have the same code and none is aborted, and 0 otherwise. The
-last case is a coincidence abort, counted in COINCIDENCE_ABORTS when at least one
-entry was present. A decision made in the same core cycle as a drop edge is
-compared with the incremented count. DROP_DELAY must stay below 32,768 and
-constant while events are in flight; after a change, the order of entries made
-with the old and new delay is free.
+At each rising edge of drop_clk the drop count D increments. drop_clk high
+while rst_n rises is no drop, and a rising edge less than 25 ns after rst_n
+rises may not be counted. The drop D is resolved within 10 core cycles: one
+code is sent on cc_code with one pulse of cc_strobe. The code is 0 when no
+entry has target D, the entries' code when all entries for D have the same code
+and none is aborted, and 0 otherwise. The last case is a coincidence abort,
+counted in COINCIDENCE_ABORTS when at least one entry was present. A decision
+made in the same core cycle as a drop edge is compared with the incremented
+count. DROP_DELAY must stay below 32,768 and constant while events are in
+flight; after a change, the order of entries made with the old and new delay is
+free.
 
 Event records
 ~~~~~~~~~~~~~
@@ -371,7 +390,8 @@ significant byte first, one byte per eo_clk period, with eo_valid high for all
      - sort result, below
    * - 0
      - 15:0
-     - sequence number, incremented for every sort decision since reset
+     - sequence number, 0 for the first sort decision after rst_n or
+       CONTROL.pipe_reset and incremented for every later one
    * - 1 to 6
      - 63:48, 47:32, 31:16, 15:0
      - abundances 4(w - 1) to 4(w - 1) + 3 of word w
@@ -382,7 +402,7 @@ significant byte first, one byte per eo_clk period, with eo_valid high for all
    * - sort result bit
      - meaning
    * - 1:0
-     - index of the matching mask
+     - index of the matching mask, 0 when none matched
    * - 2
      - a mask matched
    * - 3
@@ -407,7 +427,8 @@ Registers
 
 Registers are 16 bits. Fields not listed read 0. Counters are 16 bits, saturate
 at 65,535, are cleared by rst_n and by COMMAND.clear_counters, and are not
-cleared by CONTROL resets.
+cleared by CONTROL resets. COMMAND.clear_counters clears the counters at 0x90
+to 0x9F, not the drop count or the slot count.
 
 .. list-table::
    :header-rows: 1
@@ -442,8 +463,13 @@ cleared by CONTROL resets.
      - R
      -
      - 0 armed, 1 ready_a, 2 ready_b, 3 timeout_a, 4 timeout_b,
-       5 window_open, 6 active_bank, 7 swap_pending, 8 engine_busy,
-       9 output_queue_empty
+       5 window_open, 6 active_bank, 7 swap_pending
+
+       8 engine_busy: an event whose features are all in the feature queue
+       waits or is being computed
+
+       9 output_queue_empty: no record word is in the output queue or being
+       sent
    * - 0x05
      - IRQ_STATUS
      - R, write 1 to clear
@@ -657,9 +683,11 @@ cleared by CONTROL resets.
 The interrupt causes in IRQ_STATUS are set by the events that the counters of
 the same names count, frame_error by either port's frame errors, timeout by
 either port entering time-out, fifo_overflow by either port's overflows, and
-record_written by every record written to the output queue. irq is high while
-any cause is set whose enable bit is set. It follows IRQ_STATUS and IRQ_ENABLE
-one or two clk_core cycles later, because it is registered on the half-rate clock.
+record_written by every record written to the output queue. A record is counted
+when its last word is written to the output queue, up to 6 core cycles after
+its first byte is launched. irq is high while any cause is set whose enable bit
+is set. It follows IRQ_STATUS and IRQ_ENABLE one or two clk_core cycles later,
+because it is registered on the half-rate clock.
 
 Where requests meet
 -------------------

@@ -178,7 +178,7 @@ with its Python module (`$PYTHON_EXE`), and the IHP SG13G2 kit at
 `$PDK_ROOT/ihp-sg13g2`. The build folder `build/` may be a link to a folder
 on a larger disk. A full `make signoff` from a fresh checkout took 2
 hours 14 minutes at 12 threads on an otherwise idle machine (clean-checkout
-run of ecaef49), and 5 hours 17 minutes at the pinned 8 threads with every
+run of ecaef49), and 5 hours 17 minutes at 8 threads with every
 project check, the stricter antenna deck beside sign-off among them, on a
 machine shared with trial runs (release 1.0 candidate, ebf6c26), and
 5 hours 25 minutes for release 1.0 (c7dbc32) beside a 6-thread trial run.
@@ -205,8 +205,8 @@ clock tree report at both corners with extracted parasitics, the DC current
 density and the views' read-back run after it with their bad inputs. `make signoff SIGNOFF_RUN=--release` runs sign-off with
 the release bars instead, holding the figures to the committed
 `runs/signoff.csv`, and `make release-record` writes the run record of such a
-run. The thread count is pinned at 8 in the Makefile, so that
-every run repeats. The checks that the sign-off command does not make are the
+run. The Makefile pins the thread count at 12, so that every run
+repeats at one count. The checks that the sign-off command does not make are the
 project's own scripts, listed in `flow/README.md`.
 
 | folder | contents |
