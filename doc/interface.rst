@@ -704,6 +704,14 @@ Where requests meet
    * - port A frame commit and a port B frame commit in one cycle
      - both complete. The slot that the port A commit starts reads port B's
        frame only if it was committed before that cycle
+   * - TRIGGER_SELECT_A or TRIGGER_SELECT_B write and a slot
+     - the slot's trigger sum and threshold take the selection in force at
+       the port A commit that starts the slot, old or new
+   * - FEATURE_SELECT write and a window's close
+     - all 32 features of the event take the value in force at its close
+   * - SCALE_SHIFT write and an event being computed
+     - all 24 abundances of the event take the value in force at its first
+       coefficient read, old or new
    * - feature queue write at a window close and the engine's reads
      - the write goes to a free event slot. An event that finds no free slot is
        dropped and counted, and the events already queued are not affected
