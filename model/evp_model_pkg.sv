@@ -453,6 +453,16 @@ package evp_model_pkg;
       return index;
     endfunction
 
+    // samples of a frame cut short by the next strobe are not stored, but have updated their baselines
+    function void discard(int port, input int samples[16], input int count);
+      int d;
+      for (int k = 0; k < count; k++) begin
+        d = 16 * port + k;
+        void'(restore_sample(base_fixed[d], base_started[d], samples[k], int'(regs[REG_BASELINE_GATE]),
+                             int'(regs[REG_BASELINE_CONTROL][3:0])));
+      end
+    endfunction
+
     function bit ready(int port, int newest);
       return (newest + 1 - ready_base[port]) >= READY_FRAMES;
     endfunction

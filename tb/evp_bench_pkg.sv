@@ -41,6 +41,7 @@ package evp_bench_pkg;
     bit  isolated;
     int  epoch;
     int  pipe_epoch;
+    bit [15:0] close_regs[256];
   endclass
 
   class expected_record;
@@ -56,6 +57,8 @@ package evp_bench_pkg;
     bit [7:0]  result;
     real       close_end;
     record_t   candidates[$];
+    int        sides[$];
+    int        race_address = -1;
   endclass
 
   class received_record;
@@ -69,6 +72,16 @@ package evp_bench_pkg;
     int  index;
     real end_time;
   } slot_request_t;
+
+  // a host write to a register that events read after their close. The chip takes it between sclk edge 32 (first)
+  // and 8 core cycles later (last), when the model takes it.
+  typedef struct {
+    int        address;
+    bit [15:0] previous;
+    bit [15:0] written;
+    real       first;
+    real       last;
+  } write_note_t;
 
   typedef struct {
     real       edge_time;
@@ -99,6 +112,7 @@ package evp_bench_pkg;
     real frame_end[2][$];
     int  short_frame[2];
     int  short_length[2];
+    int  short_count[2];
     int  long_frame[2];
     int  long_extra[2];
     int  pause_frame[2];
@@ -131,6 +145,9 @@ package evp_bench_pkg;
     int  stall_max;
     real stall_extra;
     bit [15:0] stage_shadow[4];
+    write_note_t write_notes[$];
+    int  race_events;
+    int  race_sides[2];
 
     // drops
     int  drop_mode;
@@ -162,6 +179,8 @@ package evp_bench_pkg;
     bit  seq_locked;
     int  seq_epoch;
     bit [31:0] last_timestamp;
+    bit [63:0] last_words[7];
+    record_t   last_expected;
     longint last_expected_timestamp;
     bit [15:0] seq_last;
     real latency_max;
@@ -198,6 +217,7 @@ package evp_bench_pkg;
       engine_ns = 192.0 * period;
       for (int port = 0; port < 2; port++) begin
         short_frame[port] = -1;
+        short_count[port] = 1;
         long_frame[port] = -1;
         pause_frame[port] = -1;
       end
@@ -375,6 +395,7 @@ package evp_bench_pkg;
       item.isolated = isolated;
       item.epoch = epoch;
       item.pipe_epoch = pipe_epoch;
+      item.close_regs = model.regs;
       item.start_lo = max2(close_end, chain_lo + engine_ns - 2.0 * period);
       item.start_hi = max2(close_end + 60.0 * period, chain_hi + engine_ns + 2.0 * period + stall_extra);
       stall_extra = 0.0;
@@ -421,6 +442,10 @@ package evp_bench_pkg;
       int banks[$];
       int drop_number;
       bit uncertain;
+      int race;
+      bit [15:0] shift;
+      bit [15:0] value;
+      feature_set_t sets[$];
       ev = item.event_data;
       drop_number = latched_drop(item.open_end, uncertain);
       if (uncertain) stimulus_error($sformatf("drop edge near the opening of event %0d", ev.id));
@@ -450,15 +475,35 @@ package evp_bench_pkg;
       record.pipe_epoch = item.pipe_epoch;
       record.timestamp = ev.timestamp;
       record.close_end = item.close_end;
+
+      // a write that meets the event gives it the value before or the value after, for all 32 features or all
+      // 24 abundances
+      race = meeting_write(item);
+      if (race >= 0) begin
+        race_events++;
+        record.race_address = write_notes[race].address;
+      end
+      shift = model.regs[REG_SCALE_SHIFT];
       first = null;
       foreach (banks[b])
-        foreach (ev.features[f]) begin
-          model.classify(ev.features[f], banks[b], other);
-          if (first == null) first = other;
-          else if (other.sorted != first.sorted || other.code != first.code || other.result != first.result)
-            stimulus_error($sformatf("event %0d sorts differently with port B frame or bank choice", ev.id));
-          model.build_record(other, ev.timestamp, 16'h0, words);
-          record.candidates.push_back(words);
+        for (int side = 0; side < (race >= 0 ? 2 : 1); side++) begin
+          sets = ev.features;
+          if (race >= 0) begin
+            value = side == 0 ? write_notes[race].previous : write_notes[race].written;
+            if (write_notes[race].address == REG_SCALE_SHIFT) model.regs[REG_SCALE_SHIFT] = value;
+            else measure_with(ev, item.close_regs, write_notes[race].address, value, sets);
+          end
+          foreach (sets[f]) begin
+            model.classify(sets[f], banks[b], other);
+            if (first == null) first = other;
+            else if (other.sorted != first.sorted || other.code != first.code || other.result != first.result)
+              stimulus_error($sformatf("event %0d sorts differently with port B frame, bank or register choice",
+                                       ev.id));
+            model.build_record(other, ev.timestamp, 16'h0, words);
+            record.candidates.push_back(words);
+            record.sides.push_back(race >= 0 ? side : -1);
+          end
+          model.regs[REG_SCALE_SHIFT] = shift;
         end
       if (record.optional && first.sorted && !forced_optional)
         stimulus_error($sformatf("event %0d may be dropped but is sorted", ev.id));
@@ -474,6 +519,42 @@ package evp_bench_pkg;
         swap_waiting = 1'b0;
       end
     endtask
+
+    // registers that an event reads after its window has closed
+    function bit read_after_close(int address);
+      return address == REG_SCALE_SHIFT || address == REG_WIDTH_THRESHOLD ||
+             (address >= REG_FEATURE_SELECT0 && address < REG_FEATURE_SELECT0 + 4);
+    endfunction
+
+    // the write that may have met the event, or -1. Features are dumped within 120 core cycles of the close, and the
+    // scale shift is read until the result is done.
+    function int meeting_write(decision_item item);
+      int found;
+      real limit;
+      found = -1;
+      foreach (write_notes[w]) begin
+        limit = write_notes[w].address == REG_SCALE_SHIFT ? item.done_hi : item.close_end + 120.0 * period;
+        if (write_notes[w].last > item.close_end && write_notes[w].first < limit) begin
+          if (found >= 0) stimulus_error($sformatf("two register writes meet event %0d", item.event_data.id));
+          found = w;
+        end
+      end
+      return found;
+    endfunction
+
+    function void measure_with(evp_event ev, input bit [15:0] regs[256], input int address, input bit [15:0] value,
+                               ref feature_set_t sets[$]);
+      feature_set_t set;
+      regs[address] = value;
+      sets.delete();
+      ev.measure(regs, -1, set);
+      sets.push_back(set);
+      for (int k = 0; k < ev.slots; k++)
+        if (ev.differs[k]) begin
+          ev.measure(regs, k, set);
+          sets.push_back(set);
+        end
+    endfunction
 
     function int safe_frame(int earliest);
       int frame;
@@ -579,6 +660,8 @@ package evp_bench_pkg;
 
       offset = longint'(record.words[0][63:32]) - longint'(want.timestamp);
       last_timestamp = record.words[0][63:32];
+      last_words = record.words;
+      last_expected = want.candidates[0];
       last_expected_timestamp = longint'(want.timestamp) + (ts_locked && want.epoch == ts_epoch ? ts_offset : offset);
       if (!ts_locked || want.epoch != ts_epoch) begin
         if (ts_after_reset && ts_exact && offset != 0)
@@ -619,9 +702,20 @@ package evp_bench_pkg;
         bit same;
         same = record.words[0][31:24] == want.candidates[c][0][31:24];
         for (int w = 1; w < 7; w++) if (loaded_groups[w - 1] && record.words[w] != want.candidates[c][w]) same = 1'b0;
+        if (same && !found && want.sides[c] >= 0) race_sides[want.sides[c]]++;
         if (same) found = 1'b1;
       end
-      if (!found) begin
+      if (!found && want.race_address >= 0) begin
+        int later;
+        later = 0;
+        while (want.sides[later] != 1) later++;
+        fail($sformatf("event %0d (ts %0d) met a write to %02h, and its record matches neither value", want.id,
+                       record.words[0][63:32], want.race_address));
+        for (int w = 1; w < 7; w++)
+          if (loaded_groups[w - 1])
+            $display("  word %0d: %016h, before %016h, after %016h", w, record.words[w], want.candidates[0][w],
+                     want.candidates[later][w]);
+      end else if (!found) begin
         fail($sformatf("event %0d (ts %0d): record differs from the model, gates %02h, expected %02h", want.id,
                        record.words[0][63:32], record.words[0][31:24], want.candidates[0][0][31:24]));
         for (int w = 1; w < 7; w++)
@@ -638,12 +732,22 @@ package evp_bench_pkg;
 
     task apply_write(int address, bit [15:0] data);
       bit [15:0] earlier;
+      write_note_t note;
       earlier = model.regs[REG_CONTROL];
       if (address == REG_COEF_ADDRESS) begin
         coefficient_commit(int'(data[8:0]));
         return;
       end
+      note.previous = model.regs[address];
       model.write(address, data);
+      if (read_after_close(address) && model.regs[address] != note.previous) begin
+        note.address = address;
+        note.written = model.regs[address];
+        note.first = $realtime - 8.0 * period - 0.5;
+        note.last = $realtime;
+        while (write_notes.size() > 0 && write_notes[0].last < $realtime - 100000.0) void'(write_notes.pop_front());
+        write_notes.push_back(note);
+      end
       if (address == REG_COMMAND && data[COMMAND_SWAP_BANK]) request_swap();
       if (address == REG_COMMAND && data[COMMAND_CLEAR]) begin
         stall_min = 0;

@@ -118,7 +118,8 @@ module evp_tb;
     forever begin
       frame = sb.next_frame[port];
       sb.next_frame[port]++;
-      count = sb.short_frame[port] == frame ? sb.short_length[port] : 16;
+      count = frame >= sb.short_frame[port] && frame < sb.short_frame[port] + sb.short_count[port] ?
+              sb.short_length[port] : 16;
       extra = sb.long_frame[port] == frame ? sb.long_extra[port] : 0;
       key = port * 16777216 + frame;
       if (sb.stretch_ns.exists(key)) sb.next_rise[port] += sb.stretch_ns[key];
@@ -141,6 +142,7 @@ module evp_tb;
         end
       end
       if (count < 16) begin
+        if (sb.port_taking(port, strobe_time)) sb.model.discard(port, samples, count);
         sb.frame_end[port].push_back(-1.0);
         sb.short_pending[port] = 1'b1;
       end
