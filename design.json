@@ -83,7 +83,10 @@
       "+test=queues",
       "+test=channels",
       "+test=rearm",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=trigger_writes",
+      "+test=event_writes",
+      "+test=short_frames"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1306,6 +1306,214 @@ module evp_tb;
     sb.check_idle_status();
   endtask
 
+  // TRIGGER_SELECT_A written while the trigger runs, the 32nd sclk edge moved by one core cycle from one write to
+  // the next so that the writes meet every cycle of a slot. Features are selected as zero, because the coefficients
+  // are undefined after rst_n.
+  task automatic test_trigger_writes();
+    int frame;
+    int gap;
+    int windows;
+    int planned;
+    bit [15:0] value;
+    sb.use_detectors('{}, '{}, 3);
+    start_run(1'b0, 50.0, 80.0);
+    sb.read_lanes();
+    sb.select_features();
+    sb.spi_write(REG_THRESHOLD_LOW, 16'd1000);
+    sb.spi_write(REG_WINDOW_LENGTH, 16'd1);
+    sb.spi_write(REG_TRIGGER_SELECT_A, 16'h0001);
+    sb.run_on();
+    sb.wait_ready();
+
+    // a pulse of THRESHOLD + 300 on detector 0 in every slot that a write meets. The writes on even steps select
+    // quiet detector 1 and must not hide the pulse, and the others drop it again. Events are spaced by the
+    // engine's time, so that the feature queue stays nearly empty.
+    sb.spi_read(REG_COUNTER0 + CNT_WINDOWS, value);
+    windows = value;
+    planned = sb.model.counters[CNT_WINDOWS] + 24;
+    gap = int'(sb.engine_ns / FRAME_NS) + 2;
+    frame = sb.next_frame[0] + 10;
+    for (int k = 0; k < 24; k++) begin
+      sb.add_pulse(0, frame, 1300);
+      sb.spi_write_at(REG_TRIGGER_SELECT_A, k % 2 == 0 ? 16'h0003 : 16'h0001,
+                      sb.a_end_estimate(frame) + (4 + k) * period);
+      frame += gap;
+    end
+    sb.wait_frame(frame);
+    sb.drain();
+    sb.spi_read(REG_COUNTER0 + CNT_WINDOWS, value);
+    if (sb.model.counters[CNT_WINDOWS] != planned) stimulus_error("the pulses did not open 24 windows");
+    if (int'(value) - windows != 24)
+      fail($sformatf("24 pulses above THRESHOLD opened %0d windows while TRIGGER_SELECT_A was written",
+                     int'(value) - windows));
+
+    // quiet inputs: the sum is 0 with detector 0 selected or not
+    windows = value;
+    frame = sb.next_frame[0] + 10;
+    for (int k = 0; k < 20; k++) begin
+      sb.spi_write_at(REG_TRIGGER_SELECT_A, 16'h0000, sb.a_end_estimate(frame) + k * period);
+      sb.spi_write(REG_TRIGGER_SELECT_A, 16'h0001);
+      frame += 20;
+    end
+    sb.wait_frame(frame);
+    sb.spi_read(REG_COUNTER0 + CNT_WINDOWS, value);
+    if (int'(value) != windows)
+      fail($sformatf("%0d windows opened on quiet inputs over 20 writes that clear TRIGGER_SELECT_A bit 0",
+                     int'(value) - windows));
+    sb.drain();
+    sb.check_counters('{CNT_WINDOWS, CNT_RECORDS});
+    sb.check_idle_status();
+  endtask
+
+  // FEATURE_SELECT0 and SCALE_SHIFT written while events close and are unmixed. Detectors 0 and 7 carry flat
+  // pulses over two-slot windows, so each area is twice the height, and both weigh on all 24 abundances.
+  task automatic test_event_writes();
+    int frame;
+    int gap;
+    int steps;
+    bit [15:0] value;
+    sb.use_detectors('{0, 7}, '{0, 0});
+    start_run(1'b0, 50.0, 80.0);
+    sb.read_lanes();
+    sb.spi_write(REG_THRESHOLD_LOW, 16'd1500);
+    sb.spi_write(REG_TRIGGER_SELECT_A, 16'h0001);
+    sb.spi_write(REG_WINDOW_LENGTH, 16'd2);
+    sb.spi_write(REG_SCALE_SHIFT, 16'd4);
+    for (int g = 0; g < 6; g++) begin
+      sb.stage_word({4{16'd64}});
+      sb.spi_write(REG_COEF_ADDRESS, 16'(256 + 32 * g));
+    end
+    for (int g = 0; g < 6; g++) begin
+      sb.stage_word({4{16'd32}});
+      sb.spi_write(REG_COEF_ADDRESS, 16'(256 + 32 * g + 7));
+    end
+    sb.spi_write(REG_COMMAND, 16'h0001);
+    sb.run_on();
+    sb.wait_ready();
+
+    // FEATURE_SELECT0 between areas and heights, stepped by two core cycles from one event to the next across
+    // the close
+    sb.race_sides = '{0, 0};
+    value = 16'h5555;
+    frame = sb.next_frame[0] + 10;
+    for (int k = 0; k < 24; k++) begin
+      event_pulses(frame);
+      sb.spi_write_at(REG_FEATURE_SELECT0, value, sb.a_end_estimate(frame + 1) + 2 * k * period);
+      value ^= 16'h5555;
+      frame += 10;
+    end
+    sb.wait_frame(frame + 10);
+    sb.drain();
+    $display("FEATURE_SELECT0 writes: %0d events took the value before, %0d the value after", sb.race_sides[0],
+             sb.race_sides[1]);
+    if (sb.race_sides[0] == 0 || sb.race_sides[1] == 0) stimulus_error("FEATURE_SELECT0 writes did not cross a close");
+
+    // SCALE_SHIFT between 4 and 8, stepped by 32 core cycles from one event to the next across its unmixing
+    sb.race_sides = '{0, 0};
+    value = 16'd8;
+    gap = int'(sb.engine_ns / FRAME_NS) + 14;
+    steps = (768 / sb.lanes + 128) / 32 + 1;
+    frame = sb.next_frame[0] + 10;
+    for (int k = 0; k < steps; k++) begin
+      event_pulses(frame);
+      sb.spi_write_at(REG_SCALE_SHIFT, value, sb.a_end_estimate(frame + 1) + 32 * k * period);
+      value = 16'd12 - value;
+      frame += gap;
+    end
+    sb.wait_frame(frame + 10);
+    sb.drain();
+    $display("SCALE_SHIFT writes: %0d events took the value before, %0d the value after", sb.race_sides[0],
+             sb.race_sides[1]);
+    if (sb.race_sides[0] == 0 || sb.race_sides[1] == 0) stimulus_error("SCALE_SHIFT writes did not cross an event");
+    sb.check_counters('{CNT_WINDOWS, CNT_RECORDS, CNT_FEATURE_QUEUE_DROPS});
+    sb.check_idle_status();
+  endtask
+
+  function automatic void event_pulses(int frame);
+    for (int k = 0; k < 2; k++) begin
+      sb.add_pulse(0, frame + k, 2500);
+      sb.add_pulse(7, frame + k, 1500);
+    end
+  endfunction
+
+  // frames cut short after one or two samples at 100 MHz. Coefficients 16 on detectors 0 and 1 with a scale shift of
+  // 4 give a0 = s0 and a1 = s1; only abundances 0 to 3 are loaded.
+  task automatic test_short_frames();
+    int frame;
+    bit [15:0] errors[2];
+    bit [15:0] overflows[2];
+    int want;
+    sb.use_detectors('{0, 1}, '{0, 0});
+    sb.loaded_groups = 6'b000001;
+    start_run(1'b0, 50.0, 80.0);
+    sb.read_lanes();
+    sb.spi_write(REG_THRESHOLD_LOW, 16'd1500);
+    sb.spi_write(REG_TRIGGER_SELECT_A, 16'h0001);
+    sb.spi_write(REG_WINDOW_LENGTH, 16'd1);
+    sb.spi_write(REG_SCALE_SHIFT, 16'd4);
+    sb.spi_write(REG_BASELINE_GATE, 16'h1000);
+    sb.spi_write(REG_BASELINE_CONTROL, 16'd4);
+    sb.stage_word({48'h0, 16'd16});
+    sb.spi_write(REG_COEF_ADDRESS, 16'd256);
+    sb.stage_word({32'h0, 16'd16, 16'h0});
+    sb.spi_write(REG_COEF_ADDRESS, 16'd257);
+    sb.spi_write(REG_COMMAND, 16'h0001);
+    sb.run_on();
+    sb.wait_ready();
+
+    // a frame of one sample, then of two, 300 below the baseline; the pulse four frames later reads a baseline
+    // that those samples moved
+    for (int length = 1; length <= 2; length++) begin
+      frame = sb.next_frame[0] + 10;
+      sb.short_frame[0] = frame;
+      sb.short_length[0] = length;
+      for (int d = 0; d < length; d++) sb.add_pulse(d, frame, -300);
+      sb.add_pulse(0, frame + 4, 5000);
+      sb.add_pulse(1, frame + 4, 2000);
+      sb.wait_frame(frame + 30);
+      sb.drain();
+      if (sb.last_expected[1][63:48] == 16'd5000) stimulus_error("the model's baseline ignores the short frame");
+      $display("%0d-sample frame: s0 %0d and s1 %0d at the pulse, expected %0d and %0d", length,
+               sb.last_words[1][63:48], sb.last_words[1][47:32], sb.last_expected[1][63:48],
+               sb.last_expected[1][47:32]);
+    end
+    sb.short_frame[0] = -1;
+    sb.check_counters('{CNT_FRAME_ERRORS_A, CNT_WINDOWS, CNT_RECORDS});
+
+    // a hundred strobes in a row: each ends a short frame, and none is lost
+    sb.spi_read(REG_COUNTER0 + CNT_FRAME_ERRORS_A, errors[0]);
+    sb.spi_read(REG_COUNTER0 + CNT_OVERFLOWS_A, overflows[0]);
+    want = sb.model.counters[CNT_FRAME_ERRORS_A];
+    frame = sb.next_frame[0] + 4;
+    sb.short_frame[0] = frame;
+    sb.short_length[0] = 1;
+    sb.short_count[0] = 100;
+    sb.wait_frame(frame + 110);
+    sb.spi_read(REG_COUNTER0 + CNT_FRAME_ERRORS_A, errors[1]);
+    sb.spi_read(REG_COUNTER0 + CNT_OVERFLOWS_A, overflows[1]);
+    want = sb.model.counters[CNT_FRAME_ERRORS_A] - want;
+    $display("100 strobes in a row: FRAME_ERRORS_A rose by %0d, OVERFLOWS_A by %0d", errors[1] - errors[0],
+             overflows[1] - overflows[0]);
+    if (want != 100) stimulus_error($sformatf("the model counts %0d frame errors for 100 strobes", want));
+    if (errors[1] - errors[0] != 16'(want))
+      fail($sformatf("FRAME_ERRORS_A rose by %0d over 100 strobes in a row, expected %0d", errors[1] - errors[0],
+                     want));
+    if (overflows[1] != overflows[0])
+      fail($sformatf("OVERFLOWS_A rose by %0d with port A at 100 MHz", overflows[1] - overflows[0]));
+    sb.short_frame[0] = -1;
+    sb.short_count[0] = 1;
+
+    // the port still delivers
+    frame = sb.next_frame[0] + 12;
+    sb.add_pulse(0, frame, 3000);
+    sb.add_pulse(1, frame, 1000);
+    sb.wait_frame(frame + 30);
+    sb.drain();
+    sb.check_counters('{CNT_FRAME_ERRORS_A, CNT_FRAME_ERRORS_B, CNT_OVERFLOWS_A, CNT_OVERFLOWS_B, CNT_WINDOWS,
+                     CNT_RECORDS});
+    sb.check_idle_status();
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload":      test_workload();
@@ -1317,6 +1525,9 @@ module evp_tb;
       "channels":      test_channels();
       "rearm":         test_rearm();
       "test_mode":     test_test_mode();
+      "trigger_writes": test_trigger_writes();
+      "event_writes":  test_event_writes();
+      "short_frames":  test_short_frames();
       default:         fail({"unknown test ", name});
     endcase
   endtask
