@@ -469,3 +469,67 @@ finding names the run record that covers it.
        into the clk_core band; TopMetal1 for the tree's nets (c2) narrowed
        the band at global route. Not run.
      - Closure variants on main (c1 and c2)
+
+Findings on the RTL after layout
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - A TRIGGER_SELECT write that met a slot gave the lanes' sums one
+       selection and the threshold's offset of 1024 per selected detector
+       another. On quiet inputs at THRESHOLD 1000, clearing one select bit
+       opened a window in most writes, and setting the bit of a quiet
+       detector could hide a pulse.
+     - high
+     - evp_front copies both selects at the port A commit that starts the
+       slot and feeds the copy to the lanes and to the offset. Commits are at
+       least 19 cycles apart, and the slot's last sum is registered 19 cycles
+       after its commit, so the copy stands until the compare.
+     - ``+test=trigger_writes``
+   * - V2
+     - A FEATURE_SELECT write during the 32-cycle dump after a close gave one
+       event areas for some detectors and heights for the others.
+     - medium
+     - The lanes read the select held from the close cycle, in which word 0
+       is read, for the other 31 words.
+     - ``+test=event_writes``
+   * - V3
+     - A SCALE_SHIFT write while an event was unmixed gave its groups of four
+       abundances different shifts, since each lane applied the live value
+       as a group completed.
+     - medium
+     - evp_unmix takes the shift at the event's first read, and the MAC lanes
+       carry it with the operands to their outputs, so overlapping events
+       keep their own values.
+     - ``+test=event_writes``
+   * - V4
+     - Frames of one or two samples bring a detector back one or two cycles
+       after its last sample, before that sample's level update is written,
+       so the update was lost. The receiver's one-cycle strobe hold did not
+       cover the second cycle and halved the pop rate in a run of strobes,
+       which overflowed the receive FIFO at 100 MHz.
+     - high
+     - evp_baseline forwards its update stage's level and seed into the level
+       read, and the pending step into the restore as a third operand. The
+       strobe hold is removed.
+     - ``+test=short_frames``
+   * - V5
+     - scan_en was held by case analysis in both test modes and dropped by a
+       false path after the clock tree, so nothing timed it to the scan
+       enables of about 10,500 registers. A branch shorter than the clock's
+       insertion (about 1.07 ns at the fast corner) lets registers capture
+       instead of shifting.
+     - high
+     - The capture mode leaves scan_en free, so sign-off times it with the
+       tester's 0 to 10 ns in every corner. The flow bounds its setup at the
+       30 ns that budget leaves and repairs its hold with the rest.
+     - sign-off slack in the capture mode (runs record Layout of the mended
+       RTL)

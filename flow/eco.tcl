@@ -14,8 +14,6 @@ write_db $::env(RESULTS_DIR)/5_2_pre_eco.odb
 source [file join [file dirname [info script]] eco_procs.tcl]
 source [file join [file dirname [info script]] antenna_gates.tcl]
 eco_constraints
-# closure variants (flow/config.mk)
-set ::closure_flow [expr {[info exists ::env(CLOSURE_FLOW)] && $::env(CLOSURE_FLOW)}]
 
 # first round
 eco_extract before
@@ -67,26 +65,19 @@ repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_pin_swap -skip_buff
 eco_weak_drivers
 utl::report "eco: [eco_setup_skew $latest]"
 repair_timing -hold -hold_margin 0.05 -verbose
-# diodes at the gates that the stricter antenna deck finds unprotected, routed with this round; the
-# closure variants, whose cells and nets have other names, find their gates at the end instead
-if {!$::closure_flow} {
-  utl::report "eco: [eco_gate_diodes [file join [file dirname [info script]] antenna_gates.tsv]] antenna diodes at gates"
-}
 eco_route $before second 5
 
 eco_extract after
 source [file join [file dirname [info script]] eco_last.tcl]
 
-# antenna diodes at gates near a limit (closure variants)
+# antenna diodes at gates near a limit
 # The router's check credits a driver that joins the net only through a higher metal; the
 # stricter deck does not, and it marked gates that the router's check read 0.3 to 5.1% under the
 # limit. Every gate over 90% of a limit in the router's check on the finished repair gets a diode,
 # and the changed nets are routed again (runs record Antenna diodes at gates near the limit
 # (variant f5g)).
-if {$::closure_flow} {
-  set before [net_records]
-  global_route -start_incremental
-  utl::report "eco: [eco_near_limit_diodes 0.9 $::env(REPORTS_DIR)/5_2_eco_antenna_ratios.rpt] antenna diodes at gates near the limit"
-  eco_route $before antenna 5
-  eco_extract antenna
-}
+set before [net_records]
+global_route -start_incremental
+utl::report "eco: [eco_near_limit_diodes 0.9 $::env(REPORTS_DIR)/5_2_eco_antenna_ratios.rpt] antenna diodes at gates near the limit"
+eco_route $before antenna 5
+eco_extract antenna

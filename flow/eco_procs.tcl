@@ -852,11 +852,8 @@ proc eco_route {before label antenna_rounds} {
 
 # New repair cells are placed at a pin, off the rows, and the setup repair's incremental global
 # route needs their pins' access: in variant f6 the second round stopped with DRT-0073 on an ADC
-# chain cell that stood where it had been put. The closure variants legalize them before each
-# setup repair; the main flow keeps its own order.
+# chain cell that stood where it had been put. They are legalized before each setup repair.
 proc eco_legalize {} {
-  if {$::closure_flow} {
-    detailed_placement
-    check_placement
-  }
+  detailed_placement
+  check_placement
 }

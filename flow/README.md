@@ -80,7 +80,6 @@ below tests, and `LAYER_PARASITICS_FILE` to `wire_rc.tcl`.
 | every stage that loads the design | `wire_rc.tcl` | per-layer wire estimates with the Metal4 and Metal5 figures fitted to extraction, a clock estimate fitted to long clock nets, capacitance 1.12 times at the slow corner and 0.88 times at the fast one |
 | clock tree | `cts_post.tcl` | the re-tap step keeps a pin's own net as a candidate at any distance; the clk_half root wire cut into 0 to 8 sg13g2_buf_16 stages, the count that lands the clk_half registers nearest the clk_core median with `constraints/func.sdc`; the ADC inputs' setup paths to clk_core dropped in the repair |
 | global route | `global_route.tcl` | a buffer on the half-rate mux's select pin; a diode at each SRAM signal input that a cell drives, outside the halo |
-| detailed route | `eco.tcl`, `eco_procs.tcl`, `antenna_gates.tcl` | new repair cells legalized before each setup repair; instead of the gate list, a diode at every gate over 90% of a metal layer's limit in the router's check at the end of the repair, the changed nets routed again and extracted |
 
 c2 is c1 with `MAX_ROUTING_LAYER` at TopMetal1 for every net; the floorplan check's layer rule
 fails it, as the plan keeps signals to Metal5.
@@ -142,14 +141,14 @@ setup, counts the chains again and lengthens one that still falls short of test-
 where the pin's setup slack refuses, delays the failing endpoint alone), gives a delay cell to the
 clock of a register that still misses setup after sizing, where its hold, launched setup and the
 latest sink allow, and routes its changes, followed by up to five rounds of antenna repair with a 20% ratio
-margin. Before that route, each gate listed in `antenna_gates.tsv` gets an antenna diode
-(`antenna_gates.tcl`). The list holds the gates that the stricter antenna deck found over its
-limit on the final GDS of the flow, where the net joins its driver only through Metal5. The router's
-check credits the driver on every layer and does not see them. A listed net or pin that the database
-lacks stops the run, since a changed flow needs the list again. A last step (`eco_last.tcl`) reads the extraction of the routed result and, if an
+margin. A last step (`eco_last.tcl`) reads the extraction of the routed result and, if an
 endpoint still misses setup, gives its register the same clock delay cell; it also moves the slew
 buffer of an SRAM clock pin that ends over 0.57 ns after the earliest sink up one level of the
-tree, where the SRAM's pins have room for the earlier clock, and routes those nets again. Nets that a round adds have no extracted parasitics, so setup is repaired by sizing
+tree, where the SRAM's pins have room for the earlier clock, and routes those nets again. The
+repair ends with a diode (`antenna_gates.tcl`) at every gate whose ratio on a metal layer is over
+90% of that layer's limit in the router's check, since the router credits a driver that joins the
+net only through a higher metal and the stricter antenna deck does not; those nets are routed again
+and extracted. New repair cells are legalized before each setup repair. Nets that a round adds have no extracted parasitics, so setup is repaired by sizing
 alone and before any net is split, and the ADC chains are counted before any data net changes.
 `repair_design` is not used, as it plans on wire estimates (see the post-route repair record).
 It drops two bounds in the flow only. rst_n is released through a synchronizer in functional use
@@ -188,3 +187,11 @@ The bad inputs are `tests/cases/low_utilization.mk` (a plan of 40%), `tests/case
 conditional that names no variant, FAIL settings), `tests/cases/rotated_macro.tcl` (FIFO A1 turned to MX in memory) and
 `tests/cases/scan_out_on_wrong_pad.tcl` (chain 2's scan-out mux moved onto the eo_data[3] pad) and
 `tests/cases/scan_chain_cut.tcl` (one scan input opened in the middle of chain 3).
+
+## Release 1.0's gate list
+
+`release_1_0/antenna_gates.tsv` names the three gates that the stricter antenna deck found on the
+layout of commit 47d2908, and `release_1_0/antenna_gate_list.tcl` gives each a diode. They run at
+commit c7dbc32 (tag v1.0), where `eco.tcl` reads them before the second round's route. The present
+flow builds a new netlist, whose cells and nets have other names, and finds its gates with the
+near-limit step instead; neither file is read by the build or by CI.
