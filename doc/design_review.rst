@@ -404,8 +404,10 @@ finding names the run record that covers it.
        step (commit 70b205b): on its repaired database 44 gates got diodes,
        and the route stage ended with 0 router violations and 0 antenna
        nets; the run was stopped before sign-off and the stricter deck.
-       Not yet in the main flow.
-     - Antenna diodes at gates near the limit (variant f5g)
+       The main flow takes the step from commit d43d038 on, and release
+       1.0's list is kept outside the build.
+     - Antenna diodes at gates near the limit (variant f5g), Layout of the
+       mended RTL
    * - L14
      - Global route takes a clock layer range of its own
        (``set_routing_layers -clock``), but the detailed router reads only
@@ -435,11 +437,10 @@ finding names the run record that covers it.
      - medium
      - Variant c1 on main legalizes every new repair cell before each
        round's setup repair, and its repair ran through both rounds (runs
-       record Closure variants on main (c1 and c2)). The main flow keeps the old order,
-       since a change there alters a signed-off result; the case can recur
-       on any run until the fix is adopted.
+       record Closure variants on main (c1 and c2)). The main flow does the
+       same from commit d43d038 on.
      - Clock nets on TopMetal1 (variant f6), Closure variants on main (c1
-       and c2)
+       and c2), Layout of the mended RTL
    * - L16
      - The trial flows f1 to f6 and the candidate flow were kept on the
        branches ``closure``, ``adopt`` and ``f6``, and only main reached
