@@ -1361,9 +1361,39 @@ module evp_tb;
       fail($sformatf("%0d windows opened on quiet inputs over 20 writes that clear TRIGGER_SELECT_A bit 0",
                      int'(value) - windows));
     sb.drain();
+
+    // unselected detectors: a pulse on each of them in one slot, first with detector 0 selected and then with
+    // detector 31 selected at full scale. Only the pulse on detector 0 between them may open a window.
+    sb.spi_read(REG_COUNTER0 + CNT_WINDOWS, value);
+    windows = value;
+    planned = sb.model.counters[CNT_WINDOWS] + 1;
+    frame = sb.next_frame[0] + 10;
+    for (int d = 1; d < DETECTORS; d++) unselected_pulse(d, frame, 3000);
+    sb.add_pulse(0, frame + 6, 1300);
+    sb.wait_frame(frame + 12);
+    sb.spi_write(REG_TRIGGER_SELECT_A, 16'h0000);
+    sb.spi_write(REG_TRIGGER_SELECT_B, 16'h8000);
+    frame = sb.next_frame[0] + 10;
+    for (int d = 0; d < DETECTORS - 1; d++) unselected_pulse(d, frame, 65535);
+    sb.wait_frame(frame + 12);
+    sb.spi_write(REG_TRIGGER_SELECT_B, 16'h0000);
+    sb.spi_write(REG_TRIGGER_SELECT_A, 16'h0001);
+    sb.drain();
+    sb.spi_read(REG_COUNTER0 + CNT_WINDOWS, value);
+    if (sb.model.counters[CNT_WINDOWS] != planned)
+      stimulus_error("the pulse on the selected detector did not open one window");
+    if (int'(value) - windows != 1)
+      fail($sformatf("%0d windows opened over pulses on every unselected detector and one on the selected detector",
+                     int'(value) - windows));
     sb.check_counters('{CNT_WINDOWS, CNT_RECORDS});
     sb.check_idle_status();
   endtask
+
+  // port B pulses are flat over three frames, so that the slot's port B frame does not matter
+  function automatic void unselected_pulse(int detector, int frame, int value);
+    if (detector < 16) sb.add_pulse(detector, frame, value);
+    else sb.b_pulse(detector, frame, value);
+  endfunction
 
   // FEATURE_SELECT0 and SCALE_SHIFT written while events close and are unmixed. Detectors 0 and 7 carry flat
   // pulses over two-slot windows, so each area is twice the height, and both weigh on all 24 abundances.
