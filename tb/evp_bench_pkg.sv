@@ -59,6 +59,7 @@ package evp_bench_pkg;
     record_t   candidates[$];
     int        sides[$];
     int        race_address = -1;
+    int        race_side = -1;
   endclass
 
   class received_record;
@@ -74,13 +75,15 @@ package evp_bench_pkg;
   } slot_request_t;
 
   // a host write to a register that events read after their close. The chip takes it between sclk edge 32 (first)
-  // and 8 core cycles later (last), when the model takes it.
+  // and 8 core cycles later (last), when the model takes it. Side is the value that the event it meets must take
+  // (0 before, 1 after), or -1 for either.
   typedef struct {
     int        address;
     bit [15:0] previous;
     bit [15:0] written;
     real       first;
     real       last;
+    int        side;
   } write_note_t;
 
   typedef struct {
@@ -146,8 +149,10 @@ package evp_bench_pkg;
     real stall_extra;
     bit [15:0] stage_shadow[4];
     write_note_t write_notes[$];
+    int  write_side = -1;
     int  race_events;
     int  race_sides[2];
+    int  race_taken[$];
 
     // drops
     int  drop_mode;
@@ -482,6 +487,7 @@ package evp_bench_pkg;
       if (race >= 0) begin
         race_events++;
         record.race_address = write_notes[race].address;
+        record.race_side = write_notes[race].side;
       end
       shift = model.regs[REG_SCALE_SHIFT];
       first = null;
@@ -651,6 +657,9 @@ package evp_bench_pkg;
       longint offset;
       bit [15:0] number;
       bit found;
+      bit on_side[2];
+      int taken;
+      string side_name[2] = '{"before", "after"};
       real latency;
       records_checked++;
       if ($test$plusargs("trace"))
@@ -698,13 +707,24 @@ package evp_bench_pkg;
         fail($sformatf("event %0d: sort result %02h, expected %02h", want.id, record.words[0][23:16], want.result));
 
       found = 1'b0;
+      on_side = '{1'b0, 1'b0};
+      taken = -1;
       foreach (want.candidates[c]) begin
         bit same;
         same = record.words[0][31:24] == want.candidates[c][0][31:24];
         for (int w = 1; w < 7; w++) if (loaded_groups[w - 1] && record.words[w] != want.candidates[c][w]) same = 1'b0;
-        if (same && !found && want.sides[c] >= 0) race_sides[want.sides[c]]++;
+        if (same && !found && want.sides[c] >= 0) begin
+          race_sides[want.sides[c]]++;
+          taken = want.sides[c];
+        end
+        if (same && want.sides[c] >= 0) on_side[want.sides[c]] = 1'b1;
         if (same) found = 1'b1;
       end
+      if (want.race_address >= 0) race_taken.push_back(taken);
+      if (found && want.race_side >= 0 && !on_side[want.race_side])
+        fail($sformatf("event %0d (ts %0d) took the value %s its write to %02h, expected the value %s", want.id,
+                       record.words[0][63:32], side_name[1 - want.race_side], want.race_address,
+                       side_name[want.race_side]));
       if (!found && want.race_address >= 0) begin
         int later;
         later = 0;
@@ -733,7 +753,10 @@ package evp_bench_pkg;
     task apply_write(int address, bit [15:0] data);
       bit [15:0] earlier;
       write_note_t note;
+      int side;
       earlier = model.regs[REG_CONTROL];
+      side = write_side;
+      write_side = -1;
       if (address == REG_COEF_ADDRESS) begin
         coefficient_commit(int'(data[8:0]));
         return;
@@ -745,6 +768,7 @@ package evp_bench_pkg;
         note.written = model.regs[address];
         note.first = $realtime - 8.0 * period - 0.5;
         note.last = $realtime;
+        note.side = side;
         while (write_notes.size() > 0 && write_notes[0].last < $realtime - 100000.0) void'(write_notes.pop_front());
         write_notes.push_back(note);
       end
@@ -1205,10 +1229,11 @@ package evp_bench_pkg;
       engine_ns = 768.0 / lanes * period;
     endtask
 
-    // the write's 32nd sclk edge lands at `when`
-    task spi_write_at(int address, bit [15:0] data, real when);
+    // the write's 32nd sclk edge lands at `when`; side as in write_note_t
+    task spi_write_at(int address, bit [15:0] data, real when, int side = -1);
       if (when - 1264.0 < $realtime) stimulus_error($sformatf("write to %02h planned too late", address));
       wait_until(when - 1264.0);
+      write_side = side;
       spi_write(address, data);
     endtask
 

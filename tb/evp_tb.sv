@@ -352,8 +352,17 @@ module evp_tb;
   // rst_n pulse released 3 ns before a port A frame strobe and early in a core period; the strobe is then on the
   // first port A edge after the release, still inside reset, so that frame must be lost
   real core_rise;
+  real core_step;
 
-  always @(posedge clk_core) core_rise = $realtime;
+  always @(posedge clk_core) begin
+    core_step = $realtime - core_rise;
+    core_rise = $realtime;
+  end
+
+  // first core clock rise after t, with the period as applied
+  function automatic real core_edge_after(real t);
+    return core_rise + ($floor((t - core_rise) / core_step) + 1.0) * core_step;
+  endfunction
 
   task automatic pulse_reset_at_strobe(real low_ns);
     real release_time;
@@ -1455,6 +1464,34 @@ module evp_tb;
     $display("SCALE_SHIFT writes: %0d events took the value before, %0d the value after", sb.race_sides[0],
              sb.race_sides[1]);
     if (sb.race_sides[0] == 0 || sb.race_sides[1] == 0) stimulus_error("SCALE_SHIFT writes did not cross an event");
+
+    // SCALE_SHIFT stepped by one core cycle around the first coefficient read. In the RTL that read comes 60 cycles
+    // after the first core edge that follows the closing frame's last ADC edge, and a write is seen 4 cycles after
+    // the first core edge that follows sclk edge 32. Edge 32 placed in cycle m after that frame edge therefore
+    // reaches the read up to m = 56, and at m = 57 it meets only the read one cycle later. Frames that end within
+    // a quarter cycle of a core edge are skipped, so that neither crossing depends on the order of coincident edges.
+    sb.race_taken.delete();
+    value = 16'd12 - sb.model.regs[REG_SCALE_SHIFT];
+    frame = sb.next_frame[0] + 10;
+    for (int m = 55; m <= 58; m++) begin
+      real frame_end;
+      real core_edge;
+      forever begin
+        frame_end = sb.a_end_estimate(frame + 1);
+        core_edge = core_edge_after(frame_end);
+        if (core_edge - frame_end > 0.25 * core_step && core_edge - frame_end < 0.75 * core_step) break;
+        frame++;
+      end
+      event_pulses(frame);
+      sb.spi_write_at(REG_SCALE_SHIFT, value, core_edge + (m - 0.5) * core_step, m <= 56 ? 1 : 0);
+      value = 16'd12 - value;
+      frame += gap;
+    end
+    sb.wait_frame(frame + 10);
+    sb.drain();
+    $display("SCALE_SHIFT edge 32 in cycles 55 to 58 after the closing frame: sides taken %p (1 is the value after)",
+             sb.race_taken);
+    if (sb.race_taken.size() != 4) stimulus_error("SCALE_SHIFT writes one cycle apart did not meet four events");
     sb.check_counters('{CNT_WINDOWS, CNT_RECORDS, CNT_FEATURE_QUEUE_DROPS});
     sb.check_idle_status();
   endtask
