@@ -77,23 +77,41 @@ release 3 ns before a frame strobe.
 
 The counts after are from the final run on the fixed receiver.
 
+The latest mutant check, on the twelve runs
+(``signoff run signoff/evp_chip.toml --only lock,design,bench,coverage,mutants``),
+caught 29 of 30 mutants over all modules and 17 of 20 in control logic. The
+check before it had left two more survivors, which new phases now catch.
+Bit 4 of port A's trigger selection copy stuck at 1 fails ``trigger_writes``,
+where a pulse on every unselected detector must open no window. The scale
+shift copied again at the second read of an event's first word fails
+``event_writes``, where SCALE_SHIFT writes are stepped by one core cycle
+across that read and each event must take the value that the RTL's timing
+gives it. That copy gives the whole event the later value, so a check that
+accepts either value does not see it.
+
 Survivors that stay, with the reason found by reading the RTL (none was
 proved equivalent by the command):
 
-* the MAC lane's sum_done without reset and its product_last stuck at 1.
-  The clock runs through reset, so sum_done clears one cycle later, and
-  extra partial-sum captures are overwritten by the final one. No output was
-  found that shows either.
-* the port B read-pointer synchronizer's reset bypass inverted. Its input is
-  held at 0 until the port B write side leaves reset, so the bypass changes
-  nothing seen at the pins.
+* the MAC lane's sum_done without reset. The clock runs through reset, so
+  sum_done clears one cycle later. No output was found that shows it.
 * the coefficient write arbitration's read request stuck at 0. With two MAC
   lanes the engine leaves every other cycle of the coefficient memory free,
   so a commit never meets a read. A four-lane build would show it.
 * bit 13 of the sequence number's increment, which needs more than 8,192
   decisions without a reset.
-* the trigger's slot_ready stuck at 1 was the survivor that led to the
-  ``rearm`` run below, which now catches it.
+* the port B baseline's update_first without reset. It is read only through
+  track, and track acts only together with update_valid, which is reset and
+  is loaded at the same clock edge as update_first. Whenever update_valid is
+  1, update_first therefore holds a value loaded at an edge outside reset.
+  A SAT induction with Yosys on evp_baseline and its mutated copy, with the
+  clock gates written as enable flip-flops, proved that the outputs and
+  every other register stay equal and that update_first differs only while
+  update_valid is 0.
+
+Of the earlier survivors, the port B read-pointer synchronizer's reset
+bypass inverted is now caught by ``test_mode``, and the MAC lane's
+product_last stuck at 1 is not in this draw. The trigger's slot_ready stuck
+at 1 led to the ``rearm`` run below, which now catches it.
 
 Re-arm after a time-out
 -----------------------
