@@ -104,7 +104,8 @@ proved equivalent by the command):
   is loaded at the same clock edge as update_first. Whenever update_valid is
   1, update_first therefore holds a value loaded at an edge outside reset.
   A SAT induction with Yosys on evp_baseline and its mutated copy, with the
-  clock gates written as enable flip-flops, proved that the outputs and
+  clock gates written as enable flip-flops (a scratch script, not kept in
+  the repository), proved that the outputs and
   every other register stay equal and that update_first differs only while
   update_valid is 0.
 
