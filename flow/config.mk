@@ -93,10 +93,9 @@ export POST_CTS_TCL = flow/cts_post.tcl
 # Metal2 and Metal3 get less of their capacity in global routing than in placement, which moves
 # long wires up and leaves the lower layers to pin access in detailed routing.
 export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl
-# The repair on global-route parasitics runs in the stage's last step, followed by a whole new
-# global route, instead of the platform's incremental one (flow/global_route_repair.tcl).
+# The repair on global-route parasitics runs at the end of flow/global_route.tcl, on a route of its
+# own, and the stage's route that follows is a whole one (flow/global_route_repair.tcl).
 export SKIP_INCREMENTAL_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL = flow/global_route_repair.tcl
 # Repair after detailed routing, on the extracted wires: clock skew and clock pin slew, setup by
 # sizing and hold, then the changed nets routed again.
 export POST_DETAIL_ROUTE_TCL = flow/eco.tcl

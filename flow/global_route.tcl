@@ -61,3 +61,6 @@ if {[info exists ::env(CLOSURE_FLOW)] && $::env(CLOSURE_FLOW)} {
   detailed_placement
   check_placement
 }
+
+# repair on global-route parasitics
+source [file join [file dirname [info script]] global_route_repair.tcl]

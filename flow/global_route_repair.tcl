@@ -1,13 +1,18 @@
-# repair on global-route parasitics, then the whole design routed again
-# The platform script reroutes only the nets that its repair changed. On the mended RTL that
-# incremental route ended in congestion (GRT-0116), while a whole route of the same repaired
-# placement found no overflow, so the repair runs here and every net is routed again.
+# repair on global-route parasitics, before the stage's own global route
+# The platform script repairs after its route and then reroutes only the nets that the repair
+# changed. On the mended RTL that incremental route ended in congestion (GRT-0116), while a whole
+# route of the same repaired placement found no overflow. The repair therefore runs here, on a
+# route of its own, and the stage then routes every net afresh (SKIP_INCREMENTAL_REPAIR).
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+global_route
+set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
 repair_design_helper
 repair_timing_helper
 detailed_placement
 check_placement
-
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
-estimate_parasitics -global_routing
-write_guides $::env(RESULTS_DIR)/route.guide

@@ -66,7 +66,7 @@ per flow variant (`VARIANT`, default `base`), and saves a database after each st
 | clock tree | `cts_prepare.tcl` | the half-rate mux joined straight to the divider register |
 | clock tree | `cts_post.tcl` | pad buffer, clk_half divider (size 2) and mux beside the pad buffer with the divider's data loads behind a buffer, clk_half root and subtree buffers, branches moved to taps of matching arrival, divider on an early tap and moved once more by the error seen with the sign-off constraints, two delay cells in front of each eo_data and eo_valid pad, clk_half source latency, then repair |
 | global route | `global_route.tcl` | Metal2 and Metal3 kept at 35% and 50% of their tracks, Metal4 and Metal5 at 85% |
-| global route, last step | `global_route_repair.tcl` | the platform's repair on global-route parasitics (design, then setup and hold), legalization, and a whole new global route in place of the platform's incremental one |
+| global route, before the stage's route | `global_route_repair.tcl` | a global route of its own, the platform's repair on its parasitics (design, then setup and hold) and legalization; the stage then routes every net afresh instead of rerouting the repaired ones (`SKIP_INCREMENTAL_REPAIR`) |
 | detailed route | `eco.tcl` (from `POST_DETAIL_ROUTE_TCL`) | repair on the routed wires: a copy of the database is extracted in a separate run, the half mux's test clock input is moved to the trunk, early clock pins get a delay cell and slow ones a buffer (each placed at its pin), setup is repaired by sizing, weak drivers are strengthened (a buffer or inverter already strong enough is left as it is), hold is repaired by buffers, the ADC inputs get delay chains for test-mode hold, and the changed nets are routed again |
 | clock tree | `clock_tree_report.tcl` | skew, largest insertion from the pad and hold-cell share, at the slow and fast corners (`make clock-report`) |
 
