@@ -532,5 +532,16 @@ Findings on the RTL after layout
      - The capture mode leaves scan_en free, so sign-off times it with the
        tester's 0 to 10 ns in every corner. The flow bounds its setup at the
        30 ns that budget leaves and repairs its hold with the rest.
-     - sign-off slack in the capture mode (runs record Layout of the mended
-       RTL)
+     - sign-off slack in the capture mode: met on all 10,963 scan-enable
+       endpoints at every corner (runs record Layout of the mended RTL)
+   * - V6
+     - With scan_en free in the capture mode, the clk_half divider register,
+       a scan flip-flop outside the chains whose scan enable is on scan_en,
+       becomes a port register. Its clock pin at 0.54 ns against a mean of
+       2.44 ns fails the test-mode port spread (1.897 ns against 1.2 ns at
+       the slow corner).
+     - medium
+     - None yet. Tying the scan enables of the registers outside the chains
+       (the divider and the eo_clk and cc_strobe registers) low, rather than
+       to scan_en, would take them out of scan_en's fanout. Not built.
+     - sign-off clocks check (runs record Layout of the mended RTL)

@@ -390,7 +390,17 @@ cells, utilization              82,649 placed, 55.8% of the core with the SRAMs
 Open items
 ----------
 
-The open-items file of the sign-off is empty. These points stand as they are:
+These points stand as they are:
+
+* Release 1.0's RTL has the faults of design review V1 to V4: register
+  writes of TRIGGER_SELECT, FEATURE_SELECT and SCALE_SHIFT that meet a slot,
+  a close or an event can give it a mix of the old and new values, and frames
+  of one or two samples lose baseline updates and, in a run of strobes at
+  100 MHz, samples. The present RTL mends them but has no signed-off layout
+  yet (run record Layout of the mended RTL).
+* Release 1.0's sign-off held scan_en by case analysis in both test modes,
+  so scan_en's paths to the scan enables were not timed (design review V5).
+  The tester must treat scan_en's timing as unverified on release 1.0.
 
 * The thinnest margins are the slow-corner clock skew, 0.031 ns inside its
   0.6 ns target, and the functional setup and hold in the table above. The

@@ -436,3 +436,39 @@ again on main.
      -
      -
      - Closure variants on main (c1 and c2)
+   * - mended RTL, clean checkout of b036f67 (12 threads)
+     - global route (stopped by hand in its hold repair)
+     -
+     -
+     -
+     -
+     -
+     -
+     - Layout of the mended RTL
+   * - mended RTL, clean checkout of feae4c5 (12 threads)
+     - global route (GRT-0116 in the incremental route after its repair)
+     - -0.392 after global route's repair
+     - -5.7 after global route's repair
+     -
+     - congestion in the incremental route; 0 in a whole route of the same placement
+     -
+     -
+     - Layout of the mended RTL
+   * - mended RTL, clean checkout of 4bb90b1 (12 threads)
+     - global route (EST-0104 at the repair in the stage's last step)
+     -
+     -
+     -
+     - 0 before the repair
+     -
+     -
+     - Layout of the mended RTL
+   * - mended RTL, clean checkout of da4de87 (12 threads)
+     - sign-off (slack, clocks and rebuilt failed; DRC and LVS stopped at landing)
+     - -0.253 after global route's repair; -2.152 routed before the repair; -0.565 after the repair's second round, -0.623 after its last step and antenna step (flow's extraction)
+     - -3.1 after global route's repair
+     - -2.594 after global route's repair (ADC inputs, left to the repair after routing); -2.092 routed before the repair; +0.089 after the second round, -0.048 after the antenna step
+     - 0
+     - 0 router violations and 0 antenna nets after the antenna step (33 diodes)
+     -
+     - Layout of the mended RTL

@@ -1,0 +1,209 @@
+Layout of the mended RTL
+========================
+
+The RTL of commit b036f67 (design review V1 to V4) and the capture mode with
+scan_en free (V5) were laid out anew with the main flow, ``base``. The flow
+took three changes for it. The repair after routing legalizes new repair cells
+before each setup repair and ends with a diode at every gate over 90% of an
+antenna limit in the router's check (design review L13, L15), since release
+1.0's gate list names cells of its own netlist only. The repair on
+global-route parasitics runs on a route of its own before the stage's route,
+which is then a whole one (``flow/global_route_repair.tcl``).
+
+Commit da4de87 was cloned beside the working tree and built with
+``make signoff`` at the pinned 12 threads from an empty build folder, from
+00:34 UTC on 2026-12-25, with no other run on the machine.
+
+Every stage reached the final database with no global-route overflow, no
+router violation and no antenna net, but the repair after routing ended at
+-0.623 ns of setup and -0.048 ns of hold in the flow's extraction, so the
+mended RTL is not signed off. Sign-off failed the slack, clocks and rebuilt checks
+before its DRC and LVS had finished.
+
+Global route
+------------
+
+Three earlier clean checkouts stopped in the global route stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - where it stopped
+   * - b036f67
+     - stopped by hand during the stage's hold repair, since its repair
+       after routing would have read release 1.0's antenna gate list
+   * - feae4c5
+     - the platform's incremental route after its repair on global-route
+       parasitics (GRT-0116, congestion), 17 min into the stage. A copy of
+       the stage with the congestion allowed wrote its database, and a whole
+       global route of that database found no overflow on any layer
+       (15.0% use).
+   * - 4bb90b1
+     - the same repair moved to the stage's last step stopped at once with
+       EST-0104 (inconsistent parasitics state) after the platform's
+       antenna step.
+
+With the repair before the stage's route (da4de87), the stage took
+9 min 18 s: repair_design buffered 41 nets, the setup repair took the flow
+view from -1.14 ns to -0.253 ns (570 buffers, 368 resized), the hold repair
+added 17 buffers and left the ADC inputs' test-mode hold (-2.594 ns) to the
+repair after routing, as the main flow does, and the whole route ended with
+no overflow at 16.35% use.
+
+scan_en in the test modes
+-------------------------
+
+The clock tree stage's hold repair now sees scan_en with the tester's 0 ns.
+On the clock tree database of the clean checkout of b036f67 (the same flow
+inputs up to that stage, and the same 936 hold buffers as this run) an OpenSTA script outside the repository read scan_en's paths
+at the fast corner in the capture mode with placement parasitics: 10,963
+endpoints timed for hold, none negative, the worst +0.051 ns behind four
+delay cells at the pad; setup +7.91 ns at the falling-edge registers and
++25.0 ns elsewhere. Sign-off's capture-mode figures are below.
+
+Detailed route and repair
+-------------------------
+
+Detailed routing went from 24,835 violations after the first iteration to 0
+in 20 min. The repair after routing then read, in the flow's extraction at
+the slow corner for setup and the fast corner for hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - setup (ns)
+     - hold (ns)
+   * - before the repair
+     - -2.152
+     - -2.092
+   * - after the first round
+     - -0.671
+     - +0.040
+   * - after the second round
+     - -0.565
+     - +0.089
+   * - after the last step
+     - -0.623 (TNS -1.146)
+     - -0.049
+   * - after the antenna step (33 diodes)
+     - -0.623 (TNS -1.147)
+     - -0.048
+
+Release 1.0 read -2.61 and -2.18 ns before its repair and +0.052 and
++0.054 ns after it. Here three setup misses are left after the second round, all in MAC lane 1's
+accumulator (``gen_sum[0].total[12]`` to ``[14]``, -0.565 to -0.233 ns); the
+last step gave one of them a clock delay cell and refused the other two for
+their launched setup and hold.
+
+The cause is in the global route stage's repair. Its path into
+``total[12]`` holds 49 sg13g2_buf_1 in series (``rebuffer47495`` to
+``rebuffer47536``, 5.1 ns of the 8.4 ns path) between the accumulator's
+adder and its input multiplexer, each driving under 10 fF. The clock tree
+database has 61 ``rebuffer`` cells, the global route database 622, among them
+this chain; a 19-cell chain of the clock tree stage's repair lies on the
+baseline's level path too. The repair after routing sizes setup with buffer
+removal off, so such a chain stays. The route guides' wire demand reaches
+129% of the usable tracks north of the central column
+(``runs/congestion_mended.png``, drawn by ``flow/congestion_picture.py`` by
+hand), which may be where the incremental route of feae4c5 failed; that was
+not checked. The resizer's long buffer chains are a
+known behaviour of its rebuffering; the flow sets nothing that limits them.
+
+The clock tree spread more than the repair's skew step takes on. Before the
+repair the clk_core register pins lay from 2.36 ns (5th percentile) to
+3.02 ns (latest) in an OpenSTA read of the extraction outside the flow, and
+the skew step found 1,607 pins over 0.57 ns ahead of the latest sink, more than its
+limit of 1,000, so it added no delay cell. After the first round the latest
+sink was 3.153 ns and 6,022 pins lay over 0.57 ns ahead. The last step, which
+saw the earliest sink at 2.112 ns, moved the slew buffers of three delay-line
+SRAM clock pins (2.90 to 3.10 ns) up a tree level, and the extraction after it
+read -0.623 ns of setup and -0.049 ns of hold. Which of the last step's
+changes (one clock delay cell and three slew buffer moves) took hold below
+zero was not read.
+
+Sign-off
+--------
+
+``make signoff`` ran sign-off's extraction, built the views from it and
+started ``signoff run`` with ``--record`` at about 02:58. These verdict lines
+had come when this record was written at 03:21, with drc and lvs still running; they were stopped at the session's landing:
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 224 s
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   frozen       the configuration freezes nothing
+   FAIL  rebuilt      4 of 7 items passed, 0 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 20 s
+   PASS  bench        18 of 18 items passed, 36 s
+   PASS  structure    7 of 7 items passed, 36 s
+   PASS  coverage     3 of 3 items passed, 89 s
+   PASS  equiv        6 of 6 items passed, 106 s
+   PASS  crossings    16 of 16 items passed, 160 s
+   PASS  antenna      1 of 1 items passed, 341 s
+   PASS  placement    3 of 3 items passed, 388 s
+   PASS  gatesim      24 of 24 items passed, 390 s
+   PASS  grid         11 of 11 items passed, 462 s
+   PASS  parasitics   3 of 3 items passed, 465 s
+   PASS  electrical   28 of 28 items passed, 474 s
+   FAIL  slack        59 of 63 items passed, 525 s
+   PASS  power        6 of 6 items passed, 527 s
+   PASS  corners      15 of 15 items passed, 533 s
+   PASS  macros       15 of 15 items passed, 558 s
+   PASS  mutants      2 of 2 items passed, 595 s
+   PASS  constrained  26 of 26 items passed, 816 s
+   PASS  exceptions   3 of 3 items passed, 816 s
+   FAIL  clocks       22 of 24 items passed, 817 s
+   PASS  sdc          32 of 32 items passed, 821 s
+   PASS  routing      6 of 6 items passed, 833 s
+   PASS  ir           2 of 2 items passed, 906 s
+   PASS  rtl          6 of 6 items passed, 939 s
+
+The slack check's four misses:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.62297 ns, product[1] to
+        gen_lane[1].u_lane.gen_sum[0].total[12]; 3 of 22446 endpoints
+   fail hold/func/fast_1p32V_m40C: -0.048065 ns, u_delay_b.newest[4] to
+        u_delay_b.newest[5]/SCD; 2 of 22386 endpoints
+   fail hold/shift/fast_1p32V_m40C: -0.048063 ns, the same path; 2 of 22438
+   fail hold/capture/fast_1p32V_m40C: -0.048065 ns, the same path; 2 of 33401
+
+The capture mode times 33,401 endpoints against the shift mode's 22,438: the
+10,963 more are scan_en's own paths to the scan enables, which the capture
+mode now times with the tester's 0 to 10 ns. Setup in the capture mode passed
+at all three corners, and hold passed at the slow and typical corners; at the
+fast corner its only misses are the two scan-data endpoints that the other
+modes miss too, so none of scan_en's paths misses. The rebuilt check failed
+because ``views/`` holds release 1.0's Liberty models (191 to 199 entries
+differ per corner, the first the adc_a_clk arcs, 0.46 against 0.60 ns at the
+fast corner); the LEF and the SDC views matched. The lock check had nothing
+to compare in the clone.
+
+The clocks check failed the test-mode port spread in the capture mode
+(1.897 ns at the slow corner and 1.245 ns at the typical one, limit 1.2 ns),
+on one register: the clk_half divider ``u_core.u_clocks.half_phase``, whose
+clock pin sits at 0.54 ns against a mean of 2.44 ns. It is a scan flip-flop
+outside the chains with its scan enable on scan_en, so with scan_en free it
+becomes a port register of the capture mode. The shift mode, where scan_en
+is held high, passes.
+
+Not run
+-------
+
+* Sign-off's DRC and LVS on this layout, and the stricter antenna deck
+  (running beside sign-off at landing).
+* A sign-off run after the views are renewed from this build.
+* The clock tree report with extracted parasitics, the DC current density and
+  the views' read-back, which ``make signoff`` runs after sign-off.
+
+The checks that ``make signoff`` ran beside sign-off passed: the floorplan
+and scan check (utilization 56.5%, four chains of 2,664 registers, 0 scan
+flip-flops with an open scan enable), the scan shift simulation of the routed
+netlist, the four-state simulation (1,245 samples, no unknown control output)
+and the bond-wire check, and each bad input failed as it must.
+

@@ -8,75 +8,60 @@ abundances, gates and sorts the event against the drop clock, and sends an
 event record to the host. The chip is built flat in IHP SG13G2: a 120 MHz core
 with 11 SRAM macros in an 85-pad ring.
 
-![routed chip](runs/routed_layout.png)
+![routed chip](runs/routed_layout_mended.png)
 
-The picture shows the routed chip of release 1.0, the clean-checkout build
-of commit c7dbc32 (3054.24 um die), drawn from its final GDS by
+The picture shows the routed chip of the mended RTL, the clean-checkout
+build of commit da4de87 (3054.24 um die), drawn from its final GDS by
 `flow/routed_picture.py`, the script of `make pictures`:
 Metal2 red, Metal3 green, Metal4 ochre, Metal5 violet, the TopMetal power grid
 and the pads on top. The two delay-line SRAM stacks stand on the west and east
 edges, the coefficient memory and the feature queue on the south edge and the
-output queue on the north edge. `runs/congestion.png` shows the global route's
-wire demand.
+output queue on the north edge. `runs/congestion_mended.png` shows the global
+route's wire demand, up to 129% of the usable tracks north of the central
+column. `runs/routed_layout.png` and `runs/congestion.png` are release 1.0's.
+Both pictures of this build were drawn by running the two scripts of
+`make pictures` by hand on its final GDS and route guides.
 
-Release 1.0 is commit c7dbc32, tagged v1.0. It was built from a fresh clone
-with an empty build folder by `make signoff SIGNOFF_RUN=--release` at the
-pinned 8 threads, from 04:35 to 10:00 UTC on 2026-12-23 (run record Release 1.0
-record). Every stage reached the sealed GDS, every project check passed, the
-stricter antenna deck among them, and `signoff run signoff/evp_chip.toml
---release` read **SIGNOFF PASS** with nothing open, its record check against
-`runs/signoff.csv` and its rebuilt check of the views in `views/` included.
-The hand-off views are built by `make views` into `build/views` (their sizes
-and checksums are in the release record), the report excerpts for chip
-integration are in `runs/release_1_0/`, and the integration notes are
-`doc/integration.rst`. An earlier candidate, commit ebf6c26, failed only the
-rebuilt check, on the order of the Liberty timing groups, which the model
-script now sorts (run record Release 1.0 candidate record). The release's
-final database is byte for byte the candidate's, whose flow inputs are the
-same.
+The RTL was changed after release 1.0 for the faults in design review V1 to
+V4, and the capture mode now times scan_en (V5). The present RTL was laid out
+anew from a clean checkout of commit da4de87 with the main flow (run record
+Layout of the mended RTL). Its global route has no overflow and its detailed
+route no violation, but the repair after routing leaves -0.623 ns of setup
+and -0.048 ns of hold in the flow's extraction, so the present RTL is not
+signed off. Release 1.0, whose RTL has those faults, is the last layout that
+sign-off passed.
 
-The RTL is frozen, and the outline fixed at RTL freeze (core 2328.48 um, die
-3054.24 um) is in the flow and in the limits. The routed result before the
-repair after routing misses setup by 2.61 ns and hold by 2.18 ns, and the
-repair changes about 1% of the cells to close it. The causes found are the
-ADC inputs' test-mode hold, which the flow's crossing bound kept the repair
-after the clock tree from fixing, detours of the delay lines' word select
-round the SRAM stacks, and wire estimates with half the Metal5 capacitance
-and no corner scaling (run record Causes of the routed timing gap). Trial
-variants f1 to f6 fixed each and were built and measured on branches that
-are not in this repository's history, so their code could not be checked out
-again (design review L16); their records keep their figures. Their changes
-are now written again on main as variant `c1` of the main flow, which
-`base`, the signed-off flow, does not take (run record Closure variants on
-main (c1 and c2)): wire estimates fitted to extraction, the ADC inputs'
-test-mode hold freed in the repair after the clock tree, a re-tap step that
-never moves a branch further from its target, the clk_half root wire cut
-into repeater stages, diodes at the SRAM signal inputs, new repair cells
-legalized before each setup repair (design review L15), and a diode at every
-gate over 90% of an antenna limit in the router's check at the end of the
-repair. Routed, `c1` reads -0.376 ns of setup (TNS -1.6 ns) and -0.022 ns of
-hold before the repair, against -2.61 ns and -2.18 ns in the main flow and
--0.554 ns and -0.020 ns in f5's record, and its extracted tree spreads
-0.592 ns with 2.861 ns of insertion before any repair cell (0.628 ns and
-2.918 ns in the main flow). Variant `c2` opens TopMetal1, which lies above
-the SRAMs, to every net: on `c1`'s tree its global-route parasitics read
-0.607 ns of spread against 1.026 ns, and the sign-off view at global route
--0.054 ns of setup against -0.236 ns; it has no routed result yet. Neither
-variant is adopted: neither has had a clean-checkout run that passes.
+Release 1.0 is commit c7dbc32, tagged v1.0, built from a fresh clone by
+`make signoff SIGNOFF_RUN=--release` and signed off with the release bars
+(run record Release 1.0 record). Its RTL had the faults of design review V1
+to V5, and its report excerpts for chip integration are in
+`runs/release_1_0/`. The files that only release 1.0's layout needs, the
+antenna gate list and its script, are kept in `flow/release_1_0/` outside the
+build; they run at commit c7dbc32, where `flow/eco.tcl` reads them.
+
+Variant `c1` of the main flow holds the closure trials f1 to f5 written again
+on main: wire estimates fitted to extraction, the ADC inputs' test-mode hold
+freed in the repair after the clock tree, a re-tap step that never moves a
+branch further from its target, the clk_half root wire cut into repeater
+stages and diodes at the SRAM signal inputs. Variant `c2` also opens
+TopMetal1 to every net. Neither is adopted, and neither was built on the
+mended RTL (run record Closure variants on main (c1 and c2)).
 
 ## Targets and results
 
-Figures are from release 1.0, the clean checkout of commit c7dbc32 at 8
-threads (variant `base`, sign-off out folder `build/signoff/evp_chip-base` in
-that clone, run record Release 1.0 record), unless the row names another
-source.
+The layout figures are from release 1.0, the clean checkout of commit c7dbc32
+at 8 threads (variant `base`, run record Release 1.0 record), the last layout
+that sign-off passed. Its RTL has the faults of design review V1 to V5, and
+the layout of the present RTL has not met the table (second table below).
+Rows marked "testbench on the RTL" are from the present RTL and bench
+(`signoff run --only lock,design,bench,coverage,mutants` on commit 97531e5).
 
 | target | specification | result | run |
 |---|---|---|---|
 | core clock, slow corner, routed | 8.333 ns, no negative slack | met, +0.052 ns (+0.736 ns in shift and capture) | release |
 | recovery, functional mode | no negative slack | met | release |
 | hold, functional mode | no negative slack | met at every corner, +0.054 ns at the fast corner | release |
-| hold, shift and capture | no negative slack | met at every corner, +0.054 ns at the fast corner | release |
+| hold, shift and capture | no negative slack | not met: release 1.0 met it at every corner (+0.054 ns at the fast corner) with scan_en held by case analysis, so scan_en's own paths to the scan enables were never timed (design review V5) | release |
 | removal, shift and capture | no negative slack | met | release |
 | forwarded outputs and irq | no negative slack | met at every corner | release |
 | port registers' clock spread | sign-off's clocks check | met (24 of 24 items) | release |
@@ -98,72 +83,76 @@ source.
 | sustained rate | event_interval x MAC_LANES at most 768 | 384 x 2 = 768 | testbench on the RTL |
 | sort latency | at most 108 + 768 / MAC_LANES cycles | 458 of 492 | testbench on the RTL |
 | coverage | 90% of lines and branches | 99.6% and 99.7% | testbench on the RTL |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | testbench on the RTL |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | testbench on the RTL |
+
+The layout of the present RTL, the clean checkout of commit da4de87 at 12
+threads (run record Layout of the mended RTL):
+
+| target | specification | result |
+|---|---|---|
+| core clock, slow corner, routed | 8.333 ns, no negative slack | not met: -0.623 ns, 3 of 22,446 endpoints (MAC lane 1's accumulator); shift and capture met |
+| hold, every mode | no negative slack | not met: -0.048 ns at the fast corner in every mode, two scan-data endpoints of delay line B (`newest[5]/SCD`) |
+| global route overflow | none | 0 (16.35% use) |
+| routing, antenna | no violation | 0 router violations, 0 antenna nets after the antenna step (33 diodes) |
+| scan_en in shift and capture | no negative slack | met in sign-off's capture mode at every corner, setup and hold, on its 10,963 scan-enable endpoints; the run as a whole failed, so not signed off |
+| sign-off | SIGNOFF PASS | FAIL on slack, clocks (the clk_half divider as a capture-mode port register) and rebuilt (release 1.0's Liberty views); DRC and LVS did not finish before landing |
 
 The records in runs/ give the figures and the reports they come from.
 
-## RTL freeze
+## RTL
 
-The RTL was frozen at commit 7e64227 and has not changed since. The last
-changes, each called for by the first full pass, registered the baseline's
-level read, the delay line's input
-and its selected word (setup misses of up to 4 ns across the SRAM stacks),
-moved irq to the half-rate clock (0.24 ns short after the clock tree) and took
-the clock divider's reset from its synchronizer in test mode too (port skew in
-the test modes). The routed standard cells take 1.427 mm2
-(82,356 cells) and the SRAMs 1.595 mm2, 61.8% of the present core. At 56%
-utilization a square core needs 2328.48 um (on the 30.24 um grid of site
-width and row height) and the die 3054.24 um with the 362.88 um ring margin.
-That is the outline proposed for the limits, and the flow has used it since
-commit 048634e (55.8% utilization after routing in the clean checkout of
-db0280b). The misses that remained called
-for repair on the routed database, not RTL (run record RTL freeze run).
+The RTL of release 1.0 was frozen at commit 7e64227. Commit b036f67 changed
+it for the faults in design review V1 to V4: a slot takes its trigger
+selection at its commit, an event its feature selection at its close and its
+scale shift at its first read, and the baseline forwards a pending update of
+the same detector, so that frames of one or two samples keep every update and
+the receiver takes one sample a cycle. Each fault has a bench run that fails
+on the release's RTL (``trigger_writes``, ``event_writes``, ``short_frames``).
+
+The outline was fixed at RTL freeze from the routed standard cells (1.427 mm2,
+82,356 cells) and the SRAMs (1.595 mm2): at 56% utilization a square core
+needs 2328.48 um (on the 30.24 um grid of site width and row height) and the
+die 3054.24 um with the 362.88 um ring margin. That outline is in the flow
+and the limits (run record RTL freeze run).
 
 ## Status
 
 Closed: the interface specification and the plan, the full RTL with all 11
-SRAMs, the reference model and the testbench (nine runs, 99.6% of lines and
-99.7% of branches, 29 of 30 mutants and 18 of 20 in control logic), four
-stitched scan chains with their shift simulation, the four-state reset
-simulation, the clock tree with its own report, detailed routing with no
-router violation, the repair on the routed wires, test-mode hold, LVS, the
-static IR drop and current density, the seal ring and fill, the outline at
-56% utilization, the pad list with the package and bond wires and its check
-and bonding diagram (`runs/bonding_diagram.png`), the antenna diodes at the
-gates that the stricter antenna deck found, the hand-off views
-(`make views`; the small ones in `views/`, compared by sign-off's rebuilt
-check) with their read-back, the integration notes (`doc/integration.rst`),
-the cells per unit (`make unit-report`), clean-checkout runs of
-`make signoff` reading SIGNOFF PASS with every project check of their commit
-passing, and release 1.0 (c7dbc32, tag v1.0), signed off with the release
-bars from a clean checkout, with its record and report excerpts in
-`runs/release_1_0/`.
+SRAMs and the mends of design review V1 to V4, the reference model and the
+testbench (twelve runs, 99.6% of lines and 99.7% of branches, 29 of 30
+mutants and 17 of 20 in control logic, each of V1 to V4 with a run that fails
+on release 1.0's RTL), the capture-mode constraints that time scan_en with
+the tester's budget (V5), four stitched scan chains with their shift
+simulation, the four-state reset simulation, the pad list with the package
+and bond wires and its check and bonding diagram (`runs/bonding_diagram.png`),
+the hand-off views of release 1.0, the integration notes
+(`doc/integration.rst`), the cells per unit (`make unit-report`), and release
+1.0 (c7dbc32, tag v1.0), signed off with the release bars from a clean
+checkout, with its record and report excerpts in `runs/release_1_0/`.
 
-The open-items file of the sign-off is empty. Open:
+Open (the open-items file `signoff/pending` holds the first two and the divider's scan enable):
 
-* The routed result before the repair still misses setup by 2.61 ns and hold
-  by 2.18 ns in the main flow, and the repair changes about 1% of the cells.
-  Variant `c1` on main brings that to -0.376 ns and -0.022 ns, with an
-  extracted tree of 0.592 ns before the repair (run record Closure variants
-  on main (c1 and c2)). Its repair changed 0.65% of the instances and ended
-  at +0.021 ns of setup and +0.067 ns of hold in the flow's extraction, with
-  0.594 ns of skew (routed picture `runs/routed_layout_c1.png`); it was
-  stopped at landing in the seal ring and fill after its final stage, so it has
-  no sign-off, no stricter antenna deck and no clean-checkout run. `c2`
-  (TopMetal1 open to every net) was judged at global route only.
-* The thinnest margins are the slow-corner clock skew (0.569 ns of 0.6 ns),
-  setup (+0.052 ns) and hold (+0.054 ns). Three designs of the clock tree did
-  not beat the present one at global route (run record Clock tree
-  structure), and no design reached 0.45 ns of extracted skew before the
-  repair.
-* The thread count is pinned at 12 (8 up to release 1.0): `c1` gave the same
-  databases, byte for byte, from synthesis to the routed database before
-  the repair at 8 and at 12 threads, as f5 did at 6 and 8. The clean
-  checkouts of ebf6c26 and of the release, c7dbc32, whose flow inputs are
-  the same, gave byte-identical final databases and netlists, and the
-  release's record check passed against `runs/signoff.csv`. No second clean
-  checkout of one and the same commit has been compared through sign-off,
-  and release 1.0 has not been built at 12 threads.
+* The present RTL is not signed off. Its layout (clean checkout of
+  da4de87) routes with no global-route overflow and no router violation, but
+  the repair after routing ends at -0.623 ns of setup and -0.048 ns of hold
+  in the flow's extraction, the setup misses in MAC lane 1's accumulator behind a chain of 49 sg13g2_buf_1
+  that the global route stage's repair inserted and the repair after routing
+  cannot remove; the clock tree spread more than the repair's skew step takes
+  on (run record Layout of the mended RTL). Sign-off failed on slack, on
+  the clocks check's capture-mode port spread (the clk_half divider's scan
+  enable is on scan_en, design review V6) and on the rebuilt check, since
+  `views/` holds release 1.0's Liberty models.
+* scan_en's paths to the scan enables are not signed off. Sign-off's
+  capture mode on the layout of da4de87 met them at every corner, setup and
+  hold, but that run failed, so no passing sign-off has timed them.
+* The committed Liberty and LEF views in `views/` are release 1.0's; only
+  the capture-mode SDC view follows the present constraints.
+* The thread count is pinned at 12 (8 up to release 1.0). Three clean builds at 12
+  threads (b036f67, 4bb90b1, da4de87) gave the same clock tree database byte
+  for byte, and two global route stages of da4de87's flow gave identical
+  logs but databases that differ, as `c1`'s did; and `c1` gave identical databases from synthesis
+  to the routed database before the repair at 8 and at 12 threads. Release
+  1.0 has not been built at 12 threads.
 * The kit's extra DRC decks are left out of sign-off as at a release (three
   of them were clean on the freeze run, three ran for over 55 minutes each
   without finishing). The package's lead sizes and bond-wire limits in the
