@@ -128,12 +128,12 @@ Sign-off
 
 ``make signoff`` ran sign-off's extraction, built the views from it and
 started ``signoff run`` with ``--record`` at about 02:58. These verdict lines
-had come when this record was written at 03:21, with drc and lvs still running; they were stopped at the session's landing:
+had come when this record was written at 03:21 (the first line is the
+extraction's own run, and the lock line is left out), with drc and lvs still running; they were stopped at the session's landing:
 
 .. code-block:: text
 
    PASS  parasitics   3 of 3 items passed, 224 s
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   frozen       the configuration freezes nothing
    FAIL  rebuilt      4 of 7 items passed, 0 s
    PASS  design       14 of 14 items passed, 1 s
