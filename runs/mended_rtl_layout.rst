@@ -195,8 +195,7 @@ is held high, passes.
 Not run
 -------
 
-* Sign-off's DRC and LVS on this layout, and the stricter antenna deck
-  (running beside sign-off at landing).
+* Sign-off's DRC and LVS on this layout (running at landing).
 * A sign-off run after the views are renewed from this build.
 * The clock tree report with extracted parasitics, the DC current density and
   the views' read-back, which ``make signoff`` runs after sign-off.
@@ -205,5 +204,11 @@ The checks that ``make signoff`` ran beside sign-off passed: the floorplan
 and scan check (utilization 56.5%, four chains of 2,664 registers, 0 scan
 flip-flops with an open scan enable), the scan shift simulation of the routed
 netlist, the four-state simulation (1,245 samples, no unknown control output)
-and the bond-wire check, and each bad input failed as it must.
+and the bond-wire check, and each bad input failed as it must. The stricter
+antenna deck failed: 10 markers on 5 cumulative rules (Ant.b, Metal3 to
+TopMetal2) at one gate, the coefficient memory's ``A_ADDR[5]`` on
+``net35908`` (cumulative ratio 247.0, of which Metal3 175.2), driven by
+``place35909`` (sg13g2_buf_2). The near-limit step, which reads the router's
+check, gave that pin no diode; variant c1 gives every SRAM signal input a
+diode in the global route stage for such pins, and the main flow does not.
 

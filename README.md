@@ -141,7 +141,10 @@ Open (the open-items file `signoff/pending` holds the first two and the divider'
   on (run record Layout of the mended RTL). Sign-off failed on slack, on
   the clocks check's capture-mode port spread (the clk_half divider's scan
   enable is on scan_en, design review V6) and on the rebuilt check, since
-  `views/` holds release 1.0's Liberty models.
+  `views/` holds release 1.0's Liberty models. The stricter antenna deck
+  marked one SRAM address input (cumulative ratio 247 against 200) that the
+  repair's near-limit step, which reads the router's check, left without a
+  diode.
 * scan_en's paths to the scan enables are not signed off. Sign-off's
   capture mode on the layout of da4de87 met them at every corner, setup and
   hold, but that run failed, so no passing sign-off has timed them.
