@@ -93,7 +93,7 @@ threads (run record Layout of the mended RTL):
 | core clock, slow corner, routed | 8.333 ns, no negative slack | not met: -0.623 ns, 3 of 22,446 endpoints (MAC lane 1's accumulator); shift and capture met |
 | hold, every mode | no negative slack | not met: -0.048 ns at the fast corner in every mode, two scan-data endpoints of delay line B (`newest[5]/SCD`) |
 | global route overflow | none | 0 (16.35% use) |
-| routing, antenna | no violation | 0 router violations, 0 antenna nets after the antenna step (33 diodes) |
+| routing, antenna | no violation | 0 router violations, 0 antenna nets after the antenna step (33 diodes); the stricter antenna deck marks one SRAM address input (247 against 200) |
 | scan_en in shift and capture | no negative slack | met in sign-off's capture mode at every corner, setup and hold, on its 10,963 scan-enable endpoints; the run as a whole failed, so not signed off |
 | sign-off | SIGNOFF PASS | FAIL on slack, clocks (the clk_half divider as a capture-mode port register) and rebuilt (release 1.0's Liberty views); DRC and LVS did not finish before landing |
 
@@ -130,7 +130,7 @@ the hand-off views of release 1.0, the integration notes
 1.0 (c7dbc32, tag v1.0), signed off with the release bars from a clean
 checkout, with its record and report excerpts in `runs/release_1_0/`.
 
-Open (the open-items file `signoff/pending` holds the first two and the divider's scan enable):
+Open (the open-items file `signoff/pending` holds the first two, the divider's scan enable and the stricter antenna deck's marker):
 
 * The present RTL is not signed off. Its layout (clean checkout of
   da4de87) routes with no global-route overflow and no router violation, but
