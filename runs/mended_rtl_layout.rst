@@ -17,8 +17,9 @@ Commit da4de87 was cloned beside the working tree and built with
 Every stage reached the final database with no global-route overflow, no
 router violation and no antenna net, but the repair after routing ended at
 -0.623 ns of setup and -0.048 ns of hold in the flow's extraction, so the
-mended RTL is not signed off. Sign-off failed the slack, clocks and rebuilt checks
-before its DRC and LVS had finished.
+mended RTL is not signed off. Sign-off read SIGNOFF FAIL on the slack, clocks and
+rebuilt checks, with DRC and LVS passing, and the clock tree report failed
+the slow-corner skew (0.848 ns).
 
 Global route
 ------------
@@ -128,8 +129,8 @@ Sign-off
 
 ``make signoff`` ran sign-off's extraction, built the views from it and
 started ``signoff run`` with ``--record`` at about 02:58. These verdict lines
-had come when this record was written at 03:21 (the first line is the
-extraction's own run, and the lock line is left out), with drc and lvs still running; they were stopped at the session's landing:
+had come by 03:21 (the first line is the extraction's own run, and the lock
+line is left out):
 
 .. code-block:: text
 
@@ -161,6 +162,20 @@ extraction's own run, and the lock line is left out), with drc and lvs still run
    PASS  routing      6 of 6 items passed, 833 s
    PASS  ir           2 of 2 items passed, 906 s
    PASS  rtl          6 of 6 items passed, 939 s
+
+DRC then passed (3 of 3, 1,940 s; 1,056 Pad.fR markers where the kit's bond
+pad meets its I/O cell noted and not counted, the kit's extra decks not run),
+LVS passed (24 of 24, 2,034 s) and goals passed, and the run ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL evp_chip (not signed off): 26 passed; failed: slack, clocks,
+   rebuilt; not applicable: lock, frozen, levels, faults, record
+
+The clock tree report on sign-off's extraction, which ``make signoff`` runs
+after it, failed skew at the slow corner: 0.848 ns against 0.6 ns
+(insertion 2.971 ns, hold buffers 3.50% in 3,131 cells); the fast corner
+passed with 0.448 ns and 1.392 ns.
 
 The slack check's four misses:
 
@@ -195,10 +210,9 @@ is held high, passes.
 Not run
 -------
 
-* Sign-off's DRC and LVS on this layout (running at landing).
 * A sign-off run after the views are renewed from this build.
-* The clock tree report with extracted parasitics, the DC current density and
-  the views' read-back, which ``make signoff`` runs after sign-off.
+* The DC current density and the views' read-back, which ``make signoff``
+  runs after the clock tree report, were still running at landing.
 
 The checks that ``make signoff`` ran beside sign-off passed: the floorplan
 and scan check (utilization 56.5%, four chains of 2,664 registers, 0 scan

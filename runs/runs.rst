@@ -464,7 +464,7 @@ again on main.
      -
      - Layout of the mended RTL
    * - mended RTL, clean checkout of da4de87 (12 threads)
-     - sign-off (slack, clocks and rebuilt failed; DRC and LVS stopped at landing)
+     - sign-off: SIGNOFF FAIL (slack, clocks and rebuilt failed; DRC and LVS passed)
      - -0.253 after global route's repair; -2.152 routed before the repair; -0.565 after the repair's second round, -0.623 after its last step and antenna step (flow's extraction)
      - -3.1 after global route's repair
      - -2.594 after global route's repair (ADC inputs, left to the repair after routing); -2.092 routed before the repair; +0.089 after the second round, -0.048 after the antenna step

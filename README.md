@@ -95,7 +95,8 @@ threads (run record Layout of the mended RTL):
 | global route overflow | none | 0 (16.35% use) |
 | routing, antenna | no violation | 0 router violations, 0 antenna nets after the antenna step (33 diodes); the stricter antenna deck marks one SRAM address input (247 against 200) |
 | scan_en in shift and capture | no negative slack | met in sign-off's capture mode at every corner, setup and hold, on its 10,963 scan-enable endpoints; the run as a whole failed, so not signed off |
-| sign-off | SIGNOFF PASS | FAIL on slack, clocks (the clk_half divider as a capture-mode port register) and rebuilt (release 1.0's Liberty views); DRC and LVS did not finish before landing |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 passed (DRC and LVS among them); slack, clocks (the clk_half divider as a capture-mode port register) and rebuilt (release 1.0's Liberty views) failed |
+| clock tree skew, slow corner | 0.6 ns | not met: 0.848 ns (0.448 ns at the fast corner), extracted |
 
 The records in runs/ give the figures and the reports they come from.
 
@@ -138,7 +139,8 @@ Open (the open-items file `signoff/pending` holds the first two, the divider's s
   in the flow's extraction, the setup misses in MAC lane 1's accumulator behind a chain of 49 sg13g2_buf_1
   that the global route stage's repair inserted and the repair after routing
   cannot remove; the clock tree spread more than the repair's skew step takes
-  on (run record Layout of the mended RTL). Sign-off failed on slack, on
+  on, and the extracted slow-corner skew is 0.848 ns against 0.6 ns (run
+  record Layout of the mended RTL). DRC and LVS pass. Sign-off failed on slack, on
   the clocks check's capture-mode port spread (the clk_half divider's scan
   enable is on scan_en, design review V6) and on the rebuilt check, since
   `views/` holds release 1.0's Liberty models. The stricter antenna deck
