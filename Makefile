@@ -73,12 +73,6 @@ eco-rerun:
 	test -f $(RESULTS)/5_2_pre_eco.odb
 	$(ORFS) run RUN_SCRIPT=flow/eco_rerun.tcl RUN_LOG_NAME_STEM=5_2_eco_rerun
 
-# the repair's forwarded charge code step alone, on the routed and repaired 5_2_route.odb
-.PHONY: eco-outputs-rerun
-eco-outputs-rerun:
-	test -f $(RESULTS)/5_2_route.odb
-	$(ORFS) run RUN_SCRIPT=flow/eco_outputs_rerun.tcl RUN_LOG_NAME_STEM=5_2_eco_outputs_rerun
-
 # the repair's last step alone, on the routed and repaired 5_2_route.odb
 .PHONY: eco-last-rerun
 eco-last-rerun:
@@ -257,7 +251,15 @@ current_failure = mkdir -p build/current; \
 	  echo "current-density on tests/cases/$(1): $(2), as it must"; \
 	fi
 
-$(RESULTS)/6_final.gds:
+# The final database and GDS are made again whenever the routed database that they seal is newer,
+# as after a repair step run alone on 5_2_route.odb, so that an old GDS is never taken as up to date.
+$(RESULTS)/5_2_route.odb:
+	$(ORFS) route
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_2_route.odb
+	$(ORFS) finish
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ORFS) finish
 
 # the kit's antenna deck with no credit for a driver that only a higher metal joins, on the final

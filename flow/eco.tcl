@@ -85,6 +85,3 @@ repair_timing -hold -hold_margin 0.05 -verbose
 utl::report "eco: [eco_near_limit_diodes 0.9 $::env(REPORTS_DIR)/5_2_eco_antenna_ratios.rpt] antenna diodes at gates near the limit"
 eco_route $before antenna 5
 eco_extract antenna
-
-# forwarded charge code delay, after the last round
-source [file join [file dirname [info script]] eco_outputs.tcl]

@@ -1,3 +1,6 @@
+# Outside the build: the flow does not source this step. It runs at commit 9761bc5, at the end of
+# eco.tcl and alone by make eco-outputs-rerun.
+#
 # forwarded charge code delay
 # cc_strobe leaves on clk_core's falling edge through the clock pad, its register and one buffer,
 # and cc_code on clk_half through an output buffer that the weak-driver step may make stronger.

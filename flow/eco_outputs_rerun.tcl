@@ -1,3 +1,4 @@
+# Outside the build, with eco_outputs.tcl: it ran at commit 9761bc5 as make eco-outputs-rerun.
 # The repair's forwarded charge code step (eco_outputs.tcl) alone, on the routed and repaired
 # 5_2_route.odb, which it writes again.
 source $::env(SCRIPTS_DIR)/load.tcl

@@ -247,18 +247,43 @@ proc eco_clock_slew {} {
 # clock skew
 # After extraction the tree spread 0.70 ns at the slow corner, against 0.58 ns estimated. Every
 # register or SRAM clock pin more than the target ahead of the latest sink gets a delay cell
-# (about 0.2 ns), and one more while it stays early. Sinks over 1 ns early are the clock
-# divider's, clocked early on purpose, and stay as they are.
-# register and SRAM clock pins of clk_core and clk_half alone
+# (about 0.2 ns), and one more while it stays early. The half-rate divider is clocked early on
+# purpose and is no sink here; the clk_half registers are sinks like any other, however early the
+# tree stage left them (design review L20).
+# the half-rate divider's clock pin
+proc half_divider_clock_pin {} {
+  set mux [get_cells -hierarchical *u_clocks.u_half_mux.u_cell]
+  set select [get_pins -of_objects $mux -filter "lib_pin_name == A0"]
+  set driver [get_pins -of_objects [get_nets -of_objects $select] -filter "direction == output"]
+  set clock_pin [get_pins -of_objects [get_cells -of_objects $driver] -filter "is_clock==1"]
+  if {[llength $driver] != 1 || [llength $clock_pin] != 1} {
+    error "eco: no single divider register drives [get_full_name $select]"
+  }
+  return $clock_pin
+}
+
+# register and SRAM clock pins of clk_core and clk_half alone, the divider's left out, and only
+# pins that the clock reaches: the SRAMs' BIST clock pins are tied and read -inf
 proc skew_sinks {} {
-  set sinks {}
+  set divider [get_full_name [half_divider_clock_pin]]
+  set pins {}
   foreach pin [all_registers -clock_pins -clock [get_clocks {clk_core clk_half}]] {
     set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
-    if {[llength $clocks] == 1 && [lindex $clocks 0] in {clk_core clk_half}} {
+    if {[llength $clocks] == 1 && [lindex $clocks 0] in {clk_core clk_half}
+        && [get_full_name $pin] ne $divider} {
+      lappend pins $pin
+    }
+  }
+  lappend pins {*}[macro_clock_pins]
+  set sinks {}
+  foreach pin $pins {
+    set rise [get_property $pin arrival_max_rise]
+    set fall [get_property $pin arrival_max_fall]
+    if {[string is double -strict $rise] && [string is double -strict $fall]
+        && abs($rise) < 1e20 && abs($fall) < 1e20} {
       lappend sinks $pin
     }
   }
-  lappend sinks {*}[macro_clock_pins]
   return $sinks
 }
 
@@ -286,7 +311,7 @@ proc eco_clock_skew {target} {
     set latency [get_property $pin arrival_max_rise]
     set fall [get_property $pin arrival_max_fall]
     if {[string is double -strict $latency] && [string is double -strict $fall]
-        && $fall >= $latency && $latency < $floor && $latency >= $latest - 1.0} {
+        && $fall >= $latency && $latency < $floor} {
       lappend early $pin
     }
   }
@@ -319,7 +344,7 @@ proc eco_clock_skew {target} {
       set latency [get_property $pin arrival_max_rise]
       set fall [get_property $pin arrival_max_fall]
       if {![string is double -strict $latency] || ![string is double -strict $fall]
-          || $fall < $latency || $latency >= $floor || $latency < $latest - 1.0} {
+          || $fall < $latency || $latency >= $floor} {
         break
       }
       if {$step >= $steps} {
@@ -417,8 +442,7 @@ proc eco_late_srams {target} {
   foreach pin $sinks {
     set latency [get_property $pin arrival_max_rise]
     set fall [get_property $pin arrival_max_fall]
-    if {[string is double -strict $latency] && [string is double -strict $fall] && $fall >= $latency
-        && $latency >= $latest - 1.0} {
+    if {[string is double -strict $latency] && [string is double -strict $fall] && $fall >= $latency} {
       set earliest [expr {min($earliest, $latency)}]
     }
   }
