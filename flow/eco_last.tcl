@@ -6,7 +6,9 @@
 # second round, and only the changed nets are routed again. Sourced with the design loaded, the
 # repair's procedures and constraints in place and an extraction read.
 # The same step also moves the slew buffer of an SRAM clock pin that ends more than 0.57 ns after
-# the earliest sink up one level of the tree.
+# the earliest sink up one level of the tree, where the net that it joins is driven from within
+# reach, and gives a delay cell to a pin that is still more than 0.57 ns ahead of the latest sink
+# and that its setup slack had held in the second round.
 set before [net_records]
 global_route -start_incremental
 set misses [llength [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
@@ -16,7 +18,8 @@ if {$misses > 0} {
   utl::report "eco: [eco_setup_skew [latest_sink [skew_sinks]]]"
 }
 set moved [eco_late_srams 0.57]
-if {$misses > 0 || $moved > 0} {
+set held [eco_held_skew 0.57]
+if {$misses > 0 || $moved > 0 || $held > 0} {
   global_connect
   eco_route $before last 5
   eco_extract last

@@ -361,6 +361,53 @@ proc eco_clock_skew {target} {
   return $latest
 }
 
+# early pins held by their setup slack
+# The skew step gives an early pin only as many delay cells as its launched setup slack allows at
+# that time. On the layout of 70edc7c the second round held delay line A's select_index[0] at
+# 2.560 ns, 0.04 ns under every other sink, and the round's own sizing then left its launched paths
+# 0.892 ns of setup, so that pin alone set the tree's spread over 0.6 ns. In the last step, on the
+# extraction of the routed result, a pin still more than the target ahead of the latest sink gets
+# one delay cell when its launched paths have 0.4 ns of setup. SRAM pins that the step moves are
+# left out of the latest sink, since their arrival changes.
+proc eco_held_skew {target} {
+  set sinks {}
+  foreach pin [skew_sinks] {
+    if {[get_full_name $pin] ni $::eco_moved_sram_pins} {
+      lappend sinks $pin
+    }
+  }
+  set latest [latest_sink $sinks]
+  set floor [expr {$latest - $target}]
+  set delayed {}
+  foreach pin $sinks {
+    set latency [get_property $pin arrival_max_rise]
+    set fall [get_property $pin arrival_max_fall]
+    if {$fall < $latency || $latency >= $floor} {
+      continue
+    }
+    set slack 1e30
+    foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+      set pin_slack [get_property $output slack_max]
+      if {[string is double -strict $pin_slack]} {
+        set slack [expr {min($slack, $pin_slack)}]
+      }
+    }
+    if {$slack < 0.4} {
+      utl::report [format "eco: %s at %.3f ns stays, its launched setup slack %.3f ns" [get_full_name $pin] $latency $slack]
+      continue
+    }
+    lappend delayed [list $pin $latency $slack]
+  }
+  foreach entry $delayed {
+    lassign $entry pin latency slack
+    isolate_clock_pin $pin sg13g2_dlygate4sd1_1 [eco_name held_skew]
+    utl::report [format "eco: %s at %.3f ns delayed, floor %.3f ns, launched setup slack %.3f ns" \
+      [get_full_name $pin] $latency $floor $slack]
+  }
+  global_connect
+  return [llength $delayed]
+}
+
 # useful skew on the last setup misses
 # Sizing alone left one multiply lane register of the clean checkout of commit db0280b 0.146 ns
 # short of setup. A register whose data pin still misses setup after the second round's sizing
@@ -435,7 +482,12 @@ proc sta_pin_of {iterm} {
   get_pins [$iterm getName]
 }
 
+# largest distance, in microns, from a moved slew buffer to the driver of the net that it joins
+set ::eco_sram_reach 400.0
+set ::eco_moved_sram_pins {}
+
 proc eco_late_srams {target} {
+  set ::eco_moved_sram_pins {}
   set sinks [skew_sinks]
   set latest [latest_sink $sinks]
   set earliest $latest
@@ -464,6 +516,23 @@ proc eco_late_srams {target} {
     }
     set upper [[[$leaf getInst] findITerm A] getNet]
 
+    # The move lays a wire from the upper net to the slew buffer, and every other load of that net
+    # carries its delay. On the layout of 70edc7c a slew buffer 832 um from the upper net's driver
+    # gained its SRAM 0.004 ns and made the registers behind the net's four leaves 0.047 ns later,
+    # the latest sinks of the tree. A buffer further than the reach from that driver stays.
+    set upper_driver [$upper getFirstOutput]
+    if {$upper_driver eq "NULL"} {
+      continue
+    }
+    lassign [[$buffer getInst] getLocation] buffer_x buffer_y
+    lassign [[$upper_driver getInst] getLocation] driver_x driver_y
+    set distance [ord::dbu_to_microns [expr {abs($buffer_x - $driver_x) + abs($buffer_y - $driver_y)}]]
+    if {$distance > $::eco_sram_reach} {
+      utl::report [format "eco: %s at %.3f ns left, its slew buffer %.0f um from the driver of %s" \
+        [get_full_name $pin] $latency $distance [$upper getName]]
+      continue
+    }
+
     # the SRAM's clock comes earlier by about the leaf's delay, which its input pins' setup and
     # its outputs' hold must leave room for
     set shift [expr {$latency - [get_property [sta_pin_of [[$leaf getInst] findITerm A]] arrival_max_rise] + 0.1}]
@@ -481,6 +550,7 @@ proc eco_late_srams {target} {
       continue
     }
     lappend moves [list $buffer_input $upper [get_full_name $pin] $latency]
+    lappend ::eco_moved_sram_pins [get_full_name $pin]
   }
   foreach move $moves {
     lassign $move buffer_input upper name latency
