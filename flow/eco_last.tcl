@@ -17,9 +17,14 @@ utl::report "eco: $misses setup misses left"
 if {$misses > 0} {
   utl::report "eco: [eco_setup_skew [latest_sink [skew_sinks]]]"
 }
+# The second round's hold buffers and sizing can leave a net over the slew limit that no later
+# step reads: on the layout of 70edc7c a size-1 NAND3 (_179505_) reached its load at 2.54 ns after
+# that round, against the slow corner's 2.507 ns, and sign-off failed its slew item. The weak-driver
+# step of the rounds runs again here on the extraction of the routed result.
+set strengthened [eco_weak_drivers]
 set moved [eco_late_srams 0.57]
 set held [eco_held_skew 0.57]
-if {$misses > 0 || $moved > 0 || $held > 0} {
+if {$misses > 0 || $strengthened > 0 || $moved > 0 || $held > 0} {
   global_connect
   eco_route $before last 5
   eco_extract last

@@ -898,6 +898,7 @@ proc eco_weak_drivers {} {
   utl::report "eco: [dict size $critical] driver pins on setup paths under 0.1 ns,\
  $driver_swaps weak buffers made stronger, $driver_strong left as strong enough,\
  $driver_buffers weak drivers buffered"
+  return [expr {$driver_swaps + $driver_buffers}]
 }
 
 # The changed nets lose their wires and are routed again, with antenna repair. The router cannot
