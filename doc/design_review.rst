@@ -488,23 +488,62 @@ finding names the run record that covers it.
      - cc_code's output hold against cc_strobe at the slow corner had
        0.073 ns on da4de87 and -0.194 ns on fa61691, where the weak-driver
        step had made one output buffer a size 8 and the cc_strobe register
-       sat 0.25 ns later. The flow's repair leaves the forwarded outputs to
-       sign-off, since its session holds two corners.
+       sat 0.25 ns later. The charge output's clk_half registers, early by
+       L20, launched cc_code 0.6 ns ahead of the clk_core band.
      - high
      - A delay cell in front of each cc_code pad's driver as the repair's
-       last step (``flow/eco_outputs.tcl``, commit 9761bc5), with 3.5 ns of
-       output setup to spend.
-     - Layout of the mended RTL
+       last step (``flow/eco_outputs.tcl``, commit 9761bc5) mended the
+       layout of fa61691. With L20's registers in the band the flow no longer
+       sources that step, which runs at 9761bc5; the clean build of 46d89ea
+       reads +0.427 ns of cc_code output hold at the slow corner without
+       it.
+     - Layout of the mended RTL; Layout with the clk_half registers in the
+       skew step
    * - L20
-     - The clock tree report's slow-corner skew reads 0.967 ns against the
-       plan's 0.6 ns on the layout of fa61691: the clk_half registers of the
-       charge output arrive from 2.154 ns, while the clk_core registers
-       spread from 2.557 to 3.122 ns. Sign-off's clock checks pass.
+     - The clock tree report's slow-corner skew read 0.966 ns against the
+       plan's 0.6 ns on the layout of fa61691: the charge output's nine
+       clk_half registers arrived from 2.155 ns, 0.4 ns ahead of the clk_core
+       registers. The tree stage leaves the clk_half branch early, with the
+       divider on the earliest tap, and the repair's skew step left out every
+       sink over 1 ns ahead of the latest, a window meant for the divider,
+       which held these registers in both rounds. The clean build that mended
+       that (70edc7c) read 0.607 ns: one early pin held by its setup slack in
+       the second round, and the last step's move of an SRAM slew buffer onto
+       a net driven 832 um away, which made that net's registers the latest
+       sinks.
      - medium
-     - None yet. The repair's skew step takes clk_half pins too, but in its
-       own view, with both corners loaded and the divider's latency set as
-       source latency, it left these registers; why was not read. Not built.
-     - Layout of the mended RTL
+     - The skew step leaves out the divider by name and takes every other
+       register and SRAM clock pin that the clock reaches (commit 70edc7c).
+       The last step moves a slew buffer only within 400 um of the new net's
+       driver, and gives one delay cell to a pin still over 0.57 ns ahead of
+       the latest sink when its setup slack allows it (commit a66d115). The
+       clean build of 46d89ea reads 0.546 ns at the slow corner and
+       0.338 ns at the fast one. The tree stage still leaves the clk_half
+       branch early; the repair's delay cells make that up (three on each
+       charge output register).
+     - Layout with the clk_half registers in the skew step
+   * - L21
+     - Sign-off's slew item failed at the slow corner on the clean build of
+       70edc7c: a size-1 NAND3 reached its load at 2.526 ns against the
+       Liberty limit of 2.507 ns. The net went over the limit in the repair's
+       second round, and the weak-driver step, which buffers a net over
+       2.0 ns at a load, ran in the two rounds only.
+     - high
+     - The repair's last step runs the weak-driver step again on the
+       extraction of the second round's routed result (commit 46d89ea). The
+       clean build of 46d89ea reads no pin over the slew limit at any corner in sign-off.
+     - Layout with the clk_half registers in the skew step
+   * - L22
+     - The stricter antenna deck marks one net of the clean build of
+       46d89ea: the tie-low cell that holds A_BIST_DIN[20] of delay line
+       B's gen_fifo[2] SRAM reaches that gate at a cumulative ratio of 204.5
+       against 200 (10 markers on 5 rules). The diode that the global route
+       stage puts at each SRAM signal input skips inputs that a tie cell
+       drives.
+     - medium
+     - None yet. A diode at tie-driven SRAM inputs too, or the tie cell
+       beside its pin, would mend it; neither was written or built.
+     - Layout with the clk_half registers in the skew step
 
 Findings on the RTL after layout
 --------------------------------

@@ -346,9 +346,9 @@ pad, and it must fail.
 reports for integration to runs/release_1_0/, from the same final database and
 sign-off run.
 
-The small views in views/ are those of the layout of the mended RTL: the
-build of commit fa61691 with the repair's forwarded charge code step of
-commit 9761bc5 (run record Layout of the mended RTL). Sign-off's rebuilt
+The small views in views/ are those of the layout of the present RTL: the
+clean-checkout build of commit 46d89ea (run record Layout with the clk_half
+registers in the skew step). Sign-off's rebuilt
 check compares them with each new build, Liberty figures within 1% or 0.5 ps.
 Release 1.0's views, built from the final database of commit ebf6c26, which
 is byte for byte that of the release, are in views/ at commit c7dbc32. The timing model writer lists a pin's timing
@@ -374,27 +374,28 @@ the final database to the length, angle and pitch limits of the pad list, and
 Sign-off figures
 ----------------
 
-The present layout's figures are from the sign-off run of commit 9761bc5 on
-the build of fa61691 with the repair's last step, which ended SIGNOFF PASS
-(run record Layout of the mended RTL); release 1.0's are from the clean
-checkout of commit c7dbc32 (run record Release 1.0 record).
+The present layout's figures are from the sign-off run at commit
+610682d on the clean-checkout build of 46d89ea, which ended SIGNOFF PASS
+(run record Layout with the clk_half registers in the skew step); release
+1.0's are from the clean checkout of commit c7dbc32 (run record Release 1.0
+record).
 
 ==============================  ==============================  ==============================
 figure                          present layout                  release 1.0
 ==============================  ==============================  ==============================
 verdict                         SIGNOFF PASS                    SIGNOFF PASS, release bars
-setup, slow corner              +0.200 ns functional,           +0.052 ns functional,
-                                +0.825 ns shift and capture     +0.736 ns shift and capture
-hold, fast corner, every mode   +0.064 ns                       +0.054 ns
+setup, slow corner              +0.280 ns functional,           +0.052 ns functional,
+                                +0.821 ns shift and capture     +0.736 ns shift and capture
+hold, fast corner, every mode   +0.051 ns                       +0.054 ns
 scan_en to the scan enables     timed in the capture mode, met  not timed
-cc_code output hold, slow       +0.361 ns                       met
-clock tree skew, slow corner    0.966 ns (insertion 3.121 ns)   0.569 ns (insertion 2.939 ns)
-clock tree skew, fast corner    0.538 ns (insertion 1.515 ns)   0.323 ns (insertion 1.389 ns)
-clock pin slew, typical corner  90.6 ps                         120.0 ps
+cc_code output hold, slow       +0.427 ns                       met
+clock tree skew, slow corner    0.546 ns (insertion 3.147 ns)   0.569 ns (insertion 2.939 ns)
+clock tree skew, fast corner    0.338 ns (insertion 1.532 ns)   0.323 ns (insertion 1.389 ns)
+clock pin slew, typical corner  102.0 ps                        120.0 ps
 DRC, LVS                        no marker on the decks that     no marker on the decks that
                                 sign-off runs, 24 of 24         sign-off runs, 24 of 24
-stricter antenna deck           no marker on 31 rules           no marker on 31 rules
-cells, utilization              86,784 placed, 56.8% of the     82,649 placed, 55.8% of the
+stricter antenna deck           10 markers on one net           no marker on 31 rules
+cells, utilization              86,847 placed, 56.9% of the     82,649 placed, 55.8% of the
                                 core with the SRAMs             core with the SRAMs
 ==============================  ==============================  ==============================
 
@@ -408,18 +409,20 @@ These points stand as they are:
   a close or an event can give it a mix of the old and new values, and frames
   of one or two samples lose baseline updates and, in a run of strobes at
   100 MHz, samples. The present RTL mends them, and its layout is signed off
-  at commit 9761bc5 (run record Layout of the mended RTL) but has had no
-  release run.
+  (run record Layout with the clk_half registers in the skew step) but has
+  had no release run.
 * Release 1.0's sign-off held scan_en by case analysis in both test modes,
   so scan_en's paths to the scan enables were not timed (design review V5).
   The tester must treat scan_en's timing as unverified on release 1.0.
 
-* On the present layout the clock tree report's slow-corner skew, 0.966 ns,
-  is over the plan's 0.6 ns target (design review L20), and the thinnest
-  sign-off margins are the functional hold (+0.064 ns) and setup
-  (+0.200 ns). The repair after routing makes them: before it, the routed
-  result missed setup by 3.28 ns and hold by 2.25 ns in the flow's
-  extraction.
+* On the present layout the stricter antenna deck marks one net: the
+  tie-low cell that holds A_BIST_DIN[20] of delay line B's gen_fifo[2] SRAM
+  reaches it at a cumulative ratio of 204.5 against 200. Sign-off's antenna
+  check passes.
+* On the present layout the thinnest sign-off margins are the functional
+  hold (+0.051 ns) and setup (+0.280 ns). The repair after routing makes
+  them: before it, the routed result missed setup by 3.28 ns and hold by
+  2.25 ns in the flow's extraction.
 * The kit's extra DRC decks are left out of sign-off. On the RTL freeze run
   three of them were clean and three ran for over 55 minutes each without
   finishing.

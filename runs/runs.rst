@@ -490,3 +490,30 @@ again on main.
      - 0 router violations and 0 antenna nets
      - 3,082,038
      - Layout of the mended RTL
+   * - mended RTL, clean checkout of 70edc7c (12 threads)
+     - sign-off: SIGNOFF FAIL (electrical: slew of one net at the slow corner, 2.526 ns against 2.507 ns; DRC and LVS passed); clock tree report 0.607 ns of slow-corner skew
+     - -3.277 routed before the repair; +0.250 after the second round, +0.257 after the antenna round (flow's extraction); +0.257 at sign-off
+     -
+     - -2.247 routed before the repair; +0.056 after the antenna round; +0.056 at sign-off; cc_code output hold +0.425 at sign-off
+     - 0
+     - 0 router violations and 0 antenna nets after the antenna round (43 diodes)
+     - 3,082,375
+     - Layout with the clk_half registers in the skew step
+   * - mended RTL, clean checkout of a66d115 (12 threads)
+     - detailed route (stopped by hand for the slew fix of 46d89ea)
+     -
+     -
+     -
+     -
+     -
+     -
+     - Layout with the clk_half registers in the skew step
+   * - mended RTL, clean checkout of 46d89ea (12 threads)
+     - sign-off: SIGNOFF PASS (29 passed, DRC and LVS among them); clock tree report passes at both corners (0.546 ns slow); the stricter antenna deck marks one net
+     - -3.277 routed before the repair; +0.241 after the last step, +0.280 after the antenna round (flow's extraction); +0.280 at sign-off
+     -
+     - -2.247 routed before the repair; +0.051 after the antenna round; +0.051 at sign-off (every mode); cc_code output hold +0.427 at sign-off
+     - 0
+     - 0 router violations and 0 antenna nets after the antenna round (38 + 8 diodes)
+     - 3,082,860
+     - Layout with the clk_half registers in the skew step

@@ -11,29 +11,30 @@ with 11 SRAM macros in an 85-pad ring.
 ![routed chip](runs/routed_layout_mended.png)
 
 The picture shows the routed chip of the present RTL (3054.24 um die), drawn
-from the final GDS of the clean-checkout build of commit fa61691, before the
-repair's last step added eight delay cells, by `flow/routed_picture.py`, the
-script of `make pictures`, run by hand: Metal2 red, Metal3 green, Metal4
-ochre, Metal5 violet, the TopMetal power grid and the pads on top. The two
-delay-line SRAM stacks stand on the west and east edges, the coefficient
-memory and the feature queue on the south edge and the output queue on the
-north edge. `runs/congestion_mended.png` shows that build's global-route
-wire demand, up to 126% of the usable tracks north of the central column.
-`runs/routed_layout.png` and `runs/congestion.png` are release 1.0's.
+from the final GDS of the clean-checkout build of commit 46d89ea by
+`flow/routed_picture.py`, the script of `make pictures`, run by hand: Metal2
+red, Metal3 green, Metal4 ochre, Metal5 violet, the TopMetal power grid and
+the pads on top. The two delay-line SRAM stacks stand on the west and east
+edges, the coefficient memory and the feature queue on the south edge and
+the output queue on the north edge. `runs/congestion_mended.png` shows the
+global-route wire demand, up to 126% of the usable tracks north of the
+central column; it was drawn from the route guides of the fa61691 build,
+which those of the 46d89ea build equal byte for byte. `runs/routed_layout.png`
+and `runs/congestion.png` are release 1.0's.
 
 The RTL was changed after release 1.0 for the faults in design review V1 to
 V4, the capture mode times scan_en (V5), and the scan enables of the three
-registers that make clocks are tied low (V6). The present RTL was laid out
-anew from a clean checkout of commit fa61691 with the main flow. Sign-off of
-that build failed on one item, cc_code's output hold at the slow corner
-(-0.194 ns, design review L19). The repair's forwarded charge code step of
-commit 9761bc5 was then run alone on that build's routed database
-(`make eco-outputs-rerun`), and `make signoff` on the result, at commit
-9761bc5 with the views built from it, ended SIGNOFF PASS, with 29 checks
-passed and DRC and LVS among them (run record Layout of the mended RTL). A
-whole build of 9761bc5, which runs the step inside its route stage, has not
-been made. The project's clock tree report fails its 0.6 ns skew target at
-the slow corner (0.966 ns, L20).
+registers that make clocks are tied low (V6). The present RTL's layout is a
+whole build of commit 46d89ea from a clean checkout (`make final` at the
+pinned 12 threads), and `make signoff` on that build at commit 610682d,
+which adds only the build's views to 46d89ea, ended SIGNOFF PASS with
+29 checks passed, DRC and LVS among them. The project's checks beside
+it passed, the clock tree report at both corners among them, except the
+stricter antenna deck, which marks one net (design review L22; run record
+Layout with the clk_half registers in the skew step). The forwarded charge
+code step (`flow/eco_outputs.tcl` and `flow/eco_outputs_rerun.tcl`), which
+the layout signed off at 9761bc5 needed, is outside the build; it runs at
+commit 9761bc5.
 
 Release 1.0 is commit c7dbc32, tagged v1.0, built from a fresh clone by
 `make signoff SIGNOFF_RUN=--release` and signed off with the release bars
@@ -54,34 +55,34 @@ and c2)).
 
 ## Targets and results
 
-The layout figures are from the sign-off run of commit 9761bc5 on the build
-of fa61691 with the repair's last step (12 threads, variant `base`, run
-record Layout of the mended RTL), which ended SIGNOFF PASS; sign-off's
-figures are in `runs/signoff.csv`. Rows marked "testbench on the RTL" are
-from the present RTL and bench in that same run, which also ran the bench,
-coverage and mutant checks.
+The layout figures are from the sign-off run at commit 610682d on the
+clean-checkout build of 46d89ea (12 threads, variant `base`, run record
+Layout with the clk_half registers in the skew step), which ended SIGNOFF
+PASS; sign-off's figures are in `runs/signoff.csv`. Rows marked "testbench on
+the RTL" are from the present RTL and bench in that same run, which also ran
+the bench, coverage and mutant checks.
 
 | target | specification | result |
 |---|---|---|
-| core clock, slow corner, routed | 8.333 ns, no negative slack | met, +0.200 ns (+0.825 ns in shift and capture) |
-| recovery, functional mode | no negative slack | met, +0.477 ns at the slow corner |
-| hold, functional mode | no negative slack | met at every corner, +0.064 ns at the fast corner |
-| hold, shift and capture | no negative slack | met at every corner, +0.064 ns at the fast corner; the capture mode leaves scan_en free, so its paths to the scan enables are timed with the tester's 0 to 10 ns |
-| removal, shift and capture | no negative slack | met, +0.452 ns at the fast corner |
-| forwarded outputs and irq | no negative slack | met at every corner; cc_code's output hold +0.361 ns at the slow corner |
-| port registers' clock spread | sign-off's clocks check | met (24 of 24 items), capture mode 0.969 ns at the slow corner against 1.2 ns |
+| core clock, slow corner, routed | 8.333 ns, no negative slack | met, +0.280 ns (+0.821 ns in shift and capture) |
+| recovery, functional mode | no negative slack | met, +0.570 ns at the slow corner |
+| hold, functional mode | no negative slack | met at every corner, +0.051 ns at the fast corner |
+| hold, shift and capture | no negative slack | met at every corner, +0.051 ns at the fast corner; the capture mode leaves scan_en free, so its paths to the scan enables are timed with the tester's 0 to 10 ns |
+| removal, shift and capture | no negative slack | met, +0.427 ns at the fast corner |
+| forwarded outputs and irq | no negative slack | met at every corner; cc_code's output hold +0.427 ns at the slow corner |
+| port registers' clock spread | sign-off's clocks check | met (24 of 24 items), capture mode 0.615 ns at the slow corner against 1.2 ns |
 | electrical | Liberty and SDC limits | met (slew, capacitance, fanout) |
-| clock pins' slew | 150 ps at the typical corner | met, at most 90.6 ps |
+| clock pins' slew | 150 ps at the typical corner | met, at most 102.0 ps |
 | MAC_LANES | 2 to 4, nearest 34,000 cells | 2 (testbench on the RTL) |
-| cell count | 34,000 planned before synthesis, at most 68,000 | 55,487 logic cells with buffers and ties aside (sign-off's size check); 86,784 placed after routing |
-| utilization | 56%, square die | 56.8% of the 2328.48 um core after routing |
-| clock tree skew, insertion, hold buffers | 0.6 ns, 3.5 ns, 10% | skew not met: 0.966 ns at the slow corner, the charge output's clk_half registers at 2.154 ns against clk_core registers from 2.557 to 3.121 ns (design review L20); insertion 3.121 ns, hold buffers 4.74%; the fast corner meets all three (0.538 ns, 1.515 ns) |
+| cell count | 34,000 planned before synthesis, at most 68,000 | 55,487 logic cells with buffers and ties aside (sign-off's size check); 86,847 placed after routing |
+| utilization | 56%, square die | 56.9% of the 2328.48 um core after routing |
+| clock tree skew, insertion, hold buffers | 0.6 ns, 3.5 ns, 10% | met at both corners: skew 0.546 ns, insertion 3.147 ns and hold buffers 4.76% at the slow corner; 0.338 ns and 1.532 ns at the fast one |
 | global route overflow | none | 0 (16.25% use) |
-| routing, antenna | no violation | router and sign-off routing check clean; no net over the antenna ratio; the stricter antenna deck finds no marker on its 31 rules |
-| static IR drop | 3% per rail | 0.669% VDD, 0.584% VSS |
+| routing, antenna | no violation | router and sign-off routing check clean; no net over the antenna ratio in sign-off's check; the stricter antenna deck fails: 10 markers on 5 of its 31 rules, all on one net, a tie-low cell into delay line B's gen_fifo[2] SRAM BIST data input at a cumulative ratio of 204.5 against 200 (design review L22) |
+| static IR drop | 3% per rail | 0.670% VDD, 0.585% VSS |
 | DRC with seal ring and fill | clean, no waiver | clean in the main, density, front-end, back-end and well decks; 1,056 Pad.fR markers where the kit's bond pad meets its I/O cell are noted and not counted; the kit's extra rule decks are not run |
 | LVS | clean | passes (24 of 24) |
-| DC current density | technology LEF limits | met, worst 0.831 of the limit (a VDD Metal1 rail), none over |
+| DC current density | technology LEF limits | met, worst 0.833 of the limit (a VDD Metal1 rail), none over |
 | scan | four balanced chains, shift through each | 2664 registers in each chain, shift passes on the routed netlist |
 | four-state after reset | no unknown control output | passes on the routed netlist (1,245 samples) |
 | crossings, equivalence, RTL match, gate simulation | pass | pass |
@@ -125,22 +126,31 @@ bonding diagram (`runs/bonding_diagram.png`), the integration notes
 (`doc/integration.rst`), the cells per unit (`make unit-report`), release
 1.0 (c7dbc32, tag v1.0), signed off with the release bars from a clean
 checkout, with its record and report excerpts in `runs/release_1_0/`, and
-the layout of the present RTL, signed off (SIGNOFF PASS) at commit 9761bc5,
-with its hand-off views in `views/`.
+the layout of the present RTL, a whole build of commit 46d89ea from a clean
+checkout, signed off (SIGNOFF PASS) at commit 610682d, its hand-off views
+in `views/`; every target of the table above is met but the stricter antenna
+deck's.
 
 Open (the open-items file `signoff/pending` holds the first):
 
-* The clock tree report's slow-corner skew is 0.966 ns against the plan's
-  0.6 ns (design review L20); sign-off's clock checks pass.
-* The signed-off layout is the clean-checkout build of fa61691 with the
-  repair's last step run alone on its routed database. A whole build of
-  9761bc5 runs that step inside its route stage and has not been made, so
-  its database may differ. No release run (`SIGNOFF_RUN=--release`) has
-  been made on the present RTL.
+* The stricter antenna deck marks one net of the signed-off layout: the
+  tie-low cell that holds A_BIST_DIN[20] of delay line B's gen_fifo[2] SRAM
+  reaches it at a cumulative ratio of 204.5 against 200 (design review L22).
+  The flow's diode at each SRAM signal input skips inputs that a tie cell
+  drives. Sign-off's antenna check passes.
+* No release run (`SIGNOFF_RUN=--release`) has been made on the present RTL.
+* The clock tree stage leaves the clk_half branch about 0.34 ns ahead of the
+  clk_core registers' median in its own estimate, with the divider on the
+  earliest tap of the trunk; the repair after routing makes that up with
+  delay cells on the clk_half registers' clock pins (three on each of the
+  charge output's nine). Variant `c1`'s repeater stages, which balance the
+  branch in the tree stage, are not in the main flow.
 * The thread count is pinned at 12 (8 up to release 1.0). Three clean builds
   at 12 threads (b036f67, 4bb90b1, da4de87) gave the same clock tree database
   byte for byte, and two global route stages of da4de87's flow gave
-  identical logs but databases that differ, as `c1`'s did; and `c1` gave
+  identical logs but databases that differ, as `c1`'s did; the clean builds
+  of fa61691, 70edc7c and 46d89ea gave the same routed database before the
+  repair after routing byte for byte; and `c1` gave
   identical databases from synthesis to the routed database before the
   repair at 8 and at 12 threads. Release 1.0 has not been built at 12
   threads.
@@ -148,9 +158,6 @@ Open (the open-items file `signoff/pending` holds the first):
   of them were clean on the freeze run, three ran for over 55 minutes each
   without finishing). The package's lead sizes and bond-wire limits in the
   pad list are assumptions until the assembly house's drawing is at hand.
-* The Makefile's rule for the final GDS, on which `make signoff` depends,
-  takes a present GDS as up to date whatever changed before it; after a
-  rerun of a repair step, `make final` rebuilds the finishing stages.
 
 ## Using the repository
 
