@@ -64,7 +64,7 @@ per flow variant (`VARIANT`, default `base`), and saves a database after each st
 | power grid | `pdn.tcl` | core ring and straps on TopMetal1 and TopMetal2, Metal1 rails, Metal5 macro grid over the SRAMs |
 | placement | `scan_stitch.tcl` (from `post_global_place.tcl`) | four scan chains stitched by location after global placement, lock-up latches between clock trees, the scan enables of the three registers that make clocks (clk_half divider, eo_clk, cc_strobe) tied low, `scan_chains.tsv` written to the results |
 | placement | `supply.tcl` | supply pins of new cells joined after each step |
-| clock tree | `cts_prepare.tcl` | the half-rate mux joined straight to the divider register |
+| clock tree | `cts_prepare.tcl` | the half-rate mux joined straight to the divider register; the tie cells of SRAM inputs held in place |
 | clock tree | `cts_post.tcl` | pad buffer, clk_half divider (size 2) and mux beside the pad buffer with the divider's data loads behind a buffer, clk_half root and subtree buffers, branches moved to taps of matching arrival, divider on an early tap and moved once more by the error seen with the sign-off constraints, two delay cells in front of each eo_data and eo_valid pad, clk_half source latency, then repair: setup, the series chains of three or more rebuffer cells removed (`buffer_chains.tcl`) and setup again by sizing alone, then hold |
 | global route | `global_route.tcl` | Metal2 and Metal3 kept at 35% and 50% of their tracks, Metal4 and Metal5 at 85%; a diode at each SRAM signal input that a cell drives, outside the halo |
 | global route, before the stage's route | `global_route_repair.tcl` | a global route of its own, the platform's repair on its parasitics (design, setup, the rebuffer chains removed and setup again by sizing, then hold) and legalization; the stage then routes every net afresh instead of rerouting the repaired ones (`SKIP_INCREMENTAL_REPAIR`) |
