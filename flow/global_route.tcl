@@ -66,3 +66,48 @@ check_placement
 
 # repair on global-route parasitics
 source [file join [file dirname [info script]] global_route_repair.tcl]
+
+# The tie cells that hold SRAM inputs are fixed from here on. Left free, each legalization of the
+# repair after routing pushed them along the crowded rows at the SRAMs' pin edges: in the
+# clean-checkout build of commit 46d89ea the tie of one BIST data input of a delay-line SRAM stood
+# 68 um from its pin after this stage and 240 um at the end, and the stricter antenna deck read
+# that input at 204.5 against 200. The SRAM input diodes above skip tie-driven inputs, which stay
+# short only while their ties stay put. Fixed from the clock tree stage on instead, in the build of
+# commit c4b70bc, the ties kept the places nearest the pins, and the repair's antenna diodes of an
+# SRAM address input landed 50 um from it, where the router's check still read a ratio of 438. Here
+# the SRAM input diodes have already been placed.
+set block [ord::get_db_block]
+set held_ties 0
+set tie_reach 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output $iterm
+    }
+  }
+  if {$output eq "" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  lassign [$output getAvgXY] - tie_x tie_y
+  set sram_load 0
+  foreach iterm [[$output getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set sram_load 1
+      lassign [$iterm getAvgXY] - x y
+      set tie_reach [expr {max($tie_reach, abs($x - $tie_x) + abs($y - $tie_y))}]
+    }
+  }
+  if {$sram_load} {
+    $inst setPlacementStatus LOCKED
+    incr held_ties
+  }
+}
+if {$held_ties == 0} {
+  error "no tie cell drives an SRAM input"
+}
+puts [format "%d tie cells at SRAM inputs held in place, the farthest %.1f um from an SRAM pin" \
+  $held_ties [ord::dbu_to_microns $tie_reach]]
