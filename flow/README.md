@@ -66,7 +66,7 @@ per flow variant (`VARIANT`, default `base`), and saves a database after each st
 | placement | `supply.tcl` | supply pins of new cells joined after each step |
 | clock tree | `cts_prepare.tcl` | the half-rate mux joined straight to the divider register |
 | clock tree | `cts_post.tcl` | pad buffer, clk_half divider (size 2) and mux beside the pad buffer with the divider's data loads behind a buffer, clk_half root and subtree buffers, branches moved to taps of matching arrival, divider on an early tap and moved once more by the error seen with the sign-off constraints, two delay cells in front of each eo_data and eo_valid pad, clk_half source latency, then repair: setup, the series chains of three or more rebuffer cells removed (`buffer_chains.tcl`) and setup again by sizing alone, then hold |
-| global route | `global_route.tcl` | Metal2 and Metal3 kept at 35% and 50% of their tracks, Metal4 and Metal5 at 85%; a diode at each SRAM signal input that a cell drives, outside the halo; the tie cells of SRAM inputs fixed after the repair |
+| global route | `global_route.tcl` | Metal2 and Metal3 kept at 35% and 50% of their tracks, Metal4 and Metal5 at 85%; a diode at each SRAM signal input that a cell drives, outside the halo |
 | global route, before the stage's route | `global_route_repair.tcl` | a global route of its own, the platform's repair on its parasitics (design, setup, the rebuffer chains removed and setup again by sizing, then hold) and legalization; the stage then routes every net afresh instead of rerouting the repaired ones (`SKIP_INCREMENTAL_REPAIR`) |
 | detailed route | `eco.tcl` (from `POST_DETAIL_ROUTE_TCL`) | repair on the routed wires: a copy of the database is extracted in a separate run, the half mux's test clock input is moved to the trunk, early clock pins of clk_core and clk_half (the divider's apart) get a delay cell and slow ones a buffer (each placed at its pin), setup is repaired by sizing, weak drivers are strengthened (a buffer or inverter already strong enough is left as it is), hold is repaired by buffers, the ADC inputs get delay chains for test-mode hold, and the changed nets are routed again; a second round repeats the local repairs, the last step delays the clocks of registers still short of setup, moves late SRAM clock pins up the tree where the new net's driver is within 400 um, and delays an early pin that its setup slack had held, and a further round repairs hold and puts a diode at each gate over 90% of an antenna limit |
 | clock tree | `clock_tree_report.tcl` | skew, largest insertion from the pad and hold-cell share, at the slow and fast corners (`make clock-report`) |
