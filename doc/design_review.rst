@@ -537,13 +537,55 @@ finding names the run record that covers it.
      - The stricter antenna deck marks one net of the clean build of
        46d89ea: the tie-low cell that holds A_BIST_DIN[20] of delay line
        B's gen_fifo[2] SRAM reaches that gate at a cumulative ratio of 204.5
-       against 200 (10 markers on 5 rules). The diode that the global route
-       stage puts at each SRAM signal input skips inputs that a tie cell
-       drives.
+       against 200. The diode that the global route stage puts at each SRAM
+       signal input skips inputs that a tie cell drives, and each
+       legalization after placement pushed the ties along the crowded rows
+       at the SRAMs' pin edges, this one 285 um from its pin.
      - medium
-     - None yet. A diode at tie-driven SRAM inputs too, or the tie cell
-       beside its pin, would mend it; neither was written or built.
-     - Layout with the clk_half registers in the skew step
+     - None that holds yet. Fixing the tie cells from the clock tree stage
+       on (commit c4b70bc) or from the end of global route (commit 3f4e13e)
+       kept them at their pins but pushed the repair's diodes of
+       gen_fifo[2]'s address inputs 50 um away, and the router read ratios
+       of 438 and 409 there; commit 2212096 takes the flow back to 46d89ea.
+     - Layout with the clk_half registers in the skew step; Layout with the
+       SRAM inputs' tie cells fixed
+   * - L23
+     - The skew steps of the repair after routing read every SRAM clock pin
+       twice: ``all_registers -clock_pins`` already holds the twelve SRAM
+       clock pins, and the steps add them again. In the last step of the
+       clean build of c4b70bc the unmixer's coefficient SRAM took two delay
+       cells at once, one more than the step gives a pin.
+     - low
+     - None yet; the sink list would be made unique. Not written or built.
+     - Layout with the SRAM inputs' tie cells fixed
+   * - L24
+     - In the clean builds of c4b70bc and 3f4e13e the second round's skew
+       step added no delay cell: it read its latest sink at 3.213 and
+       3.225 ns, over 0.1 ns later than any sink once that round was routed,
+       and over 3,000 pins lay more than 0.57 ns ahead of it, over the step's
+       limit of 1,000 for a tree fault. Which pin set that estimate was not
+       read; the round's slew step had just buffered three clock pins and
+       one. The last step, which has no hold repair until the antenna
+       round, then gave one delay cell to each pin still early: 1,339 on
+       c4b70bc, which ended at 0.599 ns of slow-corner skew, and 32 on
+       3f4e13e.
+     - medium
+     - None yet; the second round's latest sink would be read without the
+       pins that its slew step has just buffered, as the last step leaves
+       out the SRAM pins that it moves. Not written or built; the flow
+       again is that of 46d89ea, whose second round added 567 cells.
+     - Layout with the SRAM inputs' tie cells fixed
+
+   * - L25
+     - The repair's step that puts a diode at each gate over 90% of an
+       antenna limit stops the build on a router report that still holds a
+       net over a limit: the report then marks that line ``(VIOLATED)``,
+       which the step's parser has no form for (FLW-0087 on the clean build
+       of 3f4e13e, whose last step had left one net over).
+     - medium
+     - None yet; the parser would take the mark and that net would get its
+       diode. Not written or built.
+     - Layout with the SRAM inputs' tie cells fixed
 
 Findings on the RTL after layout
 --------------------------------

@@ -51,11 +51,12 @@ Inputs use sg13g2_IOPadIn and outputs sg13g2_IOPadOut30mA.
 
 Inside the ring a core ring on TopMetal1 and TopMetal2 (two 8 um rails, 3 um
 apart) is joined to the VDD and VSS pads and feeds straps of 2.2 um at a
-75.6 um pitch across the core. The sign-off power is 82.5 mW, on its simulated
+75.6 um pitch across the core. In the sign-off run at commit 610682d on the
+clean-checkout build of 46d89ea, the power is 88.8 mW, on its simulated
 workload in functional mode at the typical corner, and the record does not
-split it by supply. At that power the static drop is 0.615% on VDD and 0.520%
+split it by supply. At that power the static drop is 0.670% on VDD and 0.585%
 on VSS, against the specification's 3% per rail, and the worst DC current
-density in the grid is 0.688 of the technology limit (a VDD Metal1 rail). The
+density in the grid is 0.833 of the technology limit (a VDD Metal1 rail). The
 drop figure leaves out the current of the pads themselves.
 
 Power-up and reset
@@ -418,7 +419,8 @@ These points stand as they are:
 * On the present layout the stricter antenna deck marks one net: the
   tie-low cell that holds A_BIST_DIN[20] of delay line B's gen_fifo[2] SRAM
   reaches it at a cumulative ratio of 204.5 against 200. Sign-off's antenna
-  check passes.
+  check passes. No change to the flow has mended it yet (run record Layout
+  with the SRAM inputs' tie cells fixed).
 * On the present layout the thinnest sign-off margins are the functional
   hold (+0.051 ns) and setup (+0.280 ns). The repair after routing makes
   them: before it, the routed result missed setup by 3.28 ns and hold by

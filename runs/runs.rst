@@ -517,3 +517,21 @@ again on main.
      - 0 router violations and 0 antenna nets after the antenna round (38 + 8 diodes)
      - 3,082,860
      - Layout with the clk_half registers in the skew step
+   * - mended RTL, clean checkout of c4b70bc (12 threads)
+     - sign-off stopped after its antenna check failed on one SRAM address input (ratio 438.14 against 200; slack, electrical and clocks passed); the stricter antenna deck marks the same gate; clock tree report passes at both corners (0.599 ns slow)
+     - -3.737 routed before the repair; +0.044 after the last step, +0.017 after the antenna round (flow's extraction)
+     -
+     - -2.293 routed before the repair; -0.110 after the last step, +0.049 after the antenna round (flow's extraction)
+     - 0
+     - 0 router violations; 1 antenna net left after five repair rounds (33 + 14 diodes in the antenna round)
+     - 3,085,042
+     - Layout with the SRAM inputs' tie cells fixed
+   * - mended RTL, clean checkout of 3f4e13e (12 threads)
+     - detailed route: stopped in the repair's antenna round by FLW-0087, an antenna report line marked VIOLATED that the diode step cannot parse (design review L25)
+     - -3.327 routed before the repair; +0.224 after the second round, +0.227 after the last step (flow's extraction)
+     -
+     - -2.267 routed before the repair; +0.053 after the last step (flow's extraction)
+     - 0
+     - 1 antenna net left after the last step's five repair rounds (SRAM address input, ratio 409.1)
+     -
+     - Layout with the SRAM inputs' tie cells fixed

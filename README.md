@@ -30,8 +30,9 @@ pinned 12 threads), and `make signoff` on that build at commit 610682d,
 which adds only the build's views to 46d89ea, ended SIGNOFF PASS with
 29 checks passed, DRC and LVS among them. The project's checks beside
 it passed, the clock tree report at both corners among them, except the
-stricter antenna deck, which marks one net (design review L22; run record
-Layout with the clk_half registers in the skew step). The forwarded charge
+stricter antenna deck, which marks one net (design review L22; run records
+Layout with the clk_half registers in the skew step and Layout with the SRAM
+inputs' tie cells fixed). The forwarded charge
 code step (`flow/eco_outputs.tcl` and `flow/eco_outputs_rerun.tcl`), which
 the layout signed off at 9761bc5 needed, is outside the build; it runs at
 commit 9761bc5.
@@ -137,7 +138,17 @@ Open (the open-items file `signoff/pending` holds the first):
   tie-low cell that holds A_BIST_DIN[20] of delay line B's gen_fifo[2] SRAM
   reaches it at a cumulative ratio of 204.5 against 200 (design review L22).
   The flow's diode at each SRAM signal input skips inputs that a tie cell
-  drives. Sign-off's antenna check passes.
+  drives, and the repair's legalizations had pushed that tie 285 um from its
+  pin. Sign-off's antenna check passes. Two clean builds that fixed the
+  SRAM inputs' tie cells in place (commits c4b70bc and 3f4e13e) left an
+  address input of the same SRAM over the limit instead, and the flow is
+  back to that of 46d89ea (run record Layout with the SRAM inputs' tie
+  cells fixed).
+* Three weaknesses of the repair after routing were found in those builds
+  and are not mended: its skew steps read each SRAM clock pin twice (design
+  review L23); its second round's skew step adds no cell when its own
+  estimate puts the latest sink far out (L24); and its diode step stops the
+  build on an antenna report that still holds a net over a limit (L25).
 * No release run (`SIGNOFF_RUN=--release`) has been made on the present RTL.
 * The clock tree stage leaves the clk_half branch about 0.34 ns ahead of the
   clk_core registers' median in its own estimate, with the divider on the
@@ -150,7 +161,8 @@ Open (the open-items file `signoff/pending` holds the first):
   byte for byte, and two global route stages of da4de87's flow gave
   identical logs but databases that differ, as `c1`'s did; the clean builds
   of fa61691, 70edc7c and 46d89ea gave the same routed database before the
-  repair after routing byte for byte; and `c1` gave
+  repair after routing byte for byte, and that of 3f4e13e the same clock
+  tree database; and `c1` gave
   identical databases from synthesis to the routed database before the
   repair at 8 and at 12 threads. Release 1.0 has not been built at 12
   threads.
