@@ -199,9 +199,39 @@ Neither place to fix the tie cells served: fixed, they hold the rows at
 the pin edges of the channel between delay line B's stacked gen_fifo[2] and
 gen_fifo[3] SRAMs, and the address inputs of gen_fifo[2], whose long wires
 come from the logic, lose their diodes' places instead. Left free, as in
-46d89ea, the ties drift instead. Commit 2212096 takes the flow and the
+46d89ea, the ties drift.
+
+The channel is crowded from placement on. A count of the cells wholly
+inside it (784 by 92 um between the two SRAMs, halos included) on the stage
+databases of the 46d89ea build, made in OpenROAD outside the flow, read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - logic cells (share of the channel)
+     - tie cells
+     - diodes
+   * - placement
+     - 904 (39.4%)
+     - 770 (7.7%)
+     - 0
+   * - global route
+     - 1,556 (59.1%)
+     - 705 (7.1%)
+     - 152 (1.1%)
+   * - final
+     - 1,662 (62.1%)
+     - 649 (6.5%)
+     - 162 (1.2%)
+
+The halos take 20 um of the 92, so the rows that cells may use were over
+80% full at the end, and the logic that the placer and the repair put there
+leaves the ties and diodes little room near the pins. Commit 2212096 takes the flow and the
 views back to 46d89ea and 610682d, whose clean build stays the signed-off
 layout with the one marked net of design review L22. Not tried: a diode at
 the tie-driven inputs whose ties have drifted furthest, placed after the
 repair's last legalization; fewer tie cells, one for a run of adjacent pins
-that hold the same value; or a wider channel between the stacked SRAMs.
+that hold the same value; a partial placement blockage over the channel,
+so that logic leaves room at the pin edges; or a wider channel between the
+stacked SRAMs.
