@@ -152,6 +152,8 @@ check-floorplan-bad:
 	@$(call expect_failure,CHECK_PREPARE=tests/cases/rotated_macro.tcl,FAIL macro orientation)
 	@$(call expect_failure,CHECK_PREPARE=tests/cases/scan_out_on_wrong_pad.tcl,FAIL scan chain ends)
 	@$(call expect_failure,CHECK_PREPARE=tests/cases/scan_chain_cut.tcl,FAIL scan chains)
+	@$(call expect_failure,CHECK_PREPARE=tests/cases/pin_tie_moved.tcl,FAIL SRAM pin cells)
+	@$(call expect_failure,CHECK_PREPARE=tests/cases/pin_diode_unfixed.tcl,FAIL SRAM pin cells)
 
 expect_failure = if env $(1) $(CHECK) flow/check_floorplan.tcl > $(LOGS)/check_bad.log 2>&1; then \
 	  echo "check-floorplan passed the bad input $(1)"; exit 1; \

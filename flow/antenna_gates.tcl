@@ -32,8 +32,9 @@ proc gate_diode {iterm net name} {
 # A diode at every gate that the router's antenna check reads over the given fraction of a metal
 # layer's limit, on the routed database (closure variants, at the end of the repair). The check's
 # full report lists, per net, gate pin and layer, each ratio with its required ratio; a required
-# ratio of 0 sets no limit. A report line that fits none of its forms stops the run, as does a
-# report with no figure, so that a changed report format cannot pass as a clean one.
+# ratio of 0 sets no limit, and a ratio over its limit carries the mark (VIOLATED). A report line
+# that fits none of its forms stops the run, as does a report with no figure, so that a changed
+# report format cannot pass as a clean one.
 proc eco_near_limit_diodes {fraction report} {
   set block [ord::get_db_block]
   file delete $report
@@ -59,7 +60,7 @@ proc eco_near_limit_diodes {fraction report} {
     } elseif {[regexp {^Layer: (\S+)$} $line -> layer]} {
       set ratio ""
     } elseif {[regexp {^(Partial|Cumulative) (side )?area ratio: +([-0-9.eE+]+)$} $line -> - - ratio]} {
-    } elseif {[regexp {^Required ratio: +([-0-9.eE+]+) \(([A-Za-z. ]+)\)$} $line -> required kind]} {
+    } elseif {[regexp {^Required ratio: +([-0-9.eE+]+) \(([A-Za-z. ]+)\)( \(VIOLATED\))?$} $line -> required kind]} {
       if {$ratio eq "" || $layer eq "" || $pin_name eq ""} {
         close $handle
         utl::error FLW 86 "antenna report: required ratio without its ratio, net $net_name: $line"

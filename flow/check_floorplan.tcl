@@ -104,6 +104,14 @@ foreach macro $macros {
 verdict keep-outs [expr {[llength $intruders] == 0}] \
   "[llength $intruders] cells within [dict get $settings MACRO_HALO] um of [llength $macros] macros [lrange $intruders 0 2]"
 
+# SRAM pin cells: a tie or a diode fixed beside every SRAM signal input (flow/sram_pin_cells.tcl)
+source flow/sram_pin_cells.tcl
+set pin_cells_ok [expr {![catch {keep_sram_pin_cells 0} pin_cells_message]}]
+if {$pin_cells_ok} {
+  set pin_cells_message "[llength [sram_pin_inputs]] inputs, each with its own tie or diode fixed within $sram_pin_cell_reach um"
+}
+verdict "SRAM pin cells" $pin_cells_ok $pin_cells_message
+
 # pads on their edges, in order, with a filler between every two
 set die [$block getDieArea]
 set reach [ord::microns_to_dbu [expr {70 + 70 + 180 + 1}]]

@@ -51,6 +51,9 @@ export MAKE_TRACKS = flow/tracks.tcl
 export FASTROUTE_TCL = flow/fastroute.tcl
 export MACRO_PLACEMENT_TCL = flow/macros.tcl
 export PDN_TCL = flow/pdn.tcl
+# A tie or a diode fixed beside every SRAM signal input before global placement
+# (flow/sram_pin_cells.tcl)
+export POST_PDN_TCL = flow/post_pdn.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export CORE_UTIL_TARGET = 56
@@ -110,7 +113,8 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # a buffer on the half-rate mux select and diodes at the SRAM signal inputs before global route,
 # new repair cells legalized before each setup repair after routing, and a diode at every gate near
 # an antenna limit at the end of the repair. Each script tests CLOSURE_FLOW. Base now also runs the
-# last three: the SRAM input diodes, the legalization and the near-limit diodes.
+# last two, the legalization and the near-limit diodes, and every variant has the SRAM pin cells
+# of the floorplan in place of the SRAM input diodes.
 ifneq ($(filter c1 c2,$(FLOW_VARIANT)),)
 export LAYER_PARASITICS_FILE = flow/wire_rc.tcl
 export CLOSURE_FLOW = 1

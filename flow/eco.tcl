@@ -13,6 +13,7 @@ set block [ord::get_db_block]
 write_db $::env(RESULTS_DIR)/5_2_pre_eco.odb
 source [file join [file dirname [info script]] eco_procs.tcl]
 source [file join [file dirname [info script]] antenna_gates.tcl]
+source [file join [file dirname [info script]] sram_pin_cells.tcl]
 eco_constraints
 
 # first round
@@ -78,10 +79,13 @@ source [file join [file dirname [info script]] eco_last.tcl]
 # stricter deck does not, and it marked gates that the router's check read 0.3 to 5.1% under the
 # limit. Every gate over 90% of a limit in the router's check on the finished repair gets a diode,
 # and the changed nets are routed again (runs record Antenna diodes at gates near the limit
-# (variant f5g)). Nets that the hold repair splits are checked on their old wires here.
+# (variant f5g)). Nets that the hold repair splits are checked on their old wires here. A hold
+# buffer in front of an SRAM input leaves the input's pin diode on the buffer's input net, so the
+# diode goes back to the pin's net first (flow/sram_pin_cells.tcl).
 set before [net_records]
 global_route -start_incremental
 repair_timing -hold -hold_margin 0.05 -verbose
+utl::report "eco: [keep_sram_pin_cells] SRAM pin diodes moved to their pin's net"
 utl::report "eco: [eco_near_limit_diodes 0.9 $::env(REPORTS_DIR)/5_2_eco_antenna_ratios.rpt] antenna diodes at gates near the limit"
 eco_route $before antenna 5
 eco_extract antenna

@@ -33,34 +33,11 @@ if {[info exists ::env(CLOSURE_FLOW)] && $::env(CLOSURE_FLOW)} {
   puts "half-rate mux select behind half_select_buffer on [$select_net getName]"
 }
 
-# A diode at each SRAM signal input that a cell drives, just outside the macro's halo, so that no
-# SRAM gate waits on the upper metal for its driver's diffusion: the stricter antenna deck found an
-# SRAM data input at a cumulative ratio of 201.9 against 200 on the final GDS of the clean checkout
-# of commit 47d2908, and an address input at 247 on that of da4de87, where the kit's deck credits
-# the driver.
-set block [ord::get_db_block]
-source [file join [file dirname [info script]] antenna_gates.tcl]
-set sram_diodes 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"
-        || [get_property [get_pins [$iterm getName]] is_clock]} {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
-      continue
-    }
-    gate_diode $iterm $net sram_diode_$sram_diodes
-    incr sram_diodes
-  }
-}
+# The SRAM pin cells, fixed beside their pins since the floorplan (flow/sram_pin_cells.tcl), are
+# checked, and a diode that a repair left on a buffer's input net goes back to its pin's net.
+source [file join [file dirname [info script]] sram_pin_cells.tcl]
+keep_sram_pin_cells
 global_connect
-puts "$sram_diodes diodes at SRAM signal inputs"
 detailed_placement
 check_placement
 
