@@ -597,7 +597,7 @@ finding names the run record that covers it.
      - The TopMetal2 rails are 5.0 um apart; TopMetal1 keeps 3.0 um, so no
        shape below TopMetal1 moves. The own deck ``flow/topmetal2_wide.drc``
        checks the rule in sign-off's DRC, and its bad input marks two rails
-       3.0 um apart.
+       3.0 um apart. Release 1.0's layout keeps the two 3.0 um gaps.
      - Layout with the TopMetal2 ring rails 5 um apart
 
 Findings on the RTL after layout

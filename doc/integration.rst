@@ -396,7 +396,8 @@ clock tree skew, slow corner    0.546 ns (insertion 3.147 ns)   0.569 ns (insert
 clock tree skew, fast corner    0.338 ns (insertion 1.532 ns)   0.323 ns (insertion 1.389 ns)
 clock pin slew, typical corner  102.0 ps                        120.0 ps
 DRC, LVS                        no marker on the decks that     no marker on the decks that
-                                sign-off runs, 24 of 24         sign-off runs, 24 of 24
+                                sign-off runs, the own TM2.bR   its sign-off ran; breaks TM2.bR
+                                deck among them; 24 of 24       (not checked then); 24 of 24
 stricter antenna deck           10 markers on one net           no marker on 31 rules
 cells, utilization              86,847 placed, 56.9% of the     82,649 placed, 55.8% of the
                                 core with the SRAMs             core with the SRAMs
@@ -414,6 +415,9 @@ These points stand as they are:
   100 MHz, samples. The present RTL mends them, and its layout is signed off
   (run record Layout with the TopMetal2 ring rails 5 um apart) but has
   had no release run.
+* Release 1.0's layout has its TopMetal2 ring rails 3.0 um apart and breaks
+  the kit's rule TM2.bR (5.0 um), which its sign-off did not check (design
+  review L26).
 * Release 1.0's sign-off held scan_en by case analysis in both test modes,
   so scan_en's paths to the scan enables were not timed (design review V5).
   The tester must treat scan_en's timing as unverified on release 1.0.

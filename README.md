@@ -43,7 +43,9 @@ commit 9761bc5.
 Release 1.0 is commit c7dbc32, tagged v1.0, built from a fresh clone by
 `make signoff SIGNOFF_RUN=--release` and signed off with the release bars
 (run record Release 1.0 record). Its RTL has the faults of design review V1
-to V5, and its report excerpts for chip integration are in
+to V5. Release 1.0's layout has its TopMetal2 ring rails 3.0 um apart and
+breaks the kit's rule TM2.bR (5.0 um), which its sign-off did not check
+(design review L26). Its report excerpts for chip integration are in
 `runs/release_1_0/`. The files that only release 1.0's layout needs, the
 antenna gate list and its script, are kept in `flow/release_1_0/` outside the
 build; they run at commit c7dbc32, where `flow/eco.tcl` reads them.
