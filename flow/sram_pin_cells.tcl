@@ -14,7 +14,7 @@
 
 # Manhattan distance in um from a pin cell's centre to its pin's centre that a placement may not
 # exceed: the first row outside a 10 um halo is about 12 um from the edge.
-set sram_pin_cell_reach 40.0
+set ::sram_pin_cell_reach 40.0
 
 proc sram_pin_macros {} {
   set block [ord::get_db_block]
@@ -109,7 +109,7 @@ proc sram_pin_rows {macro iterm} {
 # the halo, and is fixed there. Sites under a macro, its halo or a placement blockage and sites
 # that another pin cell took are not free.
 proc place_sram_pin_cells {} {
-  global sram_pin_cell_reach
+  set sram_pin_cell_reach $::sram_pin_cell_reach
   set block [ord::get_db_block]
   set db [ord::get_db]
   set diode_master [$db findMaster sg13g2_antennanp]
@@ -251,7 +251,7 @@ proc place_sram_pin_cells {} {
 # Returns the number of diodes moved to their pin's net. With mend 0 (the floorplan check) a diode
 # off its pin's net stops the run too, and nothing is changed.
 proc keep_sram_pin_cells {{mend 1}} {
-  global sram_pin_cell_reach
+  set sram_pin_cell_reach $::sram_pin_cell_reach
   set block [ord::get_db_block]
   set moved 0
   set worst 0.0
