@@ -106,9 +106,13 @@ verdict keep-outs [expr {[llength $intruders] == 0}] \
 
 # SRAM pin cells: a tie or a diode fixed beside every SRAM signal input (flow/sram_pin_cells.tcl)
 source flow/sram_pin_cells.tcl
+# A diode that timing-driven placement left on a buffer's input net goes back to its pin's net at
+# the global route stage, so here such diodes are counted, not failed.
 set pin_cells_ok [expr {![catch {keep_sram_pin_cells 0} pin_cells_message]}]
 if {$pin_cells_ok} {
-  set pin_cells_message "[llength [sram_pin_inputs]] inputs, each with its own tie or diode fixed within $sram_pin_cell_reach um"
+  set pin_cells_message "[llength [sram_pin_inputs]] inputs, each with its own tie or diode fixed within $::sram_pin_cell_reach um; $pin_cells_message diodes on a buffer's input net until global route"
+} else {
+  set pin_cells_message "$pin_cells_message, see the error above"
 }
 verdict "SRAM pin cells" $pin_cells_ok $pin_cells_message
 

@@ -248,8 +248,9 @@ proc place_sram_pin_cells {} {
 # SRAM input leaves the input's diode on the buffer's input net; the diode is moved to the net
 # that now reaches the pin. Every pin cell must still be fixed on its place within reach of its
 # pin, and every constant input must still have its own tie there; anything else stops the run.
-# Returns the number of diodes moved to their pin's net. With mend 0 (the floorplan check) a diode
-# off its pin's net stops the run too, and nothing is changed.
+# Returns the number of diodes moved to their pin's net. With mend 0 (the floorplan check) nothing
+# is changed, and the count is that of the diodes off their pin's net: timing-driven global
+# placement buffers some SRAM inputs, and the global route stage moves their diodes.
 proc keep_sram_pin_cells {{mend 1}} {
   set sram_pin_cell_reach $::sram_pin_cell_reach
   set block [ord::get_db_block]
@@ -270,11 +271,10 @@ proc keep_sram_pin_cells {{mend 1}} {
       }
       set anode [$cell findITerm A]
       if {[$anode getNet] ne $net} {
-        if {!$mend} {
-          utl::error FLW 130 "pin diode [$cell getName] is not on the net of SRAM input [$iterm getName]"
+        if {$mend} {
+          $anode disconnect
+          $anode connect $net
         }
-        $anode disconnect
-        $anode connect $net
         incr moved
       }
     }
@@ -289,7 +289,7 @@ proc keep_sram_pin_cells {{mend 1}} {
     set worst [expr {max($worst, $distance)}]
     incr count
   }
-  utl::report [format "SRAM pin cells: %d in place, the farthest %.1f um from its pin; %d diodes moved to their pin's net" \
-    $count $worst $moved]
+  utl::report [format "SRAM pin cells: %d in place, the farthest %.1f um from its pin; %d diodes %s their pin's net" \
+    $count $worst $moved [expr {$mend ? "moved to" : "off"}]]
   return $moved
 }
