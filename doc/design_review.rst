@@ -540,15 +540,26 @@ finding names the run record that covers it.
        against 200. The diode that the global route stage puts at each SRAM
        signal input skips inputs that a tie cell drives, and each
        legalization after placement pushed the ties along the crowded rows
-       at the SRAMs' pin edges, this one 285 um from its pin.
+       at the SRAMs' pin edges, this one 285 um from its pin. The diodes
+       drifted the same way: at the end of the 38d14b4 build's repair the
+       farthest tie stood 339 um and the farthest diode 320 um from its pin.
+       Fixing the tie cells from the clock tree stage on (commit c4b70bc) or
+       from the end of global route (commit 3f4e13e) kept them at their pins
+       but pushed the diodes of gen_fifo[2]'s address inputs 50 um away, and
+       the router read ratios of 438 and 409 there.
      - medium
-     - None that holds yet. Fixing the tie cells from the clock tree stage
-       on (commit c4b70bc) or from the end of global route (commit 3f4e13e)
-       kept them at their pins but pushed the repair's diodes of
-       gen_fifo[2]'s address inputs 50 um away, and the router read ratios
-       of 438 and 409 there; commit 2212096 takes the flow back to 46d89ea.
+     - The SRAM pin cells (commit 53e7d8a, ``flow/sram_pin_cells.tcl``):
+       after the power grid, every SRAM signal input but the clock pins gets
+       a cell of its own on the free sites nearest its pin in the first four
+       rows outside the halo, fixed before global placement: its own tie
+       cell for a constant input (2,325), a new diode for any other (813, in
+       place of the global route stage's diodes). The global route stage and
+       the end of the repair check them and move back to its pin's net a
+       diode that a buffer in front of the pin left behind. On the clean
+       build of da42ecd the farthest stood 20.9 um from its pin at the end,
+       and the stricter antenna deck marks nothing.
      - Layout with the clk_half registers in the skew step; Layout with the
-       SRAM inputs' tie cells fixed
+       SRAM inputs' tie cells fixed; Layout with the SRAM pin cells
    * - L23
      - The skew steps of the repair after routing read every SRAM clock pin
        twice: ``all_registers -clock_pins`` already holds the twelve SRAM
@@ -583,9 +594,13 @@ finding names the run record that covers it.
        which the step's parser has no form for (FLW-0087 on the clean build
        of 3f4e13e, whose last step had left one net over).
      - medium
-     - None yet; the parser would take the mark and that net would get its
-       diode. Not written or built.
-     - Layout with the SRAM inputs' tie cells fixed
+     - The parser takes the mark (commit 53e7d8a). No build has met it
+       since: the step found no net over a limit on the clean build of
+       da42ecd. A run outside the flow on that build's final database fed
+       the step a report with one marked line; it put a diode at that gate,
+       where the step of commit 594d041 stopped with FLW-0087.
+     - Layout with the SRAM inputs' tie cells fixed; Layout with the SRAM
+       pin cells
    * - L26
      - The core ring's two 8 um TopMetal2 rails, which run the die's width
        at the top and bottom, stood 3.0 um apart, against the 5.0 um that the

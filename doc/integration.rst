@@ -53,12 +53,12 @@ Inside the ring a core ring on TopMetal1 and TopMetal2 (two 8 um rails on
 each layer, 3.0 um apart on TopMetal1 and 5.0 um apart on TopMetal2, where
 the kit's rule TM2.bR asks 5.0 um beside lines over 5.0 um wide) is joined to
 the VDD and VSS pads and feeds straps of 2.2 um at a 75.6 um pitch across the
-core. In the sign-off run at commit 490ccf7 on the clean-checkout build of
-38d14b4, the power is 88.8 mW, on its simulated workload in functional mode
+core. In the sign-off run at commit ec40672 on the clean-checkout build of
+da42ecd, the power is 84.0 mW, on its simulated workload in functional mode
 at the typical corner, and the record does not split it by supply. At that
-power the static drop is 0.664% on VDD and 0.585% on VSS, against the
+power the static drop is 0.646% on VDD and 0.545% on VSS, against the
 specification's 3% per rail, and the worst DC current density in the grid is
-0.827 of the technology limit (a VDD Metal1 rail). The drop figure leaves out
+0.831 of the technology limit (a VDD Metal1 rail). The drop figure leaves out
 the current of the pads themselves.
 
 Power-up and reset
@@ -350,8 +350,8 @@ reports for integration to runs/release_1_0/, from the same final database and
 sign-off run.
 
 The small views in views/ are those of the layout of the present RTL: the
-clean-checkout build of commit 38d14b4 (run record Layout with the TopMetal2
-ring rails 5 um apart). Sign-off's rebuilt
+clean-checkout build of commit da42ecd (run record Layout with the SRAM pin
+cells). Sign-off's rebuilt
 check compares them with each new build, Liberty figures within 1% or 0.5 ps.
 Release 1.0's views, built from the final database of commit ebf6c26, which
 is byte for byte that of the release, are in views/ at commit c7dbc32. The timing model writer lists a pin's timing
@@ -378,8 +378,8 @@ Sign-off figures
 ----------------
 
 The present layout's figures are from the sign-off run at commit
-490ccf7 on the clean-checkout build of 38d14b4, which ended SIGNOFF PASS
-(run record Layout with the TopMetal2 ring rails 5 um apart); release
+ec40672 on the clean-checkout build of da42ecd, which ended SIGNOFF PASS
+(run record Layout with the SRAM pin cells); release
 1.0's are from the clean checkout of commit c7dbc32 (run record Release 1.0
 record).
 
@@ -387,19 +387,19 @@ record).
 figure                          present layout                  release 1.0
 ==============================  ==============================  ==============================
 verdict                         SIGNOFF PASS                    SIGNOFF PASS, release bars
-setup, slow corner              +0.280 ns functional,           +0.052 ns functional,
-                                +0.821 ns shift and capture     +0.736 ns shift and capture
-hold, fast corner, every mode   +0.051 ns                       +0.054 ns
+setup, slow corner              +0.040 ns functional,           +0.052 ns functional,
+                                +1.103 ns shift and capture     +0.736 ns shift and capture
+hold, fast corner, every mode   +0.068 ns                       +0.054 ns
 scan_en to the scan enables     timed in the capture mode, met  not timed
-cc_code output hold, slow       +0.427 ns                       met
-clock tree skew, slow corner    0.546 ns (insertion 3.147 ns)   0.569 ns (insertion 2.939 ns)
-clock tree skew, fast corner    0.338 ns (insertion 1.532 ns)   0.323 ns (insertion 1.389 ns)
-clock pin slew, typical corner  102.0 ps                        120.0 ps
+cc_code output hold, slow       +0.130 ns                       met
+clock tree skew, slow corner    0.565 ns (insertion 2.903 ns)   0.569 ns (insertion 2.939 ns)
+clock tree skew, fast corner    0.327 ns (insertion 1.355 ns)   0.323 ns (insertion 1.389 ns)
+clock pin slew, typical corner  117.3 ps                        120.0 ps
 DRC, LVS                        no marker on the decks that     no marker on the decks that
                                 sign-off runs, the own TM2.bR   its sign-off ran; breaks TM2.bR
                                 deck among them; 24 of 24       (not checked then); 24 of 24
-stricter antenna deck           10 markers on one net           no marker on 31 rules
-cells, utilization              86,847 placed, 56.9% of the     82,649 placed, 55.8% of the
+stricter antenna deck           no marker on 31 rules           no marker on 31 rules
+cells, utilization              85,378 placed, 56.4% of the     82,649 placed, 55.8% of the
                                 core with the SRAMs             core with the SRAMs
 ==============================  ==============================  ==============================
 
@@ -413,8 +413,7 @@ These points stand as they are:
   a close or an event can give it a mix of the old and new values, and frames
   of one or two samples lose baseline updates and, in a run of strobes at
   100 MHz, samples. The present RTL mends them, and its layout is signed off
-  (run record Layout with the TopMetal2 ring rails 5 um apart) but has
-  had no release run.
+  (run record Layout with the SRAM pin cells) but has had no release run.
 * Release 1.0's layout has its TopMetal2 ring rails 3.0 um apart and breaks
   the kit's rule TM2.bR (5.0 um), which its sign-off did not check (design
   review L26).
@@ -422,15 +421,11 @@ These points stand as they are:
   so scan_en's paths to the scan enables were not timed (design review V5).
   The tester must treat scan_en's timing as unverified on release 1.0.
 
-* On the present layout the stricter antenna deck marks one net: the
-  tie-low cell that holds A_BIST_DIN[20] of delay line B's gen_fifo[2] SRAM
-  reaches it at a cumulative ratio of 204.5 against 200. Sign-off's antenna
-  check passes. No change to the flow has mended it yet (run record Layout
-  with the SRAM inputs' tie cells fixed).
 * On the present layout the thinnest sign-off margins are the functional
-  hold (+0.051 ns) and setup (+0.280 ns). The repair after routing makes
-  them: before it, the routed result missed setup by 3.28 ns and hold by
-  2.25 ns in the flow's extraction.
+  setup (+0.040 ns) and hold (+0.068 ns), and the clock tree's skew at the
+  slow corner is 0.565 ns against 0.6 ns. The repair after routing makes
+  them: before it, the routed result missed setup by 3.12 ns and hold by
+  2.31 ns in the flow's extraction.
 * The kit's extra DRC decks are left out of sign-off. On the RTL freeze run
   three of them were clean and three ran for over 55 minutes each without
   finishing.

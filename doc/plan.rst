@@ -649,6 +649,14 @@ rounded up to the row grid, so channels and gaps come out up to one row
      - the core width less two stacks and two edge strips, for the pulse
        lanes, trigger, registers and unmixing logic
 
+Every SRAM signal input but the clock pins has a cell of its own in the
+first four rows outside the keep-out at its pin edge, fixed there before
+global placement: the input's tie cell where it is held constant (2,325
+inputs, the BIST pins and the bit masks among them), a diode where logic
+drives it (813). Each gate so reaches a diffusion over a short Metal2 run,
+as the stricter antenna deck asks (design review L22); in the clean build
+of da42ecd the farthest such cell stands 20.9 um from its pin.
+
 Power grid
 ----------
 

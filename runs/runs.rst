@@ -544,3 +544,12 @@ again on main.
      - 0 router violations and 0 antenna nets after the antenna round (38 + 8 diodes)
      - 3,082,860
      - Layout with the TopMetal2 ring rails 5 um apart
+   * - mended RTL, clean checkout of da42ecd (12 threads), SRAM pin cells fixed from the floorplan
+     - sign-off: SIGNOFF PASS (29 passed, DRC with the own TM2.bR deck and LVS among them); clock tree report passes at both corners (0.565 ns slow); the stricter antenna deck marks nothing
+     - -3.124 routed before the repair; +0.039 after the last step, +0.040 after the antenna round (flow's extraction); +0.040 at sign-off
+     -
+     - -2.313 routed before the repair; +0.068 after the antenna round; +0.068 at sign-off (every mode); cc_code output hold +0.130 at sign-off
+     - 0
+     - 0 router violations and 0 antenna nets after the antenna round (40 + 5 diodes)
+     - 3,056,331
+     - Layout with the SRAM pin cells

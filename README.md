@@ -11,31 +11,30 @@ with 11 SRAM macros in an 85-pad ring.
 ![routed chip](runs/routed_layout_mended.png)
 
 The picture shows the routed chip of the present RTL (3054.24 um die), drawn
-from the final GDS of the clean-checkout build of commit 38d14b4 by
+from the final GDS of the clean-checkout build of commit da42ecd by
 `flow/routed_picture.py`, the script of `make pictures`, run by hand: Metal2
 red, Metal3 green, Metal4 ochre, Metal5 violet, the TopMetal power grid and
 the pads on top. The two delay-line SRAM stacks stand on the west and east
 edges, the coefficient memory and the feature queue on the south edge and
 the output queue on the north edge. `runs/congestion_mended.png` shows the
 global-route wire demand, up to 126% of the usable tracks north of the
-central column; it was drawn from the route guides of the fa61691 build, and
-the same script on those of the 38d14b4 build gives the same file byte for
-byte. `runs/routed_layout.png`
+central column, drawn from the route guides of the same build by
+`flow/congestion_picture.py`. `runs/routed_layout.png`
 and `runs/congestion.png` are release 1.0's.
 
 The RTL was changed after release 1.0 for the faults in design review V1 to
 V4, the capture mode times scan_en (V5), and the scan enables of the three
 registers that make clocks are tied low (V6). The present RTL's layout is a
-whole build of commit 38d14b4 from a clean checkout (`make final` at the
-pinned 12 threads), whose core ring keeps its TopMetal2 rails 5.0 um apart
-for the kit's rule TM2.bR (design review L26). Sign-off on that build at
-commit 490ccf7, which adds the own deck for that rule and the build's views
-to 38d14b4, ended SIGNOFF PASS with 29 checks passed, DRC (with the own
-deck) and LVS among them. The project's checks beside it passed, the clock
-tree report at both corners among them, except the stricter antenna deck,
-which marks one net (design review L22; run records Layout with the TopMetal2
-ring rails 5 um apart, Layout with the clk_half registers in the skew step
-and Layout with the SRAM inputs' tie cells fixed). The forwarded charge
+whole build of commit da42ecd from a clean checkout (`make final` at the
+pinned 12 threads). Its floorplan fixes a cell of its own beside every SRAM
+signal input, the input's tie cell or a diode (design review L22), and its
+core ring keeps its TopMetal2 rails 5.0 um apart for the kit's rule TM2.bR
+(L26). Sign-off on that build at commit ec40672, which adds the floorplan
+check's pin-cell verdict and the build's views to da42ecd, ended SIGNOFF
+PASS with 29 checks passed, DRC (with the own deck for TM2.bR) and LVS among
+them, and every project check beside it passed, the stricter antenna deck
+and the clock tree report at both corners among them (run record Layout
+with the SRAM pin cells). The forwarded charge
 code step (`flow/eco_outputs.tcl` and `flow/eco_outputs_rerun.tcl`), which
 the layout signed off at 9761bc5 needed, is outside the build; it runs at
 commit 9761bc5.
@@ -54,41 +53,41 @@ Variant `c1` of the main flow holds the closure trials f1 to f5 written again
 on main: wire estimates fitted to extraction, the ADC inputs' test-mode hold
 freed in the repair after the clock tree, a re-tap step that never moves a
 branch further from its target and the clk_half root wire cut into repeater
-stages; its diodes at the SRAM signal inputs are now in the main flow.
+stages; its diodes at the SRAM signal inputs gave way to the main flow's
+SRAM pin cells.
 Variant `c2` also opens TopMetal1 to every net. Neither is adopted, and
 neither was built on the mended RTL (run record Closure variants on main (c1
 and c2)).
 
 ## Targets and results
 
-The layout figures are from the sign-off run at commit 490ccf7 on the
-clean-checkout build of 38d14b4 (12 threads, variant `base`, run record
-Layout with the TopMetal2 ring rails 5 um apart), which ended SIGNOFF
-PASS; sign-off's figures are in `runs/signoff.csv`. Rows marked "testbench on
+The layout figures are from the sign-off run at commit ec40672 on the
+clean-checkout build of da42ecd (12 threads, variant `base`, run record
+Layout with the SRAM pin cells), which ended SIGNOFF PASS; sign-off's figures are in `runs/signoff.csv`. Rows marked "testbench on
 the RTL" are from the present RTL and bench in that same run, which also ran
 the bench, coverage and mutant checks.
 
 | target | specification | result |
 |---|---|---|
-| core clock, slow corner, routed | 8.333 ns, no negative slack | met, +0.280 ns (+0.821 ns in shift and capture) |
-| recovery, functional mode | no negative slack | met, +0.570 ns at the slow corner |
-| hold, functional mode | no negative slack | met at every corner, +0.051 ns at the fast corner |
-| hold, shift and capture | no negative slack | met at every corner, +0.051 ns at the fast corner; the capture mode leaves scan_en free, so its paths to the scan enables are timed with the tester's 0 to 10 ns |
-| removal, shift and capture | no negative slack | met, +0.427 ns at the fast corner |
-| forwarded outputs and irq | no negative slack | met at every corner; cc_code's output hold +0.427 ns at the slow corner |
-| port registers' clock spread | sign-off's clocks check | met (24 of 24 items), capture mode 0.615 ns at the slow corner against 1.2 ns |
+| core clock, slow corner, routed | 8.333 ns, no negative slack | met, +0.040 ns (+1.103 ns in shift and capture) |
+| recovery, functional mode | no negative slack | met, +0.365 ns at the slow corner |
+| hold, functional mode | no negative slack | met at every corner, +0.068 ns at the fast corner |
+| hold, shift and capture | no negative slack | met at every corner, +0.068 ns at the fast corner; the capture mode leaves scan_en free, so its paths to the scan enables are timed with the tester's 0 to 10 ns |
+| removal, shift and capture | no negative slack | met, +0.347 ns at the fast corner |
+| forwarded outputs and irq | no negative slack | met at every corner; cc_code's output hold +0.130 ns at the slow corner |
+| port registers' clock spread | sign-off's clocks check | met (24 of 24 items), capture mode 0.872 ns at the slow corner against 1.2 ns |
 | electrical | Liberty and SDC limits | met (slew, capacitance, fanout) |
-| clock pins' slew | 150 ps at the typical corner | met, at most 102.0 ps |
+| clock pins' slew | 150 ps at the typical corner | met, at most 117.3 ps |
 | MAC_LANES | 2 to 4, nearest 34,000 cells | 2 (testbench on the RTL) |
-| cell count | 34,000 planned before synthesis, at most 68,000 | 55,487 logic cells with buffers and ties aside (sign-off's size check); 86,847 placed after routing |
-| utilization | 56%, square die | 56.9% of the 2328.48 um core after routing |
-| clock tree skew, insertion, hold buffers | 0.6 ns, 3.5 ns, 10% | met at both corners: skew 0.546 ns, insertion 3.147 ns and hold buffers 4.76% at the slow corner; 0.338 ns and 1.532 ns at the fast one |
-| global route overflow | none | 0 (16.25% use) |
-| routing, antenna | no violation | router and sign-off routing check clean; no net over the antenna ratio in sign-off's check; the stricter antenna deck fails: 10 markers on 5 of its 31 rules, all on one net, a tie-low cell into delay line B's gen_fifo[2] SRAM BIST data input at a cumulative ratio of 204.5 against 200 (design review L22) |
-| static IR drop | 3% per rail | 0.664% VDD, 0.585% VSS |
+| cell count | 34,000 planned before synthesis, at most 68,000 | 55,487 logic cells with buffers and ties aside (sign-off's size check); 85,378 placed after routing |
+| utilization | 56%, square die | 56.4% of the 2328.48 um core after routing |
+| clock tree skew, insertion, hold buffers | 0.6 ns, 3.5 ns, 10% | met at both corners: skew 0.565 ns, insertion 2.903 ns and hold buffers 3.06% at the slow corner; 0.327 ns and 1.355 ns at the fast one |
+| global route overflow | none | 0 (16.44% use) |
+| routing, antenna | no violation | router and sign-off routing check clean; no net over the antenna ratio in sign-off's check; the stricter antenna deck passes (no marker on its 31 rules) |
+| static IR drop | 3% per rail | 0.646% VDD, 0.545% VSS |
 | DRC with seal ring and fill | clean, no waiver | clean in the main, density, front-end, back-end and well decks and in the own deck for the kit's rule TM2.bR (TopMetal2 space beside lines wider than 5.0 um); 1,056 Pad.fR markers where the kit's bond pad meets its I/O cell are noted and not counted; the kit's extra rule decks are not run |
 | LVS | clean | passes (24 of 24) |
-| DC current density | technology LEF limits | met, worst 0.827 of the limit (a VDD Metal1 rail), none over |
+| DC current density | technology LEF limits | met, worst 0.831 of the limit (a VDD Metal1 rail), none over |
 | scan | four balanced chains, shift through each | 2664 registers in each chain, shift passes on the routed netlist |
 | four-state after reset | no unknown control output | passes on the routed netlist (1,245 samples) |
 | crossings, equivalence, RTL match, gate simulation | pass | pass |
@@ -132,34 +131,26 @@ bonding diagram (`runs/bonding_diagram.png`), the integration notes
 (`doc/integration.rst`), the cells per unit (`make unit-report`), release
 1.0 (c7dbc32, tag v1.0), signed off with the release bars from a clean
 checkout, with its record and report excerpts in `runs/release_1_0/`, and
-the layout of the present RTL, a whole build of commit 38d14b4 from a clean
-checkout, signed off (SIGNOFF PASS) at commit 490ccf7, its hand-off views
-in `views/`; every target of the table above is met but the stricter antenna
-deck's.
+the layout of the present RTL, a whole build of commit da42ecd from a clean
+checkout, signed off (SIGNOFF PASS) at commit ec40672, its hand-off views
+in `views/`; every target of the table above is met, and the open-items
+file `signoff/pending` is empty.
 
-Open (the open-items file `signoff/pending` holds the first):
+Open:
 
-* The stricter antenna deck marks one net of the signed-off layout: the
-  tie-low cell that holds A_BIST_DIN[20] of delay line B's gen_fifo[2] SRAM
-  reaches it at a cumulative ratio of 204.5 against 200 (design review L22).
-  The flow's diode at each SRAM signal input skips inputs that a tie cell
-  drives, and the repair's legalizations had pushed that tie 285 um from its
-  pin. Sign-off's antenna check passes. Two clean builds that fixed the
-  SRAM inputs' tie cells in place (commits c4b70bc and 3f4e13e) left an
-  address input of the same SRAM over the limit instead, and the flow
-  does not fix them (run record Layout with the SRAM inputs' tie cells
-  fixed). The build of 38d14b4 marks the same net at the same figures.
-* Three weaknesses of the repair after routing were found in those builds
-  and are not mended: its skew steps read each SRAM clock pin twice (design
-  review L23); its second round's skew step adds no cell when its own
-  estimate puts the latest sink far out (L24); and its diode step stops the
-  build on an antenna report that still holds a net over a limit (L25).
+* Two weaknesses of the repair after routing are not mended: its skew
+  steps read each SRAM clock pin twice (design review L23), and its second
+  round's skew step adds no cell when its own estimate puts the latest sink
+  far out (L24).
+* The layout's thinnest margins are functional setup (+0.040 ns) and hold
+  (+0.068 ns), and the slow corner's clock skew reads 0.565 ns against
+  0.6 ns.
 * No release run (`SIGNOFF_RUN=--release`) has been made on the present RTL.
-* The clock tree stage leaves the clk_half branch about 0.34 ns ahead of the
-  clk_core registers' median in its own estimate, with the divider on the
-  earliest tap of the trunk; the repair after routing makes that up with
-  delay cells on the clk_half registers' clock pins (three on each of the
-  charge output's nine). Variant `c1`'s repeater stages, which balance the
+* The clock tree stage leaves the clk_half branch about 0.37 ns ahead of the
+  clk_core registers' median in its own estimate (2.603 against 2.971 ns in
+  the da42ecd build), with the divider on the earliest tap of the trunk; the
+  repair after routing makes that up with delay cells on the clk_half
+  registers' clock pins. Variant `c1`'s repeater stages, which balance the
   branch in the tree stage, are not in the main flow.
 * The thread count is pinned at 12 (8 up to release 1.0). Three clean builds
   at 12 threads (b036f67, 4bb90b1, da4de87) gave the same clock tree database

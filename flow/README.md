@@ -15,8 +15,8 @@ per flow variant (`VARIANT`, default `base`), and saves a database after each st
 | `make place` | placed and legalized database `3_place.odb` |
 | `make ci-flow` | synthesis through global placement, then the checks below in every mode; in the capture mode, every scan enable that scan_en drives must have an arrival |
 | `make ci-flow-bad` | the capture-mode checks with scan_en held low by case analysis (`tests/cases/capture_scan_en_held.sdc`), which must fail on that rule |
-| `make check-floorplan` | the floorplan and scan checks on `3_place.odb` |
-| `make check-floorplan-bad` | the same checks on two bad inputs, each of which must fail |
+| `make check-floorplan` | the floorplan and scan checks on `3_place.odb`, the SRAM pin cells among them |
+| `make check-floorplan-bad` | the same checks on bad inputs (`tests/cases`), each of which must fail |
 | `make report-timing` | slow-corner timing of `REPORT_STAGE` (default `3_place`) with `constraints/$(MODE).sdc` |
 | `make cts` | clock tree with the project's own hooks |
 | `make grt` | global route, to judge a change before detailed routing |
@@ -64,13 +64,14 @@ per flow variant (`VARIANT`, default `base`), and saves a database after each st
 | floorplan | `post_floorplan.tcl` | every flop replaced by its scan twin, scan enables joined to `scan_en` |
 | macro placement | `macros.tcl` | the 11 SRAMs placed by query and fixed, 10 um keep-outs |
 | power grid | `pdn.tcl` | core ring on TopMetal1 (rails 3.0 um apart) and TopMetal2 (5.0 um apart, for the kit's rule TM2.bR), straps on both, Metal1 rails, Metal5 macro grid over the SRAMs |
+| power grid, after | `post_pdn.tcl`, `sram_pin_cells.tcl` | SRAM pin cells: a cell of its own beside every SRAM signal input but the clock pins, fixed (FIRM) before global placement on the free sites nearest its pin in the first four rows outside the halo: the input's own tie cell for a constant input, a new diode for any other; a cell more than 40 um from its pin stops the run |
 | placement | `scan_stitch.tcl` (from `post_global_place.tcl`) | four scan chains stitched by location after global placement, lock-up latches between clock trees, the scan enables of the three registers that make clocks (clk_half divider, eo_clk, cc_strobe) tied low, `scan_chains.tsv` written to the results |
 | placement | `supply.tcl` | supply pins of new cells joined after each step |
 | clock tree | `cts_prepare.tcl` | the half-rate mux joined straight to the divider register |
 | clock tree | `cts_post.tcl` | pad buffer, clk_half divider (size 2) and mux beside the pad buffer with the divider's data loads behind a buffer, clk_half root and subtree buffers, branches moved to taps of matching arrival, divider on an early tap and moved once more by the error seen with the sign-off constraints, two delay cells in front of each eo_data and eo_valid pad, clk_half source latency, then repair: setup, the series chains of three or more rebuffer cells removed (`buffer_chains.tcl`) and setup again by sizing alone, then hold |
-| global route | `global_route.tcl` | Metal2 and Metal3 kept at 35% and 50% of their tracks, Metal4 and Metal5 at 85%; a diode at each SRAM signal input that a cell drives, outside the halo |
+| global route | `global_route.tcl` | Metal2 and Metal3 kept at 35% and 50% of their tracks, Metal4 and Metal5 at 85%; the SRAM pin cells checked, and each diode that a repair left on a buffer's input net moved back to its pin's net |
 | global route, before the stage's route | `global_route_repair.tcl` | a global route of its own, the platform's repair on its parasitics (design, setup, the rebuffer chains removed and setup again by sizing, then hold) and legalization; the stage then routes every net afresh instead of rerouting the repaired ones (`SKIP_INCREMENTAL_REPAIR`) |
-| detailed route | `eco.tcl` (from `POST_DETAIL_ROUTE_TCL`) | repair on the routed wires: a copy of the database is extracted in a separate run, the half mux's test clock input is moved to the trunk, early clock pins of clk_core and clk_half (the divider's apart) get a delay cell and slow ones a buffer (each placed at its pin), setup is repaired by sizing, weak drivers are strengthened (a buffer or inverter already strong enough is left as it is), hold is repaired by buffers, the ADC inputs get delay chains for test-mode hold, and the changed nets are routed again; a second round repeats the local repairs, the last step delays the clocks of registers still short of setup, moves late SRAM clock pins up the tree where the new net's driver is within 400 um, and delays an early pin that its setup slack had held, and a further round repairs hold and puts a diode at each gate over 90% of an antenna limit |
+| detailed route | `eco.tcl` (from `POST_DETAIL_ROUTE_TCL`) | repair on the routed wires: a copy of the database is extracted in a separate run, the half mux's test clock input is moved to the trunk, early clock pins of clk_core and clk_half (the divider's apart) get a delay cell and slow ones a buffer (each placed at its pin), setup is repaired by sizing, weak drivers are strengthened (a buffer or inverter already strong enough is left as it is), hold is repaired by buffers, the ADC inputs get delay chains for test-mode hold, and the changed nets are routed again; a second round repeats the local repairs, the last step delays the clocks of registers still short of setup, moves late SRAM clock pins up the tree where the new net's driver is within 400 um, and delays an early pin that its setup slack had held, and a further round repairs hold, moves SRAM pin diodes back to their pin's net and puts a diode at each gate over 90% of an antenna limit |
 | clock tree | `clock_tree_report.tcl` | skew, largest insertion from the pad and hold-cell share, at the slow and fast corners (`make clock-report`) |
 
 ## Closure variants
