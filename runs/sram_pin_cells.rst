@@ -68,9 +68,9 @@ the 40 um reach a global variable, since the floorplan stage sources
 ``flow/post_pdn.tcl`` inside a procedure; the first clean build of 53e7d8a
 stopped there.
 
-On the floorplan of the 38d14b4 build the cells landed 20.9 um from their
-pins at most, 2,325 ties and 813 diodes (the count of the global route
-stage's diodes). The floorplan check gains the verdict SRAM pin cells (commit
+Run outside the flow on the floorplan database of the 38d14b4 build, the
+step placed 2,325 ties and 813 diodes (the count of that build's global
+route stage diodes), the farthest 20.9 um from its pin. The floorplan check gains the verdict SRAM pin cells (commit
 541fd59), which fails on a tie moved 100 um and fixed there (FLW-0129 at
 114.8 um) and on a diode left free to move (FLW-0128); both bad inputs are in
 ``make check-floorplan-bad``. It counts, and does not fail, the diodes that
